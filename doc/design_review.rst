@@ -1,0 +1,172 @@
+Lovebug-DPA design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each finding
+below gives the case that fails, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are runs of the
+top-level testbench ``tb/dpa_top_tb.sv``, selected with ``+test=NAME``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A trial tile of 33,000 cells makes the total 548,000, and choosing
+       COLUMNS by cell count alone then picks 3. The beat shrinks to 504 bits,
+       the array does 768 multiply-accumulates per cycle, and an 8 by 64 output
+       needs two jobs, about 4,400 cycles. A tile under 24,000 cells
+       picks 5, with 792-bit beats and 320 drain beats, at least 2,376 cycles.
+     - high
+     - COLUMNS is the value nearest 450,000 placed cells among those that meet
+       every interface and throughput target, which is only 4. A size miss
+       corrects the estimates and the outline.
+     - Synthesis of the tile at COLUMNS = 3, 4 and 5 and the trial placement at
+       4, recorded in runs/. The cycle figure of ``+test=workload``.
+   * - R2
+     - With clock-gated valid bits, the last beat of a job leaves T0's gate
+       closed and its valid bit at 1, so T1 to T7 reload the beat in every cycle
+       and row 7 adds its block sum again every 4 cycles until the drain. A
+       stall of 4 cycles or more adds the stalled beat twice. A synchronous
+       reset cannot clear a register whose clock is off.
+     - high
+     - Every stage's valid bit is an ungated register with a synchronous reset
+       that loads the previous valid bit in every cycle. Only data registers are
+       gated, and a gated register that must reset is enabled by its valid bit
+       or the reset.
+     - ``+test=workload``, bit-exact. ``+test=stalls``, with stalls of 1 to 20
+       cycles at every beat position. ``+test=reset_in_stall``.
+   * - R3
+     - Job 1 runs with K = 4,096 and scale s1 while software queues job 2 with
+       K2 and s2. With one descriptor register behind the crossing, job 1 is
+       counted against K2 and all its results are scaled by s2. A STATUS read
+       in the first APB cycles after START reads idle, because busy takes about
+       12 ns to cross back.
+     - medium
+     - The core keeps a pending and a running descriptor, and the drain keeps
+       its own SCALE until the job's last result leaves. START sets PENDING on
+       the APB side until the acknowledge returns, STATUS reports it as BUSY,
+       and a write to K or SCALE while it is set is refused with apb_pslverr.
+     - ``+test=back_to_back``, with a different K and SCALE for each job.
+       ``+test=status_after_start``. ``+test=descriptor_pending``.
+   * - R4
+     - An APB read mux from apb_paddr to apb_prdata has
+       4.0 - 2.0 - 2.0 - 0.12 = -0.12 ns. A result FIFO that bypasses when
+       empty has 1.0 - 0.45 - 0.45 - 0.03 = 0.07 ns.
+     - medium
+     - op_ready, res_valid, res_data and every APB output come straight from
+       registers, and an APB read registers its data in the setup cycle.
+     - Placed timing of the top in func mode at the slow corner, with no path
+       from an input port to an output port. ``+test=apb_registers``.
+   * - R5
+     - Every scaled block sum is a multiple of 2^-20 and below 2^27, so a
+       nonzero accumulator is at least 2^-20 and no K overflows FP32. Flush and
+       overflow logic in T7 of all 64 columns could never act, could not be
+       covered, and its mutants would survive.
+     - medium
+     - The specification derives both bounds, the reference model asserts them
+       on every add, and only the per-tensor multiply has flush and overflow
+       logic.
+     - The model's assertions over every test case. ``+test=flush`` and
+       ``+test=overflow``, which flush and overflow in the per-tensor multiply.
+   * - R6
+     - A hardened block's power comes from its own bench, and the top counts
+       every tile copy at that power. A bench of directed runs with stalls and
+       idle gaps enables the gated stages about half the time, so a tile drop
+       of 0.6% reads where about 1.2% would stand at full rate.
+     - medium
+     - The tile's bench has a run named workload with a valid beat on every
+       cycle and random operands over a full job. Power at both levels comes
+       from full-rate runs.
+     - The power and ir checks of both levels. The tile bench run
+       ``test=workload``, named under [power] in ``signoff/dpa_tile.toml``, and
+       ``+test=workload`` at the top.
+   * - R7
+     - Over tiles x = 0 and 1 of a row the top carries about 661 wires on M6,
+       its only horizontal layer above the tiles, against 1,093 tracks over a
+       70 um tile. Stock M6 straps leave about 899, and the router's stock
+       adjustment about 674, so 98% are used and wider straps overflow.
+     - medium
+     - No M6 straps over the tiles. The top's grid there runs on M7 above the
+       tiles' M5 stripes with short M6 landings, and the router's M6
+       adjustment is set low.
+     - The top's global route, with its report of M6 usage over each tile row
+       and no overflow.
+   * - R8
+     - A tile closed at the locked 8 ps of hold uncertainty with +2 ps reads -2
+       to -4 ps in flat timing in all 16 copies. A top tree that clocks tile
+       flip-flops 85 ps after W2 needs about 50 ps of hold buffers on each of
+       about 1,500 tile inputs of a row. Views written with a driving cell on
+       clk read hold 23 to 25 ps too kindly at the top.
+     - medium
+     - The tile's constraints use 15 ps of hold uncertainty. The top's tree
+       places tile flip-flops within 30 ps of W2. Tile views are written one
+       corner per session from constraints without a driving cell on clk.
+     - The flat timing script across the hierarchy at the fast corner. The
+       skew script at the tile boundary.
+   * - R9
+     - Sign-off lets a synthesized netlist hold 1.5 times the planned size, so
+       a planned 54,000 passed an 81,000-cell tile. An area goal alone accepts
+       a 410 by 295 um die (1.39 to 1), which has the area of a 362 by 334 um
+       one.
+     - medium
+     - The locked planned sizes are 36,000 for a tile and 26,700 for the top,
+       twice the estimates at the ceiling. At RTL freeze the outline joins the
+       limits as a goal on the die area and a goal on the ratio of width to
+       height.
+     - The size check of both levels. The outline goals from RTL freeze on.
+
+Cases where requests meet
+-------------------------
+
+These cases were found by reading the plan against the interface. The
+interface document now states the rule for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Rule now stated
+     - Covered by
+   * - The source sees op_ready one cycle late and keeps sending. Beats that
+       arrive in the two cycles after op_ready falls, typically the first beats
+       of the next job, would be dropped or would overwrite the skid buffer.
+     - A beat is transferred when op_valid is high and op_ready was high in
+       that cycle or one of the two before it. Every transferred beat is kept,
+       and the skid buffer holds the next job's beats until that job starts.
+     - ``+test=operand_window``
+   * - After a core reset alone, a START that survived on the APB side, or
+       one written at once, starts a job that takes the beats the source still
+       holds from the aborted job as its own first beats.
+     - A core reset cancels a pending START and sets ABORTED if a start was
+       pending or a job was in flight. START is refused while CORE_RESET is
+       set, the core takes no request until it has seen req low after its
+       reset, and the source must restart at beat 0 before a new START.
+     - ``+test=core_reset``
+   * - An APB reset resets K and SCALE while the core is copying the
+       descriptor of a START across the crossing, so the job runs with a mix of
+       the old and the reset values.
+     - The descriptor that crosses is held in registers without reset, loaded
+       only by an accepted START. A START whose descriptor was being taken
+       during the reset either runs with exactly the descriptor written before
+       it or is lost.
+     - ``+test=presetn_sweep``, with presetn asserted in each pclk cycle of an
+       exchange.
+   * - An access that begins in the first pclk cycle after presetn rises has
+       its setup cycle while the internal reset still holds the APB side, so a
+       slave that expects a setup cycle before every access cycle misses it and
+       the access hangs or completes without its data.
+     - Every selected cycle with apb_pready low is a setup cycle. An access
+       that is already in its access phase when the internal reset ends takes
+       that cycle as its setup cycle and completes one cycle later with its
+       read data and error.
+     - ``+test=apb_reset_first_access``

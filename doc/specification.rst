@@ -1,0 +1,674 @@
+Lovebug-DPA specification
+=========================
+
+Lovebug-DPA is an array of 16 identical tiles that computes an 8-row by
+64-column block of FP32 dot products from E2M1 operands with two levels of
+scaling. It runs on one core clock at 1.0 GHz in ASAP7 at the slow corner
+(SS, 0.63 V, 100 C) and performs 1,024 multiply-accumulates per cycle while it
+streams. Each tile computes four output columns. The top captures the operand
+stream at its west edge, distributes it to the tiles, multiplies every
+accumulated result by a per-tensor scale and returns the results at its east
+edge. You control it through an APB register file on its own clock.
+
+The ports, the operand beat, the result order and the registers are given in
+the interface document, and this document does not repeat them.
+
+Function
+--------
+
+A job computes, for every row r in 0 to 7 and column c in 0 to 63,
+
+.. code-block:: text
+
+   C[r][c] = SCALE x sum over chunks k of ( S(r, c, k) / 4 x sa(r, k) x sb(c, k) )
+
+   S(r, c, k) = sum over i in 0..15 of (2 a[r][16k+i]) x (2 b[c][16k+i])
+
+where a and b are E2M1 elements, sa and sb are the E4M3 scales of the
+micro-blocks, and SCALE is the job's FP32 per-tensor scale. Each block sum is
+exact, each scaled block sum is exact, each addition into the accumulator
+rounds once to nearest even, and the final multiply by SCALE rounds once to
+nearest even. The reference model follows these rules bit for bit.
+
+Number formats
+~~~~~~~~~~~~~~
+
+An element is E2M1. Twice its magnitude is one of the integers 0, 1, 2, 3, 4,
+6, 8 and 12, so the element values are 0, 0.5, 1, 1.5, 2, 3, 4 and 6. A
+negative zero is allowed and equals zero.
+
+===================== ======= ====================================================
+Field                 Bits    Meaning
+===================== ======= ====================================================
+sign                  3       1 for negative
+exponent              2:1     bias 1, 0 gives the subnormal value 0.m x 2^0
+mantissa              0       one fraction bit
+===================== ======= ====================================================
+
+A scale is E4M3, as defined by OCP FP8. Subnormal scales are honored exactly.
+
+===================== =============== ==========================================
+Code                  Value           Note
+===================== =============== ==========================================
+S.0000.000            0               either sign
+S.0000.mmm            0.mmm x 2^-6    subnormal, smallest 2^-9
+S.eeee.mmm            1.mmm x 2^(e-7) normal, e from 1 to 15
+S.1111.110            448             largest magnitude
+S.1111.111            NaN             0x7F and 0xFF, there is no infinity
+===================== =============== ==========================================
+
+Block arithmetic
+~~~~~~~~~~~~~~~~
+
+Each tile column works through these steps for every valid A beat:
+
+1. It forms the 16 products of the A and B elements. With both elements
+   doubled, each product is an integer of magnitude at most 144.
+2. It adds them into the block sum S, an integer with ``|S| <= 2,304`` that
+   fits in 13 bits of two's complement.
+3. It multiplies the two E4M3 scales exactly. The product has a significand of
+   8 bits.
+4. It forms the scaled block sum ``v = S/4 x sa x sb`` exactly. A zero v is
+   +0 whatever the signs. If either scale is NaN, v is NaN.
+5. It adds v to the accumulator of row ``a_row``,
+   ``acc = RNE(x + v)``, where x is +0 on a beat of chunk 0 (``a_first``) and
+   the row's accumulator otherwise. The sum is rounded once to the FP32
+   significand of 24 bits. An exact zero sum gives +0. If x or v is NaN the
+   result is the canonical NaN 0x7FC00000, and it stays NaN for the rest of the
+   job.
+
+Accumulator bounds
+~~~~~~~~~~~~~~~~~~
+
+The accumulator needs neither flush nor overflow logic. This section shows
+why.
+
+===================================== ================ ===========================
+Quantity                              Granularity      Largest magnitude
+===================================== ================ ===========================
+doubled E2M1 element                  1                12
+product of two doubled elements       1                144
+block sum S                           1                2,304
+E4M3 scale                            2^-9             448
+product of two scales                 2^-18            200,704
+scaled block sum v                    2^-20            115,605,504, below 2^27
+accumulator, N up to 4,095            2^-20 below 2^4  below 2^39
+===================================== ================ ===========================
+
+Every E4M3 value is an integer multiple of 2^-9, its smallest subnormal. The
+product of two scales is therefore a multiple of 2^-18, and with S/4 a multiple
+of 2^-2, every scaled block sum v is a multiple of 2^-20. Its magnitude is at
+most 576 x 448 x 448, which is below 2^27. Its significand is at most
+2,304 x 15 x 15 = 518,400, which fits in 19 bits, so v is an exact FP32 value.
+
+The accumulator starts each job at +0. Suppose x is +0 or a multiple of 2^-20.
+The exact sum x + v is then a multiple of 2^-20 too. If its magnitude is below
+2^4 it has at most 24 significant bits and is exact in FP32, so nothing is
+rounded. If its magnitude is 2^4 or more, the unit in the last place of the
+result is at least 2^-19, and the rounded result is a multiple of that unit. In
+both cases the new value is again a multiple of 2^-20. A nonzero multiple of
+2^-20 has a magnitude of at least 2^-20, far above 2^-126, the smallest normal
+FP32 value. The accumulator therefore never holds a nonzero value below 2^-20
+and is never subnormal. A rounded sum is zero only when the exact sum is zero,
+which the add returns as +0, and a zero v is +0 as well, so the accumulator is
+never -0.
+
+Each accumulator row receives one v for every chunk, at most N = 4,095 values
+in a job, because the K register holds N in 12 bits. Each rounding raises a
+magnitude by at most a factor of (1 + 2^-24), so
+
+.. code-block:: text
+
+   |acc| <= 4,095 x 115,605,504 x (1 + 2^-24)^4,095 < 4.74 x 10^11 < 2^39
+
+which is far below the FP32 overflow threshold of 2^128. The accumulator never
+overflows and never holds an infinity. Flush to zero and overflow therefore act
+only in the per-tensor multiply. The reference model asserts both bounds on
+every add.
+
+Per-tensor multiply
+~~~~~~~~~~~~~~~~~~~
+
+At the drain each accumulator is multiplied by the job's SCALE, ``r = acc x s``.
+A subnormal s is honored exactly. The drain normalizes it once per job. The
+cases are checked in this order:
+
+==================================== =========================================
+Operands                             Result
+==================================== =========================================
+either operand NaN                   0x7FC00000
+zero and an infinity                 0x7FC00000
+infinity and a nonzero value         infinity, sign of the product
+zero and a finite value              zero, sign of the product
+two nonzero finite values            rounded product, see below
+==================================== =========================================
+
+The exact product of two nonzero finite values is rounded to 24 bits, to
+nearest even, with an unbounded exponent. If the rounded magnitude is 2^128 or
+more, the result is an infinity with the product's sign. If it is below 2^-126,
+the result is a zero with the product's sign, so tininess is detected after
+rounding and the result is flushed to zero. Otherwise the result is the FP32
+value. Because the accumulator is never -0, never subnormal and never infinite,
+only SCALE can bring an infinity or a subnormal into the multiply, and a zero
+result of a zero accumulator takes the sign of SCALE.
+
+Jobs and beats
+--------------
+
+You write K and SCALE, then START. K bits 15:4 hold N, the number of chunks of
+16 elements, from 1 to 4,095. A job is 8(N + 1) operand beats, in the order
+given by the interface document, and returns 256 result beats. For K = 4,096 a
+job is 2,056 beats.
+
+Beats 0 to 7 carry only B, the micro-blocks of chunk 0 for tile pair 0 to 7.
+Each later beat carries one A micro-block, which every tile uses, and the B of
+the next chunk for one tile pair. The rows of A are interleaved, so each
+accumulator row receives a new micro-block every eighth beat. Each tile holds
+two B registers. The shadow register loads the next chunk while the active
+register serves the current one, and a valid A beat of row 0 copies the shadow
+into the active register.
+
+The sequencer counts transferred beats and tags each one for the tiles:
+
+============================= ========= ============== ======= ============================
+Beat                          a_valid   a_first        a_row   b_load
+============================= ========= ============== ======= ============================
+b, for b < 8                  0         0              any     tiles 2b and 2b + 1
+8k + 8 + r, for k < N - 1     1         1 if k = 0     r       tiles 2r and 2r + 1
+8N + r                        1         1 if N = 1     r       none
+============================= ========= ============== ======= ============================
+
+Units and pipeline
+------------------
+
+The number of columns of a tile is the package parameter ``COLUMNS``, which the
+tile and the top both read. It is 4. Only 4 gives the 648-bit beat, and at 3 or
+5 columns the throughput bound of 2,360 cycles is missed, so a size miss
+corrects the estimates and the outline, not the column count.
+
+========================= ============ ==============================================
+Unit                      Level        Function
+========================= ============ ==============================================
+operand capture           top          W0 capture, skid buffer, registered op_ready
+sequencer                 top          counts beats, tags them, keeps the pending and
+                                       running descriptors, starts the drain
+distribution              top          one register set for each tile row (W2)
+APB register file         top, pclk    K, SCALE, CONTROL, STATUS, JOBS, ID
+clock-domain crossing     top          descriptor and START into clk, acknowledge and
+                                       status into pclk
+drain and scaling         top          chain merge, two FP32 multipliers, result FIFO
+tile input                tile         A register and tags, B shadow and active registers
+column dot product        tile, x4     16 exact products and their sum
+column scale path         tile, x4     scale product, then times the block sum
+column accumulator        tile, x4     align, add, normalize, round, 8 FP32 rows
+tile drain                tile         64-bit drain register
+========================= ============ ==============================================
+
+Stages
+~~~~~~
+
+Each row of this table is one clk cycle. A beat that is transferred at the
+pins in cycle t is in W0 in cycle t + 1.
+
+======== ====================== ====================================================
+Stage    Where                  Content
+======== ====================== ====================================================
+W0       top, west pins         op_data and op_valid, loaded on a transfer
+W1       top, west strip        skid buffer, beat tags, dispatch to W2
+W2       top, west strip        distribution registers, one set per tile row
+T0       tile input             A and tags, B shadow and active
+T1       tile column            16 products and partial sums
+T2       tile column            block sum S, scale product
+T3       tile column, sliced    scaled block sum
+T4       tile column, sliced    accumulator read, exponent compare, alignment
+T5       tile column, sliced    add
+T6       tile column, sliced    normalize
+T7       tile column, sliced    round, write to the row
+D        tile, east edge        drain register
+E0       top, east strip        merge of the four chains
+E1 to E3 top, east strip        FP32 multiply, one multiplier per 32-bit lane
+E4       top, east strip        result FIFO
+E5       top, east pins         res_valid and res_data registers
+======== ====================== ====================================================
+
+A beat sampled at the tile's pins at edge e is in T0 after e, and its
+accumulator row is written at edge e + 7. A drain load can read that row from
+edge e + 8 on. The accumulator loop, from the read in T4 to the write at the
+end of T7, takes 4 cycles. The next beat for the same row comes at least 8
+cycles later, so no value is forwarded around the loop. The depth of the
+multiplier (E1 to E3) can change once placed timing is known, and the cycle
+budget below shows the margin for it.
+
+An operand stall travels as a bubble. Every stage's valid bit is an ungated
+register with a synchronous reset that loads the previous stage's valid bit in
+every cycle. Only data registers are clock-gated, enabled by the incoming valid
+bit, so a held data register is never used twice. A gated register that must
+reset is enabled by its valid bit or the reset. During a stall no tile changes
+its B registers, its row sequence or its accumulators, and beats already in the
+pipeline complete.
+
+Drain
+~~~~~
+
+Each tile row forms one drain chain, from tile x = 0 through x = 3 to the east
+strip. For each pair index q from 0 to 15, the drain controller loads every
+tile's drain register with pair q and then shifts three times, so the east end
+sees tiles 3, 2, 1 and 0 in turn and receives one beat per cycle. It drains
+chain 0 first and chain 3 last, which gives the result order of the interface
+document. The drain keeps its own copy of SCALE until the job's last result has
+left.
+
+The result FIFO returns a credit to the drain controller for each beat that
+leaves on res_*. A falling res_ready therefore stops the controller without a
+path from res_ready to the tiles. The FIFO needs as many entries as there are
+cycles in the credit loop, from the controller's command through W2, D, E0 to
+E4 and back, for the drain to run at one beat per cycle. Fewer entries slow the
+drain but lose nothing.
+
+op_ready falls after the last beat of each job. It rises for the next job once
+that job's descriptor is taken and every accumulator of the previous job has
+been loaded into the drain. The next job's first accumulator write comes at
+least 19 cycles after its first beat in any case.
+
+Clocks, resets and modes
+------------------------
+
+========= ================================= ====================== =================
+Clock     Period                            Setup uncertainty      Domain
+========= ================================= ====================== =================
+clk       1.0 ns in func, 10 ns in shift    30 ps                  core and tiles
+pclk      4.0 ns in func, 10 ns in shift    120 ps                 APB
+========= ================================= ====================== =================
+
+Hold uncertainty is 8 ps on both clocks. The two clocks are asynchronous.
+
+====== ========== ========================================================
+Mode   scan_en    Use
+====== ========== ========================================================
+func   0          normal operation
+shift  1          scan shift at 100 MHz on both clocks, 20 chains
+====== ========== ========================================================
+
+In shift mode every clock gate passes the clock, because ``scan_en`` drives the
+test enable of each one. Each chain stays in one clock domain, so no lockup
+latch is needed. Ports have 4.0 ns of the 10 ns shift cycle outside the block.
+
+Every register resets synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. Each reset pin reaches only its synchronizer, two flops
+that sample the pin as data. The synchronized core reset reaches the tiles
+through a short register pipeline as an ordinary timed signal. That pipeline
+delays the reset but keeps its length.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between clk and pclk passes through a two-flop
+synchronizer, except the descriptor, which is qualified by the request.
+
+================ ============== =================================================
+Signal           Direction      Kind
+================ ============== =================================================
+req              pclk to clk    level of a 4-phase handshake
+N and SCALE      pclk to clk    held in pclk registers without reset, sampled
+                                while the synchronized req is high
+ack              clk to pclk    level of a 4-phase handshake
+busy             clk to pclk    level, feeds STATUS.BUSY
+core resetting   clk to pclk    level, high in the core's reset and for 32 clk
+                                cycles after it, feeds STATUS.CORE_RESET
+job done         clk to pclk    toggle, one change per completed job, feeds JOBS
+================ ============== =================================================
+
+An accepted START loads the descriptor registers and raises req at the same
+pclk edge. The descriptor bits are constrained to arrive within 1.0 ns. The
+clk side loads its pending copy no earlier than the second clk edge after the
+first synchronizer flop has caught req, at least 2 ns after req rose, so the
+descriptor has settled by then. The descriptor registers change only on the
+next accepted START, which needs PENDING clear, and PENDING clears only on the
+acknowledge of the current request.
+
+Resets
+~~~~~~
+
+==================== ============= ======================================================
+Reset                Minimum       Derived minimum
+==================== ============= ======================================================
+rst_n                8 clk cycles  2 clk cycles
+presetn              8 pclk cycles 5 pclk cycles
+==================== ============= ======================================================
+
+What each reset clears is listed in the interface document. The internal reset
+lasts two cycles of its clock after the pin rises, and it begins two or three
+cycles after the pin falls, because the pin is sampled as data.
+
+The core needs its internal reset for one edge at every register, since every
+register, valid bits included, clears at that edge and no pipeline has to be
+flushed. The first synchronizer flop can miss one edge, so the pin needs 2
+cycles. The specified 8 cycles leave 6 cycles of margin and span two pclk
+edges, so the pclk side samples the core's reset level cleanly even without
+the 32-cycle extension.
+
+The APB side must leave its reset with an idle handshake, so that the first
+START after it can never meet an acknowledge from before it. A complete 4-phase
+exchange from a rising req takes up to 9 pclk cycles, because each direction
+crosses its synchronizer twice. The reset forces req low at its first edge,
+so only the return half has to fit inside it:
+
+========================================================== =================
+Step                                                       pclk edges
+========================================================== =================
+req falls at the first edge of the internal reset          1
+the clk side sees req low (3 clk) and drops ack (1 clk)    1
+ack low passes the two pclk synchronizer flops             2
+the first flop of the presetn synchronizer misses an edge  1
+derived minimum                                            5
+========================================================== =================
+
+The clk side stops sampling the descriptor 3 ns after the first edge, well
+inside this time. The specified 8 cycles leave 3 cycles of margin.
+
+Reset of one side alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset can be asserted at any time while the other clock runs, and the
+other side keeps working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - pclk side
+     - clk side
+   * - rst_n alone
+     - On the synchronized core-resetting level, it clears PENDING and req, and
+       sets ABORTED if a start was pending or the core was busy. It refuses
+       START while CORE_RESET is set.
+     - Its ack resets low. After the reset it takes no request until it has
+       seen the synchronized req low once, so a request from before the reset
+       is never taken.
+   * - presetn alone
+     - Its registers reset and req falls. The descriptor registers have no
+       reset and keep the last accepted START's values.
+     - It drops ack when it sees req low and finishes every job it has taken.
+       A request in progress was either taken, and runs with exactly its
+       descriptor, or is lost.
+
+After a core reset alone, the operand source must restart at beat 0 of a job
+before you write START again, as the interface document states.
+
+Floorplan and clocking
+----------------------
+
+The top is a 4 by 4 grid of identical tiles, all in orientation R0. Tile t
+sits in tile row y = t / 4, with y = 0 at the south, and tile column
+x = t mod 4, with x = 0 at the west. Both tiles of a pair share a tile row.
+The channels between tiles are at most 12 um wide.
+
+The top's own logic sits in three strips around the array. The west strip holds
+W0, the skid buffer, the sequencer and the four W2 register sets, each next to
+the tile row it feeds. The east strip holds the chain merge, the multipliers
+and the result FIFO. The south strip holds the APB register file, the crossings,
+the reset synchronizers and the scan ports, near the west corner. Wires between
+the strips and the tiles run over the tiles on M6 and M7.
+
+============================ =====================================================
+Item                         Plan
+============================ =====================================================
+tile                         about 70 by 70 um at 54% starting utilization
+array                        about 316 by 316 um, 4 tiles and 3 channels a side
+top outline                  about 360 by 335 um (1.07 to 1), an estimate, fixed
+                             at RTL freeze within 1:1 to 1.25:1
+top layers                   signals to M7, the chip's grid on M8 and M9
+tile layers                  M1 to M5
+============================ =====================================================
+
+At RTL freeze the outline joins the locked limits as a goal on the die area and
+a goal on the ratio of width to height.
+
+Pins
+~~~~
+
+============ ======================================================== =======
+Edge         Ports                                                    Pins
+============ ======================================================== =======
+top, west    op_valid, op_data, op_ready, on M4 and M6                650
+top, east    res_valid, res_data, res_ready                           66
+top, south   APB (77), scan (41), clk, pclk, rst_n, presetn           122
+tile, west   a_*, b_*, drain_load, drain_shift, drain_index, drain_in 436
+tile, east   drain_out                                                64
+tile, south  clk, rst_n, scan_en, scan_in, scan_out                   5
+============ ======================================================== =======
+
+Tile bands and slice plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four columns of a tile are horizontal bands stacked from south to north,
+each about 17.5 um or 64 placement rows high. In each band the data flows from
+west to east. The B registers and the A fan-in sit at the west edge, then the
+product tree, then the sliced registers of T3 to T7 with the 8-row accumulator
+bank, and the drain register at the east edge.
+
+The slice plan places the registers of T3 to T7 and the accumulator bank of
+every column in bit order. Bit i of every sliced stage of a column sits on one
+horizontal line, and the stages follow each other in pipeline order from west
+to east. The placement script finds these registers by name, places them and
+fixes them before global placement. A check of the project's own confirms on the
+routed tile that each of them stays within 2 um of its planned site.
+
+M6 over a tile row
+~~~~~~~~~~~~~~~~~~
+
+Above the tiles the top has M6 as its only horizontal layer. The wires that a
+tile row's W2 set drives to tiles x = 1 to 3 cross tile x = 0, and those to
+x = 2 and 3 cross x = 1.
+
+=============================================================== ===========
+Item                                                            Value
+=============================================================== ===========
+M6 pitch in the ASAP7 technology LEF                            0.064 um
+M6 tracks over a 70 um tile                                     1,093
+B to tiles x = 2 (low half) and x = 3 (high half)               576
+A and its scale                                                 72
+a_valid, a_first, a_row                                         5
+b_load of tiles x = 1 to 3                                      3
+drain_load, drain_shift, drain_index                            6
+wires over tile x = 0                                           662
+use of the tracks with no M6 strap and no router adjustment     61%
+use with stock M6 straps and the router's stock adjustment      98%
+=============================================================== ===========
+
+M6 over the tiles is therefore kept for signals. The top's straps over the
+tiles run on M7, joined to the tiles' M5 stripes by short M6 landings, and the
+global router's M6 adjustment is set low. The top's global route reports the M6
+usage over each tile row.
+
+Clock tree
+~~~~~~~~~~
+
+Each tile has its own tree from its clk pin. The top's tree drives the 16 tile
+clk pins and the top's own registers, and it must place the tiles' flip-flops
+within 30 ps of the W2 registers that feed them. The W2 to T0 paths are short,
+and a tile clock that arrives late turns each of them into a hold repair. The
+project's skew script measures that offset at the tile boundary.
+
+Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile alone,
+so the tile's own constraints use a hold uncertainty of 15 ps, the locked 8 ps
+and that loss with a picosecond to spare. The tile's timing views are written
+one corner per session, from constraints without a driving cell on clk, because
+that cell adds about 25 ps to every arc and hides hold at the top.
+
+Power grid
+----------
+
+The tile uses M1 and M2 rails and M4 and M5 straps, with its supply pins as M5
+stripes. Over the tiles the top adds M7 straps above the tiles' M5 stripes,
+joined to them by short M6 landings, and it uses no M6 straps there. Over its
+strips it uses M5 to M7 straps. The chip's grid runs on M8 and M9, and the
+static drop is fed from bump sites on M9 rather than from the whole top layer.
+
+The static drop of 3% on each rail is divided between the levels, because their
+drops add. A tile may drop 1% inside itself, and the top may drop 2% from the
+bumps to the tile pins and its own cells. Both figures come from power at full
+rate. The tile's power comes from its bench run named workload, which has a
+valid beat on every cycle.
+
+M9 is thin (0.4 ohm a square), so the width of a bump counts as well as its
+pitch. The sign-off command's notes for ASAP7 (``signoff help closing``) give
+two measured cases at 1.6 W/mm2 with each rail's bumps 50 um apart. To first
+order the drop grows with the power density and with the square of the pitch.
+
+============================================ =========== ========= ===========
+Case                                         Density     Pitch     Top drop
+============================================ =========== ========= ===========
+notes, one source point per bump             1.6 W/mm2   50 um     2.7%
+notes, sources on the straps under a 16 um   1.6 W/mm2   50 um     1.3%
+pad
+the same pads, scaled to this design         2.0 W/mm2   50 um     1.6%
+chosen                                       2.0 W/mm2   40 um     1.0%
+limit, the top's share                                             2.0%
+============================================ =========== ========= ===========
+
+The bump sites are 16 um pads on M9, 40 um apart for each rail, with the VDD
+and VSS sites offset by half a pitch in both directions. At 50 um the drop
+would already take 80% of the top's share, while the power density of about
+2 W/mm2 is a first estimate. At 40 um the power can be about twice that
+estimate before the top's share is used up. The pitch is an estimate until the
+power and the drop are measured on the routed top, and the M8 and M9 strap
+widths are sized from that measurement.
+
+Sizes and margins
+-----------------
+
+Cycle budget
+~~~~~~~~~~~~
+
+The throughput figure runs from the cycle in which the first operand beat is
+transferred to the cycle in which the last result beat is transferred, with
+op_valid and res_ready held high, for K = 4,096.
+
+================================================================ ======== ========
+Step                                                             Cycles   Cycle
+================================================================ ======== ========
+first beat transferred                                           1        1
+remaining 2,055 beats                                            2,055    2,056
+last beat through W0 to T7, accumulator written                  10       2,066
+first drain load into D                                          1        2,067
+first result through E0 to E5, transferred                       7        2,074
+remaining 255 result beats                                       255      2,329
+bound                                                                     2,360
+margin                                                                    31
+================================================================ ======== ========
+
+The path from the pins to the last accumulator write is thus 11 cycles, and
+the drain's first read to the first result is 7. The drain controller may send
+its first load up to 7 cycles earlier, since row 0 is written 7 cycles before
+row 7, which only adds margin. Each extra multiplier stage costs one cycle of
+the margin.
+
+Skid buffer
+~~~~~~~~~~~
+
+A beat is transferred in cycle t when op_valid is high and op_ready was high in
+cycle t, t - 1 or t - 2. Let the job's last beat be transferred in cycle L.
+The beats of the next job that can still arrive follow from the cycle in which
+op_ready is first low:
+
+================================================ =============== =================
+Where the count that lowers op_ready is taken    op_ready low    Beats after L
+================================================ =============== =================
+at the pins, from op_valid and the beat count    from L + 1      2 (L + 1, L + 2)
+at W0                                            from L + 2      3 (L + 1 to L + 3)
+================================================ =============== =================
+
+Every one of these beats must be kept, in W0 or in the skid buffer, until the
+next job may start. The buffer needs the number in the table less one if W0
+keeps its beat while no transfer occurs, and the full number if W0 passes every
+beat on. Two entries therefore cover both a holding W0 with the count at W0 and
+a passing W0 with the count at the pins. Each later stage at which the count is
+taken adds one entry. During a job W1 sends a beat on in every cycle in
+which it holds one, so beats held over from the previous job move through the
+buffer at the rate they arrive and never add to this figure.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== =========== =========== ====================================
+Ports               Outside     Inside      Inside path
+=================== =========== =========== ====================================
+op_valid, op_data   0.65 ns     0.32 ns     pin to W0
+op_ready            0.65 ns     0.32 ns     register to pin
+res_ready           0.45 ns     0.52 ns     pin to the FIFO's read side
+res_valid, res_data 0.45 ns     0.52 ns     register to pin
+apb_* inputs        2.0 ns      1.88 ns     pin to pclk registers
+apb_* outputs       2.0 ns      1.88 ns     register to pin
+every port, shift   4.0 ns      5.97 ns     of the 10 ns shift cycle
+=================== =========== =========== ====================================
+
+The inside budget is the period less the outside delay and the setup
+uncertainty. No path can run from an input port to an output port, since it
+would get the period less both budgets and the uncertainty:
+
+=========== ==================================== ===========
+Ports       Time left                            Result
+=========== ==================================== ===========
+APB         4.0 - 2.0 - 2.0 - 0.12               -0.12 ns
+results     1.0 - 0.45 - 0.45 - 0.03             0.07 ns
+operands    1.0 - 0.65 - 0.65 - 0.03             -0.33 ns
+=========== ==================================== ===========
+
+The 0.07 ns on the result port is less than one gate and the wire to it.
+op_ready, res_valid, res_data and every APB output therefore come straight from
+registers, and an APB read registers its data in the setup cycle.
+
+W0's load enable is the one place where op_valid, arriving at 0.65 ns, must
+reach many cells. It reaches the clock gates of 648 data bits in the 0.32 ns
+left, less the gates' setup time.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile input except drain_in comes from a W2 register in the west strip,
+over up to about 300 um of M6 and M7 wire with repeaters. drain_in comes from
+the west neighbour's drain register across a channel of 12 um, and drain_out
+of tile x = 3 goes to the east strip. The tile's budgets split each cycle so
+that the inside and the outside parts together fit in the period less the
+uncertainty:
+
+====================== ============== ============== ==============================
+Ports                  Outside (max)  Inside         Outside part, estimate
+====================== ============== ============== ==============================
+a_*, b_*, drain_load,  0.60 ns        0.37 ns        W2 clock to output 0.06,
+drain_shift,                                         300 um wire with repeaters
+drain_index, rst_n                                   0.15, clock offset 0.03,
+                                                     total 0.24 ns
+drain_in               0.60 ns        0.37 ns        neighbour inside 0.37 at
+                                                     most, channel 0.01, offset
+                                                     between tiles 0.06, total
+                                                     0.44 ns
+drain_out              0.60 ns        0.37 ns        channel 0.01, neighbour
+                                                     inside 0.37 at most, offset
+                                                     0.06, total 0.44 ns
+====================== ============== ============== ==============================
+
+The minimum outside delay is 0 ns on every port, and the tile's hold
+uncertainty of 15 ps covers the clock offset at the fast corner. The wire
+figure is taken from the ASAP7 extraction values of M6, 11.9 ohm and 0.176 fF
+per um, which give about 70 ps for 300 um without repeaters. All estimates
+leave at least 0.16 ns of the outside budget unused. The budgets stand in the
+tile's sign-off configuration, and the flat timing run across the hierarchy
+checks them.
+
+Cell counts
+~~~~~~~~~~~
+
+================== ======================= ======================= =================
+Part               Estimate                Flip-flops, estimate    Locked plan size
+================== ======================= ======================= =================
+tile, 4 columns    27,000                  2,800                   36,000
+top, own logic     20,000                  5,500                   26,700
+total              about 450,000
+================== ======================= ======================= =================
+
+Sign-off allows 1.5 times the locked plan size, which is twice the estimate.
+The counts measured at each synthesis and at the trial placement are recorded
+in runs/.
