@@ -164,7 +164,7 @@ transferred in cycle t when ``op_valid`` is high in cycle t and ``op_ready`` is
 high in cycle t, t - 1 or t - 2. In any other cycle ``op_valid`` and
 ``op_data`` are ignored, and the source keeps its beat for a later cycle.
 
-Every transferred beat is kept, also a beat of the next job that arrives after
+Outside a core reset, every transferred beat is kept, also a beat of the next job that arrives after
 the last beat of the current one. The array holds such beats in its skid
 buffer and starts the next job with them. ``op_ready`` is low during reset, low
 while no job is running, and falls at the end of each job while the results
@@ -219,7 +219,7 @@ Bit   Name       Access  Meaning
 0     BUSY       R       PENDING is set, or the core holds a job that has not fully drained.
 1     PENDING    R       A start was accepted and the core has not taken its descriptor yet.
 2     ABORTED    R/W1C   A core reset cancelled a pending start or a job in flight.
-3     CORE_RESET R       The core is in reset, or has left it less than about 20 ns ago.
+3     CORE_RESET R       The core is in reset, or left it less than 32 ``clk`` cycles ago (seen through a synchronizer).
 ===== ========== ======= ==============================================================
 
 A job is complete, and JOBS counts it, when its last result beat has been
@@ -280,10 +280,14 @@ presetn              8 pclk cycles K, SCALE, STATUS, JOBS, PENDING and the APB s
                                    crossing. The core is not affected.
 ==================== ============= ==========================================================
 
-While ``rst_n`` is low, ``op_ready`` and ``res_valid`` are low, and the internal
-reset lasts two ``clk`` cycles after ``rst_n`` rises. While ``presetn`` is low
-``apb_pready`` is low, and the internal reset lasts two ``pclk`` cycles after
-``presetn`` rises.
+Each reset pin passes through a two-flop synchronizer, so the internal reset
+begins two or three cycles after the pin falls and ends two cycles after the
+pin rises. ``op_ready`` and ``res_valid`` are low from the first cycle of the
+internal core reset until a job runs or a result is ready after it. Beats
+transferred between the fall of ``rst_n`` and the end of the transfer window
+belong to the aborted job and are dropped. ``apb_pready`` is low during the
+internal APB reset, and an access that is in progress when ``presetn`` falls
+may complete or be lost.
 
 After ``rst_n`` alone, the core has no job. A pending START is cancelled, the
 ABORTED bit is set if a start was pending or a job was in flight, and
