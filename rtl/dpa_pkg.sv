@@ -23,4 +23,7 @@ package dpa_pkg;
   // Scan chains at the top
   localparam int SCAN_CHAINS = TILES + 4;
 
+  // Result FIFO entries behind the result port
+  localparam int RESULT_ENTRIES = 12;
+
 endpackage

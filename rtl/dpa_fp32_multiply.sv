@@ -1,0 +1,183 @@
+// Pipelined FP32 multiplier
+
+module dpa_fp32_multiply (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        in_valid,
+  input  logic [31:0] operand,
+  input  logic        scale_sign,
+  input  logic        scale_nan,
+  input  logic        scale_infinite,
+  input  logic        scale_zero,
+  input  logic [9:0]  scale_exponent,
+  input  logic [23:0] scale_significand,
+  output logic        out_valid,
+  output logic [31:0] result
+);
+
+  logic        operand_nan;
+  logic        operand_infinite;
+  logic        operand_zero;
+  logic [23:0] operand_significand;
+  logic [10:0] exponent_sum;
+
+  logic        valid1_q;
+  logic        sign1_q;
+  logic        nan1_q;
+  logic        infinite1_q;
+  logic        zero1_q;
+  logic [10:0] exponent1_q;
+  logic [23:0] product_low_low_q;
+  logic [23:0] product_low_high_q;
+  logic [23:0] product_high_low_q;
+  logic [23:0] product_high_high_q;
+
+  logic        valid2_q;
+  logic        sign2_q;
+  logic        nan2_q;
+  logic        infinite2_q;
+  logic        zero2_q;
+  logic [10:0] exponent2_q;
+  logic [47:0] product2_q;
+
+  logic [23:0] kept;
+  logic        guard;
+  logic        sticky;
+  logic        round_up;
+  logic [24:0] rounded;
+  logic [10:0] exponent_normal;
+
+  logic        valid3_q;
+  logic        sign3_q;
+  logic        nan3_q;
+  logic        infinite3_q;
+  logic        zero3_q;
+  logic [10:0] exponent3_q;
+  logic [22:0] mantissa3_q;
+
+  logic [10:0] biased;
+  logic        valid4_q;
+  logic [31:0] result4_q;
+
+  // Decode the accumulator value
+  assign operand_nan = (operand[30:23] == 8'hFF) & (operand[22:0] != 23'd0);
+  assign operand_infinite = (operand[30:23] == 8'hFF) & (operand[22:0] == 23'd0);
+  assign operand_zero = operand[30:23] == 8'd0;
+  assign operand_significand = {1'b1, operand[22:0]};
+  assign exponent_sum = {3'd0, operand[30:23]} - 11'd127 + {scale_exponent[9], scale_exponent};
+
+  // Stage 1: special cases and four partial products
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid1_q <= 1'b0;
+    end else begin
+      valid1_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      sign1_q <= operand[31] ^ scale_sign;
+      nan1_q <= operand_nan | scale_nan | (operand_zero & scale_infinite) | (operand_infinite & scale_zero);
+      infinite1_q <= operand_infinite | scale_infinite;
+      zero1_q <= operand_zero | scale_zero;
+      exponent1_q <= exponent_sum;
+      product_low_low_q <= operand_significand[11:0] * scale_significand[11:0];
+      product_low_high_q <= operand_significand[11:0] * scale_significand[23:12];
+      product_high_low_q <= operand_significand[23:12] * scale_significand[11:0];
+      product_high_high_q <= operand_significand[23:12] * scale_significand[23:12];
+    end
+  end
+
+  // Stage 2: sum the partial products
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid2_q <= 1'b0;
+    end else begin
+      valid2_q <= valid1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid1_q) begin
+      sign2_q <= sign1_q;
+      nan2_q <= nan1_q;
+      infinite2_q <= infinite1_q;
+      zero2_q <= zero1_q;
+      exponent2_q <= exponent1_q;
+      product2_q <= {product_high_high_q, product_low_low_q}
+                    + {12'd0, product_low_high_q, 12'd0}
+                    + {12'd0, product_high_low_q, 12'd0};
+    end
+  end
+
+  // Stage 3: normalise and round to nearest even
+  always_comb begin
+    if (product2_q[47]) begin
+      kept = product2_q[47:24];
+      guard = product2_q[23];
+      sticky = product2_q[22:0] != 23'd0;
+      exponent_normal = exponent2_q + 11'd1;
+    end else begin
+      kept = product2_q[46:23];
+      guard = product2_q[22];
+      sticky = product2_q[21:0] != 22'd0;
+      exponent_normal = exponent2_q;
+    end
+  end
+
+  assign round_up = guard & (sticky | kept[0]);
+  assign rounded = {1'b0, kept} + {24'd0, round_up};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid3_q <= 1'b0;
+    end else begin
+      valid3_q <= valid2_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2_q) begin
+      sign3_q <= sign2_q;
+      nan3_q <= nan2_q;
+      infinite3_q <= infinite2_q;
+      zero3_q <= zero2_q;
+      exponent3_q <= exponent_normal + {10'd0, rounded[24]};
+      mantissa3_q <= rounded[24] ? rounded[23:1] : rounded[22:0];
+    end
+  end
+
+  // Stage 4: range check and packing
+  assign biased = exponent3_q + 11'd127;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid4_q <= 1'b0;
+    end else begin
+      valid4_q <= valid3_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid3_q) begin
+      if (nan3_q) begin
+        result4_q <= 32'h7FC0_0000;
+      end else if (infinite3_q) begin
+        result4_q <= {sign3_q, 8'hFF, 23'd0};
+      end else if (zero3_q) begin
+        result4_q <= {sign3_q, 31'd0};
+      end else if (!biased[10] && biased[9:0] >= 10'd255) begin
+        result4_q <= {sign3_q, 8'hFF, 23'd0};
+      end else if (biased[10] || biased[9:0] == 10'd0) begin
+        result4_q <= {sign3_q, 31'd0};
+      end else begin
+        result4_q <= {sign3_q, biased[7:0], mantissa3_q};
+      end
+    end
+  end
+
+  assign out_valid = valid4_q;
+  assign result = result4_q;
+
+endmodule

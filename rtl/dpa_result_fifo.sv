@@ -1,0 +1,119 @@
+// Result FIFO and result port
+
+module dpa_result_fifo
+  import dpa_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  output logic        res_valid,
+  output logic [63:0] res_data,
+  input  logic        res_ready,
+  output logic        credit_return,
+  output logic        job_done
+);
+
+  logic [63:0] entry_data [RESULT_ENTRIES];
+  logic [RESULT_ENTRIES-1:0] entry_clk;
+  logic [3:0]  write_pointer_q;
+  logic [3:0]  read_pointer_q;
+  logic [3:0]  count_q;
+  logic        stored;
+  logic        pop;
+  logic        load_output;
+  logic        from_entry;
+  logic        write_entry;
+  logic        read_entry;
+  logic        res_valid_q;
+  logic [63:0] res_data_q;
+  logic        output_clk;
+  logic [7:0]  beat_q;
+  logic        credit_return_q;
+  logic        job_done_q;
+
+  // Pass a result straight to the port when nothing waits
+  assign stored = count_q != 4'd0;
+  assign pop = res_valid_q & res_ready;
+  assign load_output = ~res_valid_q | pop;
+  assign from_entry = load_output & stored;
+  assign read_entry = from_entry;
+  assign write_entry = in_valid & ~(load_output & ~stored);
+
+  // Write the storage entries
+  for (genvar i = 0; i < RESULT_ENTRIES; i++) begin : gen_entry
+    dpa_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write_entry & (write_pointer_q == 4'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [63:0] data_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      data_q <= in_data;
+    end
+
+    assign entry_data[i] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= 4'd0;
+      read_pointer_q <= 4'd0;
+      count_q <= 4'd0;
+    end else begin
+      if (write_entry) begin
+        write_pointer_q <= (write_pointer_q == 4'(RESULT_ENTRIES - 1)) ? 4'd0 : write_pointer_q + 4'd1;
+      end
+      if (read_entry) begin
+        read_pointer_q <= (read_pointer_q == 4'(RESULT_ENTRIES - 1)) ? 4'd0 : read_pointer_q + 4'd1;
+      end
+      count_q <= count_q + {3'd0, write_entry} - {3'd0, read_entry};
+    end
+  end
+
+  // Register the result port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_valid_q <= 1'b0;
+    end else if (load_output) begin
+      res_valid_q <= stored | in_valid;
+    end
+  end
+
+  dpa_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load_output & (stored | in_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    res_data_q <= stored ? entry_data[read_pointer_q] : in_data;
+  end
+
+  assign res_valid = res_valid_q;
+  assign res_data = res_data_q;
+
+  // Return a credit and count beats of the job
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_q <= 8'd0;
+      credit_return_q <= 1'b0;
+      job_done_q <= 1'b0;
+    end else begin
+      credit_return_q <= pop;
+      job_done_q <= pop & (beat_q == 8'd255);
+      if (pop) begin
+        beat_q <= beat_q + 8'd1;
+      end
+    end
+  end
+
+  assign credit_return = credit_return_q;
+  assign job_done = job_done_q;
+
+endmodule
