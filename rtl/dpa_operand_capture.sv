@@ -22,6 +22,7 @@ module dpa_operand_capture
   logic                 ready_delay2_q;
   logic                 transfer;
   logic [15:0]          remaining_q;
+  logic                 counted_q;
   logic                 last_beat;
   logic [1:0]           ahead_q;
   logic                 w0_valid_q;
@@ -38,7 +39,8 @@ module dpa_operand_capture
   // Apply the transfer rule with the ready history
   assign transfer = op_valid & (ready_q | ready_delay1_q | ready_delay2_q);
   assign window_closed = ~(ready_q | ready_delay1_q | ready_delay2_q);
-  assign last_beat = remaining_q == 16'd1;
+  // Judge the last beat from registers alone, because op_valid arrives late
+  assign last_beat = counted_q ? (remaining_q == 16'd2) : (remaining_q == 16'd1);
 
   // Drop ready right after the job's last beat
   always_ff @(posedge clk) begin
@@ -70,11 +72,19 @@ module dpa_operand_capture
     end
   end
 
-  // Count beats still to take while ready is high
+  // Count beats still to take while ready is high, one cycle behind the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counted_q <= 1'b0;
+    end else begin
+      counted_q <= transfer & ready_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (job_start) begin
       remaining_q <= job_beats - {14'd0, ahead_q};
-    end else if (transfer && ready_q) begin
+    end else if (counted_q) begin
       remaining_q <= remaining_q - 16'd1;
     end
   end

@@ -24,6 +24,6 @@ package dpa_pkg;
   localparam int SCAN_CHAINS = TILES + 4;
 
   // Result FIFO entries behind the result port
-  localparam int RESULT_ENTRIES = 12;
+  localparam int RESULT_ENTRIES = 14;
 
 endpackage
