@@ -281,6 +281,7 @@ class Trace:
         self.row_write = {}
         self.job_result = None
         self.final_loads = []
+        self.reset_delays = (0,)
 
     def idle_pins(self):
         generator = self.generator
@@ -380,16 +381,17 @@ class Trace:
             start = self.earliest(operations)
         return self.drain(start, operations, final)
 
-    # Run two tile models that differ in reset latency, keep what both agree on
+    # Run the tile model, or several that differ in reset latency, and keep what all agree on
     def expected(self):
-        models = [m.TileModel(0), m.TileModel(1)]
+        models = [m.TileModel(delay) for delay in self.reset_delays]
         lines = []
         for pins in self.cycles:
             outputs = [model.step(pins) for model in models]
             known = []
             for half in range(2):
                 value = outputs[0][half]
-                known.append(value if value is not None and value == outputs[1][half] else None)
+                agreed = all(output[half] == value for output in outputs)
+                known.append(value if agreed else None)
             lines.append(known)
         return lines
 
@@ -575,6 +577,18 @@ def tile_reset():
         trace.load_drain()
         trace.idle(2)
 
+    # Reset with the beats of every row at every stage in flight
+    for phase in range(8):
+        a_blocks, b_fields = tile_operands(generator, 2)
+        trace.comment("job N=2, reset at beat %d" % (16 + phase))
+        beats = trace.job(a_blocks, b_fields, phase % 4)
+        del trace.cycles[beats[16 + phase]:]
+        trace.reset(8)
+        trace.load_drain(len(trace.cycles), final=False)
+        trace.comment("restart from beat 0")
+        trace.job(a_blocks, b_fields, phase % 4)
+        trace.load_drain()
+
     # Reset during a stall with beats in flight
     a_blocks, b_fields = tile_operands(generator, 3)
     trace.comment("reset during a stall")
@@ -592,6 +606,67 @@ def tile_reset():
     trace.job(a_blocks, b_fields, 3)
     trace.chain_drain()
     trace.write("reset")
+
+
+def tiny_elements(generator):
+    elements = [generator.choice([0x0, 0x8]) for _ in range(m.ELEMENTS)]
+    for _ in range(generator.randrange(1, 3)):
+        elements[generator.randrange(m.ELEMENTS)] = generator.choice([0x1, 0x2, 0x3, 0x9, 0xA, 0xB])
+    return elements
+
+
+def wide_scale(generator):
+    return generator.randrange(0, 0x7F) | (generator.getrandbits(1) << 7)
+
+
+def small_scale(generator):
+    if generator.random() < 0.5:
+        return generator.randrange(1, 8) | (generator.getrandbits(1) << 7)
+    return wide_scale(generator)
+
+
+def negate_block(block):
+    elements, scale = m.block_fields(block)
+    return m.make_block([element ^ 8 for element in elements], scale)
+
+
+# Jobs whose sums cancel to every depth, and blocks with few significant bits
+def tile_cancel():
+    generator = random.Random(2007)
+    trace = Trace(generator)
+    trace.comment("reset")
+    trace.reset(10)
+    for job in range(30):
+        pattern = job % 3
+        b_columns = [[random_block(generator, generator.choice([wide_scale, small_scale])) for _ in range(m.COLUMNS)] for _ in range(4)]
+        b_columns[2] = list(b_columns[0])
+        a_blocks = [[None] * m.ROWS for _ in range(4)]
+        for row in range(m.ROWS):
+            large = random_block(generator, normal_scale)
+            if pattern == 0:
+                middle = random_block(generator, small_scale, generator.choice([random_elements, tiny_elements]))
+                a_blocks[0][row] = large
+                a_blocks[1][row] = middle
+                a_blocks[2][row] = negate_block(large)
+            elif pattern == 1:
+                elements, scale = m.block_fields(negate_block(large))
+                index = generator.randrange(m.ELEMENTS)
+                elements[index] = generator.randrange(16)
+                a_blocks[0][row] = large
+                a_blocks[1][row] = m.make_block(elements, scale)
+                a_blocks[2][row] = random_block(generator, small_scale, tiny_elements)
+            else:
+                a_blocks[0][row] = random_block(generator, small_scale, tiny_elements)
+                a_blocks[1][row] = random_block(generator, small_scale, tiny_elements)
+                a_blocks[2][row] = random_block(generator, wide_scale)
+            a_blocks[3][row] = random_block(generator, small_scale, tiny_elements)
+        if pattern == 1:
+            b_columns[1] = list(b_columns[0])
+        b_fields = [pack_tile_b(columns) for columns in b_columns]
+        trace.comment("cancellation job %d, pattern %d" % (job, pattern))
+        trace.job(a_blocks, b_fields, job % 4)
+        trace.load_drain()
+    trace.write("cancel")
 
 
 def tile_back_to_back():
@@ -648,6 +723,7 @@ def write_tile_cases():
     tile_drain()
     tile_reset()
     tile_back_to_back()
+    tile_cancel()
     tile_random("random_1", 2101)
     tile_random("random_2", 2102)
 

@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_JOBS ?= 2
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpa_tile.json"))["files"]))')
-TILE_TESTS := workload stalls special drain reset back_to_back random_1 random_2
+TILE_TESTS := workload stalls special drain reset back_to_back cancel random_1 random_2
 TILE_BENCH := $(BENCH_DIR)/tile/Vdpa_tile_tb
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(BENCH_JOBS)
 
