@@ -636,9 +636,17 @@ def tile_cancel():
     trace = Trace(generator)
     trace.comment("reset")
     trace.reset(10)
-    for job in range(30):
-        pattern = job % 3
+    for job in range(40):
+        pattern = job % 4
         b_columns = [[random_block(generator, generator.choice([wide_scale, small_scale])) for _ in range(m.COLUMNS)] for _ in range(4)]
+
+        # Pattern 3: one small element in B, so that block sums have one to five significant bits
+        if pattern == 3:
+            for chunk in range(4):
+                for column in range(m.COLUMNS):
+                    elements = [0] * m.ELEMENTS
+                    elements[0] = generator.choice([0x1, 0x9, 0x2, 0x3, 0xB])
+                    b_columns[chunk][column] = m.make_block(elements, generator.choice([0x01, 0x81, 0x02, 0x03, 0x08, 0x38]))
         b_columns[2] = list(b_columns[0])
         a_blocks = [[None] * m.ROWS for _ in range(4)]
         for row in range(m.ROWS):
@@ -655,6 +663,12 @@ def tile_cancel():
                 a_blocks[0][row] = large
                 a_blocks[1][row] = m.make_block(elements, scale)
                 a_blocks[2][row] = random_block(generator, small_scale, tiny_elements)
+            elif pattern == 3:
+                for chunk in range(3):
+                    elements = random_elements(generator)
+                    elements[0] = generator.choice([0x1, 0x9, 0x2, 0xA, 0x3])
+                    scale = generator.choice([0x01, 0x81, 0x02, 0x07, 0x08, 0x40, 0x5F, 0x7E])
+                    a_blocks[chunk][row] = m.make_block(elements, scale)
             else:
                 a_blocks[0][row] = random_block(generator, small_scale, tiny_elements)
                 a_blocks[1][row] = random_block(generator, small_scale, tiny_elements)
