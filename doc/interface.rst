@@ -115,9 +115,15 @@ the drain register holds its value.
 A valid A beat with ``a_row`` = 0 first copies the B shadow register into the
 B active register, and the beat then uses the new active value. Every valid A
 beat multiplies its A micro-block with the active B micro-block of each column
-and adds the scaled block sum to accumulator ``a_row`` of that column. The
-accumulator is written 8 cycles after the beat is sampled at the tile's pins
-(T0 to T7 in the specification's stage table). A ``b_load`` beat and an A beat
+and adds the scaled block sum to accumulator ``a_row`` of that column. A beat
+sampled at the tile's pins at edge e writes its accumulator at edge e + 7, and
+a ``drain_load`` sampled at edge e + 8 or later reads the new value. Two valid
+A beats for the same row must be at least 8 cycles apart, which the beat
+order gives.
+
+``rst_n`` sampled low at an edge clears the valid bit of every stage, so no
+beat in flight writes an accumulator after that edge. The A, B and drain
+registers and the accumulators have no reset. A ``b_load`` beat and an A beat
 can arrive together, and then the shadow register loads ``b_data`` and the
 active register loads the old shadow value at the same edge.
 
