@@ -205,6 +205,9 @@ APB registers
 Every register is 32 bits wide. Addresses are byte addresses. Every access
 takes exactly two ``pclk`` cycles: a setup cycle and one access cycle in which
 ``apb_pready`` is high. A write takes effect at the end of its setup cycle.
+Any cycle in which ``apb_psel`` is high and ``apb_pready`` is low is taken as a
+setup cycle, so the block does not look at ``apb_penable``. A master that keeps
+``apb_psel`` high after an access starts the next access.
 
 ========= ======= ====== ============ ===========================================
 Address   Name    Access Reset        Content
@@ -301,7 +304,8 @@ CORE_RESET is high for a short time. The operand source must restart at beat 0
 of a job before software writes START again, because any beats of the aborted
 job that the source still holds would otherwise be taken as the new job's
 first beats. A START written while CORE_RESET is set is refused with
-``apb_pslverr``.
+``apb_pslverr``. A job whose last result beat is transferred within a few
+cycles of ``rst_n`` falling may or may not be counted in JOBS.
 
 After ``presetn`` alone, the core finishes its running and waiting jobs with
 the descriptors it has already taken, and returns their results. A START whose
