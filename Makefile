@@ -9,3 +9,13 @@ all: tile-place top-place
 include tb/bench.mk
 include flow/tile.mk
 include flow/top.mk
+
+# Hold the placed tile to its floorplan and scan targets
+.PHONY: tile-targets ci
+tile-targets: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
+	CHECK_LEVEL=dpa_tile CHECK_ODB=$< CHECK_CONFIG=flow/tile/config.mk \
+		openroad -exit -no_init scripts/check_targets.tcl
+
+# Run the continuous integration steps
+ci:
+	bash scripts/ci.sh

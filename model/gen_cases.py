@@ -743,6 +743,11 @@ def write_tile_cases():
 
 
 if __name__ == "__main__":
+    # Write to another folder for a comparison with the committed cases
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = os.path.abspath(sys.argv[2])
+    elif len(sys.argv) != 1:
+        sys.exit("usage: gen_cases.py [--out FOLDER]")
     os.makedirs(CASES, exist_ok=True)
     write_top_cases()
     write_tile_cases()
