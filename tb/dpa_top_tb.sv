@@ -1,0 +1,1496 @@
+// Lovebug-DPA top-level testbench
+
+`timescale 1ns/1ps
+
+module dpa_top_tb;
+
+  // Shapes
+  localparam int BEAT_BITS = 648;
+  localparam int RESULT_BEATS = 256;
+  localparam int CASES = 10;
+  localparam int BEAT_SLOTS = 2056;
+  localparam int JOB_CYCLE_BOUND = 2360;
+  localparam int ERROR_LIMIT = 20;
+
+  // Case numbers
+  localparam int CASE_WORKLOAD = 0;
+  localparam int CASE_SMALL_A = 1;
+  localparam int CASE_SMALL_B = 2;
+  localparam int CASE_SMALL_C = 3;
+  localparam int CASE_SPECIAL = 4;
+  localparam int CASE_FLUSH = 5;
+  localparam int CASE_OVERFLOW = 6;
+  localparam int CASE_SCALE_NAN = 7;
+  localparam int CASE_SCALE_INF = 8;
+  localparam int CASE_SCALE_ZERO = 9;
+
+  // Register addresses
+  localparam logic [7:0] ADDR_CONTROL = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_K = 8'h08;
+  localparam logic [7:0] ADDR_SCALE = 8'h0C;
+  localparam logic [7:0] ADDR_JOBS = 8'h10;
+  localparam logic [7:0] ADDR_ID = 8'h14;
+
+  // Status bits
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_PENDING = 32'h2;
+  localparam logic [31:0] STATUS_ABORTED = 32'h4;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h8;
+
+  // Register constants
+  localparam logic [31:0] SCALE_RESET = 32'h3F80_0000;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_0401;
+
+  // Sample and drive points after each clock edge
+  localparam real SAMPLE_DELAY = 0.05;
+  localparam real DRIVE_DELAY = 0.1;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // Operand port
+  logic op_valid = 1'b0;
+  logic [BEAT_BITS-1:0] op_data = '0;
+  logic op_ready;
+
+  // Result port
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready = 1'b0;
+
+  // APB port
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [7:0] apb_paddr = 8'h00;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // Scan port, held in functional mode
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'h0;
+  logic [19:0] scan_out;
+
+  dpa_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .op_valid    (op_valid),
+    .op_data     (op_data),
+    .op_ready    (op_ready),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_ready   (res_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run control
+  string test_name = "workload";
+  int seed = 1;
+  bit setup_done = 1'b0;
+  int errors = 0;
+  real watchdog_ns = 50000.0;
+
+  // Report a mismatch and stop after too many
+  function automatic void report(string message);
+    errors = errors + 1;
+    $display("%t  MISMATCH  %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("%t  stopping after %0d mismatches", $realtime, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Generate random numbers from the run's own seed
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random_word() % 1000) / 1000.0;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] random_beat();
+    logic [671:0] bits;
+    for (int word = 0; word < 21; word++) begin
+      bits[32*word +: 32] = random_word();
+    end
+    return bits[BEAT_BITS-1:0];
+  endfunction
+
+  function automatic string pick(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  // Test cases
+  string case_name [0:CASES-1] = '{"workload", "small_a", "small_b", "small_c", "special",
+                                    "flush", "overflow", "scale_nan", "scale_inf", "scale_zero"};
+  logic [BEAT_BITS-1:0] operand_memory [0:CASES*BEAT_SLOTS-1];
+  logic [63:0] result_memory [0:CASES*RESULT_BEATS-1];
+  logic [31:0] descriptor_memory [0:1];
+  logic [31:0] case_k [0:CASES-1];
+  logic [31:0] case_scale [0:CASES-1];
+  int case_beats [0:CASES-1];
+
+  // Load every case and check that each file is complete
+  task automatic load_cases();
+    string path;
+    for (int index = 0; index < CASES * BEAT_SLOTS; index++) begin
+      operand_memory[index] = '1;
+    end
+    for (int index = 0; index < CASES * RESULT_BEATS; index++) begin
+      result_memory[index] = '1;
+    end
+    for (int id = 0; id < CASES; id++) begin
+      descriptor_memory[0] = '1;
+      descriptor_memory[1] = '1;
+      path = {"tests/cases/", case_name[id], "_desc.hex"};
+      $readmemh(path, descriptor_memory);
+      case_k[id] = descriptor_memory[0];
+      case_scale[id] = descriptor_memory[1];
+      case_beats[id] = 8 * (int'(case_k[id][15:4]) + 1);
+      if (case_k[id] == '1 || case_k[id] == 0 || case_k[id][3:0] != 0 || case_k[id][31:16] != 0) begin
+        report($sformatf("case %s: descriptor missing or K %h not a multiple of 16 below 65,536", case_name[id], case_k[id]));
+        case_beats[id] = 16;
+        continue;
+      end
+      if (case_beats[id] > BEAT_SLOTS) begin
+        report($sformatf("case %s: %0d beats do not fit the bench", case_name[id], case_beats[id]));
+        case_beats[id] = 16;
+        continue;
+      end
+      path = {"tests/cases/", case_name[id], "_ops.hex"};
+      $readmemh(path, operand_memory, id * BEAT_SLOTS);
+      if (operand_memory[id * BEAT_SLOTS + case_beats[id] - 1] == '1) begin
+        report($sformatf("case %s: operand file missing or shorter than %0d beats", case_name[id], case_beats[id]));
+      end
+      if (case_beats[id] < BEAT_SLOTS && operand_memory[id * BEAT_SLOTS + case_beats[id]] != '1) begin
+        report($sformatf("case %s: operand file longer than %0d beats", case_name[id], case_beats[id]));
+      end
+      path = {"tests/cases/", case_name[id], "_res.hex"};
+      $readmemh(path, result_memory, id * RESULT_BEATS);
+      for (int beat = 0; beat < RESULT_BEATS; beat++) begin
+        if (result_memory[id * RESULT_BEATS + beat] == '1) begin
+          report($sformatf("case %s: result file missing or short at beat %0d", case_name[id], beat));
+          break;
+        end
+      end
+      $display("%t  loaded case %s: K %0d, SCALE %h, %0d beats", $realtime, case_name[id], case_k[id], case_scale[id], case_beats[id]);
+    end
+  endtask
+
+  // Clock generators
+  real clk_period = 1.0;
+  real pclk_period = 4.0;
+  real pclk_phase = 1.37;
+  real pclk_stretch = 0.0;
+  real pclk_rise_time = 0.0;
+
+  initial begin : clk_generator
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.0;
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : pclk_generator
+    wait (setup_done);
+    #(pclk_phase);
+    forever begin
+      pclk = 1'b1;
+      pclk_rise_time = $realtime;
+      #(pclk_period / 2.0);
+      pclk = 1'b0;
+      #(pclk_period / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
+    end
+  end
+
+  // Count edges and reset samples
+  int unsigned clk_edges = 0;
+  int unsigned pclk_edges = 0;
+  int core_reset_low_edges = 0;
+  int apb_reset_low_edges = 0;
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+    if (!rst_n) begin
+      core_reset_low_edges <= core_reset_low_edges + 1;
+    end else begin
+      core_reset_low_edges <= 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges <= pclk_edges + 1;
+    if (!presetn) begin
+      apb_reset_low_edges <= apb_reset_low_edges + 1;
+    end else begin
+      apb_reset_low_edges <= 0;
+    end
+  end
+
+  // Operand source state
+  int source_jobs [$];
+  int source_beat = 0;
+  int source_stall = 0;
+  int source_gap = 0;
+  int source_serial = 0;
+  bit source_armed = 1'b0;
+  bit source_stall_mode = 1'b0;
+  bit source_garbage = 1'b0;
+  bit source_enabled = 1'b1;
+  int source_gap_cycles = 0;
+  bit operand_transfer = 1'b0;
+  bit ready_at_transfer = 1'b0;
+  bit ready_now = 1'b0;
+  bit ready_last = 1'b0;
+  bit ready_before = 1'b0;
+  longint first_operand_cycle = -1;
+  longint last_operand_cycle = -1;
+  int window_transfers = 0;
+  int operand_transfers = 0;
+  int jobs_started = 0;
+  int jobs_fed = 0;
+  int idle_ready_cycles = 0;
+  bit core_reset_seen = 1'b0;
+  int stall_phase = 0;
+
+  // Result sink state
+  int sink_jobs [$];
+  int sink_beat = 0;
+  int sink_stall = 0;
+  int sink_serial = 0;
+  bit sink_armed = 1'b0;
+  bit sink_stall_mode = 1'b0;
+  int sink_random_percent = 0;
+  bit result_transfer = 1'b0;
+  logic [63:0] transfer_data;
+  bit held_valid = 1'b0;
+  logic [63:0] held_data;
+  longint last_result_cycle = -1;
+  int jobs_completed = 0;
+  real completion_times [$];
+  int after_reset_jobs [$];
+  int results_checked = 0;
+  int operand_stall_cycles = 0;
+  int result_stall_cycles = 0;
+
+  // Stall every operand beat, and every other result beat of a job in turn
+  function automatic int operand_stall_length(int serial, int position);
+    return ((position + serial + stall_phase) % 20) + 1;
+  endfunction
+
+  function automatic int result_stall_length(int serial, int position);
+    if ((position + serial) % 2 != 0) begin
+      return 0;
+    end
+    return ((position / 2 + 7 * serial + stall_phase) % 20) + 1;
+  endfunction
+
+  function automatic void queue_job(int id);
+    source_jobs.push_back(id);
+    sink_jobs.push_back(id);
+  endfunction
+
+  // Account for the operand beat transferred at the last edge
+  function automatic void finish_operand_transfer();
+    if (!operand_transfer) begin
+      return;
+    end
+    operand_transfer = 1'b0;
+    operand_transfers = operand_transfers + 1;
+    if (first_operand_cycle < 0) begin
+      first_operand_cycle = longint'(clk_edges);
+    end
+    if (!ready_at_transfer) begin
+      window_transfers = window_transfers + 1;
+    end
+    source_beat = source_beat + 1;
+    source_armed = 1'b0;
+    if (source_beat == case_beats[source_jobs[0]]) begin
+      void'(source_jobs.pop_front());
+      source_beat = 0;
+      source_serial = source_serial + 1;
+      jobs_fed = jobs_fed + 1;
+      last_operand_cycle = longint'(clk_edges);
+      source_gap = source_gap_cycles;
+    end
+  endfunction
+
+  // Check the result beat transferred at the last edge
+  function automatic void finish_result_transfer();
+    int id;
+    logic [63:0] expected;
+    if (!result_transfer) begin
+      return;
+    end
+    result_transfer = 1'b0;
+    sink_armed = 1'b0;
+    if (sink_jobs.size() == 0) begin
+      report($sformatf("result beat %h transferred while no job was expected", transfer_data));
+      return;
+    end
+    id = sink_jobs[0];
+    expected = result_memory[id * RESULT_BEATS + sink_beat];
+    results_checked = results_checked + 1;
+    if (transfer_data !== expected) begin
+      report($sformatf("job %0d (%s) result beat %0d (y %0d, q %0d, x %0d): got %h, expected %h",
+                       sink_serial, case_name[id], sink_beat, sink_beat / 64, (sink_beat / 4) % 16,
+                       3 - sink_beat % 4, transfer_data, expected));
+    end
+    sink_beat = sink_beat + 1;
+    last_result_cycle = longint'(clk_edges);
+    if (sink_beat == RESULT_BEATS) begin
+      void'(sink_jobs.pop_front());
+      sink_beat = 0;
+      sink_serial = sink_serial + 1;
+      jobs_completed = jobs_completed + 1;
+      completion_times.push_back($realtime);
+      $display("%t  job %0d (%s) complete in cycle %0d, %0d results checked", $realtime, sink_serial - 1,
+               case_name[id], clk_edges, results_checked);
+    end
+  endfunction
+
+  // Drop the core's jobs once the core reset has taken hold
+  function automatic void flush_core_side();
+    $display("%t  core reset: %0d operand jobs and %0d result jobs dropped", $realtime, source_jobs.size(), sink_jobs.size());
+    source_jobs.delete();
+    source_beat = 0;
+    source_armed = 1'b0;
+    source_stall = 0;
+    source_gap = 0;
+    sink_jobs.delete();
+    sink_beat = 0;
+    sink_armed = 1'b0;
+    sink_stall = 0;
+    jobs_started = 0;
+    jobs_fed = 0;
+    ready_now = 1'b0;
+    ready_last = 1'b0;
+    ready_before = 1'b0;
+    held_valid = 1'b0;
+    foreach (after_reset_jobs[index]) begin
+      queue_job(after_reset_jobs[index]);
+    end
+    after_reset_jobs.delete();
+  endfunction
+
+  // Check the core outputs of the new cycle
+  function automatic void check_core_outputs();
+    if (core_reset_low_edges >= 3) begin
+      if (op_ready) begin
+        report("op_ready high while rst_n is low");
+      end
+      if (res_valid) begin
+        report("res_valid high while rst_n is low");
+      end
+      if (core_reset_low_edges == 3) begin
+        core_reset_seen = 1'b1;
+        flush_core_side();
+      end
+    end
+    if (op_ready && jobs_started <= jobs_fed && core_reset_low_edges == 0) begin
+      idle_ready_cycles = idle_ready_cycles + 1;
+    end else begin
+      idle_ready_cycles = 0;
+    end
+    if (idle_ready_cycles == 3) begin
+      report("op_ready high for 3 cycles while no started job waits for beats");
+    end
+  endfunction
+
+  // Drive op_valid and op_data for the new cycle
+  function automatic void drive_source();
+    bit window;
+    bit have;
+    bit offer;
+    ready_before = ready_last;
+    ready_last = ready_now;
+    ready_now = op_ready;
+    window = ready_now || ready_last || ready_before;
+    have = source_enabled && source_jobs.size() != 0;
+    offer = 1'b0;
+    if (have && !source_armed) begin
+      source_stall = source_stall_mode ? operand_stall_length(source_serial, source_beat) : 0;
+      source_armed = 1'b1;
+    end
+    if (have) begin
+      if (source_gap > 0) begin
+        source_gap = source_gap - 1;
+      end else if (source_stall > 0) begin
+        if (ready_now) begin
+          source_stall = source_stall - 1;
+          operand_stall_cycles = operand_stall_cycles + 1;
+        end
+      end else begin
+        offer = 1'b1;
+      end
+    end
+
+    // Offer random data with op_valid high only where the rule says it is ignored
+    if (offer && !(source_garbage && !window && (random_word() & 1) != 0)) begin
+      op_valid = 1'b1;
+      op_data = operand_memory[source_jobs[0] * BEAT_SLOTS + source_beat];
+      operand_transfer = window;
+      ready_at_transfer = ready_now;
+    end else begin
+      op_valid = source_garbage && !window;
+      op_data = random_beat();
+      operand_transfer = 1'b0;
+    end
+  endfunction
+
+  // Drive res_ready for the new cycle and check a held beat
+  function automatic void drive_sink();
+    bit ready;
+    if (held_valid && core_reset_low_edges == 0) begin
+      if (!res_valid) begin
+        report("res_valid fell while res_ready was low");
+      end else if (res_data !== held_data) begin
+        report($sformatf("res_data changed from %h to %h while res_ready was low", held_data, res_data));
+      end
+    end
+    if (sink_jobs.size() != 0 && !sink_armed) begin
+      sink_stall = sink_stall_mode ? result_stall_length(sink_serial, sink_beat) : 0;
+      sink_armed = 1'b1;
+    end
+    ready = 1'b1;
+    if (sink_stall > 0 && res_valid) begin
+      ready = 1'b0;
+      sink_stall = sink_stall - 1;
+    end else if (sink_random_percent > 0 && random_range(0, 99) < sink_random_percent) begin
+      ready = 1'b0;
+    end
+    res_ready = ready;
+
+    // Judge the result port only once the core reset has acted
+    result_transfer = res_valid && ready && core_reset_seen;
+    transfer_data = res_data;
+    held_valid = res_valid && !ready && core_reset_seen;
+    held_data = res_data;
+    if (held_valid) begin
+      result_stall_cycles = result_stall_cycles + 1;
+    end
+  endfunction
+
+  // Run the core-side ports
+  initial begin : core_ports
+    wait (setup_done);
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      finish_operand_transfer();
+      finish_result_transfer();
+      check_core_outputs();
+      drive_source();
+      drive_sink();
+    end
+  end
+
+  // Check apb_pready against the APB handshake and presetn
+  bit pready_last = 1'b0;
+  bit apb_reset_seen = 1'b0;
+
+  initial begin : apb_monitor
+    wait (setup_done);
+    forever begin
+      @(posedge pclk);
+      #(SAMPLE_DELAY);
+      if (apb_reset_low_edges >= 3) begin
+        apb_reset_seen = 1'b1;
+      end
+      if (!apb_reset_seen) begin
+        continue;
+      end
+      if (apb_pready && apb_reset_low_edges >= 3) begin
+        report("apb_pready high while presetn is low");
+      end
+      if (apb_pready && !apb_psel) begin
+        report("apb_pready high after a cycle without apb_psel");
+      end
+      if (apb_pready && pready_last) begin
+        report("apb_pready high in two cycles in a row");
+      end
+      pready_last = apb_pready;
+    end
+  end
+
+  // Wait a number of pclk cycles, ending at the drive point
+  task automatic pclk_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  // Run one APB access from the drive point after a pclk edge
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] write_data,
+                            input int wait_limit, output logic [31:0] read_data, output bit error,
+                            output int waits);
+    if (apb_pready && apb_reset_low_edges == 0) begin
+      report($sformatf("apb_pready high in the setup cycle of an access to %02h", address));
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (!apb_pready && waits < wait_limit) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      waits = waits + 1;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (!apb_pready) begin
+      report($sformatf("no apb_pready for the access to %02h", address));
+      error = 1'b1;
+    end else if (write && address[7:2] == 0 && write_data[0] && !error) begin
+      jobs_started = jobs_started + 1;
+    end
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 8'(random_word());
+    apb_pwdata = random_word();
+    if (apb_pready && apb_reset_low_edges == 0) begin
+      report($sformatf("apb_pready still high after the access to %02h", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [7:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, random_word(), 4, data, error, waits);
+    if (waits != 0) begin
+      report($sformatf("read of %02h took %0d cycles more than two", address, waits));
+    end
+    if (error) begin
+      report($sformatf("read of %02h ended with apb_pslverr", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [7:0] address, input logic [31:0] data);
+    bit error;
+    int waits;
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, 4, unused, error, waits);
+    if (waits != 0) begin
+      report($sformatf("write of %h to %02h took %0d cycles more than two", data, address, waits));
+    end
+    if (error) begin
+      report($sformatf("write of %h to %02h ended with apb_pslverr", data, address));
+    end
+  endtask
+
+  task automatic write_refused(input logic [7:0] address, input logic [31:0] data, input string reason);
+    bit error;
+    int waits;
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, 4, unused, error, waits);
+    if (waits != 0) begin
+      report($sformatf("write of %h to %02h took %0d cycles more than two", data, address, waits));
+    end
+    if (!error) begin
+      report($sformatf("write of %h to %02h (%s) was not refused", data, address, reason));
+    end
+  endtask
+
+  task automatic read_check(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) begin
+      report($sformatf("%s: read %h from %02h, expected %h", what, data, address, expected));
+    end
+  endtask
+
+  // Write a job's descriptor and START it
+  task automatic program_job(int id);
+    apb_write(ADDR_K, case_k[id]);
+    apb_write(ADDR_SCALE, case_scale[id]);
+  endtask
+
+  task automatic start_job(int id);
+    program_job(id);
+    apb_write(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // Poll STATUS until PENDING is clear
+  task automatic wait_pending_clear();
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads = reads + 1;
+    end while ((status & STATUS_PENDING) != 0 && reads < 20000);
+    if ((status & STATUS_PENDING) != 0) begin
+      report("PENDING did not clear");
+    end
+  endtask
+
+  // Poll STATUS until CORE_RESET is clear
+  task automatic wait_core_reset_clear();
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads = reads + 1;
+    end while ((status & STATUS_CORE_RESET) != 0 && reads < 100);
+    if ((status & STATUS_CORE_RESET) != 0) begin
+      report("CORE_RESET did not clear");
+    end
+  endtask
+
+  // Wait until every queued job has been fed and drained
+  task automatic wait_jobs_done(real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while ((sink_jobs.size() != 0 || source_jobs.size() != 0) && $realtime < deadline) begin
+      pclk_wait(1);
+    end
+    if (sink_jobs.size() != 0 || source_jobs.size() != 0) begin
+      report($sformatf("jobs not done after %0.0f ns: %0d to feed (at beat %0d), %0d to drain (at result %0d)",
+                       limit_ns, source_jobs.size(), source_beat, sink_jobs.size(), sink_beat));
+    end
+  endtask
+
+  // Check JOBS against the jobs completed since presetn last rose
+  real apb_reset_fall_time = -1.0;
+  real apb_reset_rise_time = -1.0;
+  int unsigned apb_rise_edge = 0;
+  real core_reset_fall_time = -1.0;
+  real core_reset_rise_time = -1.0;
+  bit core_reset_active = 1'b0;
+  bit core_reset_in_flight = 1'b0;
+  real core_reset_falls [$];
+  int apb_reset_pulses = 0;
+
+  task automatic check_jobs_register();
+    logic [31:0] jobs;
+    int certain;
+    int uncertain;
+    bit near_core_reset;
+    certain = 0;
+    uncertain = 0;
+    foreach (completion_times[index]) begin
+      near_core_reset = 1'b0;
+      foreach (core_reset_falls[fall]) begin
+        if (completion_times[index] > core_reset_falls[fall] - 2.0 && completion_times[index] < core_reset_falls[fall] + 8.0) begin
+          near_core_reset = 1'b1;
+        end
+      end
+      if (completion_times[index] > $realtime - 20.0 || near_core_reset) begin
+        uncertain = uncertain + 1;
+      end else if (completion_times[index] > apb_reset_rise_time + 16.0) begin
+        certain = certain + 1;
+      end else if (completion_times[index] > apb_reset_fall_time - 16.0) begin
+        uncertain = uncertain + 1;
+      end
+    end
+    apb_read(ADDR_JOBS, jobs);
+    if (jobs < certain || jobs > certain + uncertain) begin
+      report($sformatf("JOBS reads %0d, expected %0d completed jobs%s", jobs, certain,
+                       pick(uncertain != 0, $sformatf(" (plus up to %0d that completed around a reset or just now)", uncertain), "")));
+    end
+  endtask
+
+  // Check that the array is idle and JOBS is right
+  task automatic check_quiet(input logic [31:0] expected_status);
+    pclk_wait(4);
+    read_check(ADDR_STATUS, expected_status, "STATUS after the last result");
+    check_jobs_register();
+  endtask
+
+  // Queue jobs, START each as soon as PENDING is clear, and drain them
+  task automatic run_jobs(input int list [$], input real limit_ns);
+    foreach (list[index]) begin
+      queue_job(list[index]);
+    end
+    foreach (list[index]) begin
+      wait_pending_clear();
+      start_job(list[index]);
+      $display("%t  started %s", $realtime, case_name[list[index]]);
+    end
+    wait_jobs_done(limit_ns);
+    check_quiet(32'h0);
+  endtask
+
+  // Pulse rst_n from the drive point after a clk edge, at a random phase
+  task automatic pulse_core_reset(int length);
+    #((0.05 + 0.8 * random_fraction()) * clk_period);
+    avoid_clock_edges();
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_fall_time = $realtime;
+    core_reset_falls.push_back($realtime);
+    core_reset_in_flight = sink_jobs.size() > 1 || (sink_jobs.size() == 1 && sink_beat < RESULT_BEATS - 8);
+    $display("%t  rst_n low for %0d clk cycles", $realtime, length);
+    #(length * clk_period);
+    rst_n = 1'b1;
+    core_reset_rise_time = $realtime;
+    core_reset_active = 1'b0;
+  endtask
+
+  // Keep an asynchronous reset edge away from both clock edges
+  task automatic avoid_clock_edges();
+    real clk_offset;
+    real pclk_offset;
+    for (int tries = 0; tries < 4; tries++) begin
+      clk_offset = $realtime / clk_period - $floor($realtime / clk_period) - 0.5;
+      pclk_offset = $realtime - pclk_rise_time;
+      if ((clk_offset > -0.03 && clk_offset < 0.03) || (pclk_offset < 0.03) ||
+          (pclk_offset > pclk_period - 0.03 && pclk_offset < pclk_period + 0.03)) begin
+        #(0.07);
+      end
+    end
+  endtask
+
+  // Move pclk against clk by stretching one low phase
+  task automatic shift_pclk_phase();
+    pclk_stretch = 0.05 + 0.9 * random_fraction();
+    pclk_wait(2);
+  endtask
+
+  // Bring both resets up and wait for the core to leave reset
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    pclk_wait(10);
+    #(0.3 + 2.5 * random_fraction());
+    if ((random_word() & 1) != 0) begin
+      rst_n = 1'b1;
+      #(0.2 + 3.0 * random_fraction());
+      presetn = 1'b1;
+    end else begin
+      presetn = 1'b1;
+      #(0.2 + 3.0 * random_fraction());
+      rst_n = 1'b1;
+    end
+    apb_reset_rise_time = $realtime;
+    pclk_wait(3);
+    wait_core_reset_clear();
+    read_check(ADDR_STATUS, 32'h0, "STATUS after both resets");
+    $display("%t  resets released", $realtime);
+  endtask
+
+  // Assert presetn and run one access in the first cycles after it
+  // Bit 0 of the variant makes the access a write of K instead of a read of SCALE, and bit 1
+  // raises psel and penable while presetn is still low.
+  task automatic apb_reset_with_access(int length, int variant);
+    bit write;
+    bit early;
+    real fall;
+    logic [31:0] data;
+    write = variant[0];
+    early = variant[1];
+    #(0.2 + 3.4 * random_fraction());
+    avoid_clock_edges();
+    presetn = 1'b0;
+    fall = $realtime;
+    apb_reset_fall_time = fall;
+    $display("%t  presetn low for %0d pclk cycles, first access %s%s", $realtime, length,
+             pick(write, "writes K", "reads SCALE"), pick(early, ", already selected during the reset", ""));
+    if (early) begin
+      pclk_wait(2);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = write ? ADDR_K : ADDR_SCALE;
+      apb_pwdata = 32'h0000_0550;
+      pclk_wait(1);
+      apb_penable = 1'b1;
+    end
+    #(fall + length * pclk_period - $realtime);
+    avoid_clock_edges();
+    presetn = 1'b1;
+    apb_reset_rise_time = $realtime;
+    apb_rise_edge = pclk_edges;
+    apb_reset_pulses = apb_reset_pulses + 1;
+
+    // Begin the access in the first pclk cycle after presetn rises
+    pclk_wait(1);
+    if (!early) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = write ? ADDR_K : ADDR_SCALE;
+      apb_pwdata = 32'h0000_0550;
+    end
+    pclk_wait(1);
+    apb_penable = 1'b1;
+    if (apb_pready) begin
+      report("apb_pready high while the internal APB reset lasts");
+    end
+
+    // Expect apb_pready one cycle after the first cycle out of reset
+    pclk_wait(1);
+    if (!apb_pready) begin
+      report("apb_pready not high in the third pclk cycle after presetn rose");
+      for (int extra = 0; extra < 4 && !apb_pready; extra++) begin
+        pclk_wait(1);
+      end
+    end
+    data = apb_prdata;
+    if (apb_pslverr) begin
+      report("first access after presetn ended with apb_pslverr");
+    end
+    if (!write && data !== SCALE_RESET) begin
+      report($sformatf("first read after presetn returned %h, expected SCALE's reset value %h", data, SCALE_RESET));
+    end
+    pclk_wait(1);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Check the APB registers after presetn alone
+  task automatic check_registers_after_apb_reset(bit k_written);
+    logic [31:0] status;
+    read_check(ADDR_K, k_written ? 32'h0000_0550 : 32'h0, "K after presetn");
+    read_check(ADDR_SCALE, SCALE_RESET, "SCALE after presetn");
+    read_check(ADDR_CONTROL, 32'h0, "CONTROL after presetn");
+    read_check(ADDR_ID, ID_VALUE, "ID after presetn");
+    apb_read(ADDR_STATUS, status);
+    if ((status & ~STATUS_BUSY) != 0) begin
+      report($sformatf("STATUS reads %h after presetn, expected only BUSY at most", status));
+    end
+    check_jobs_register();
+  endtask
+
+  // Run the sustained workload with op_valid and res_ready held high
+  task automatic test_workload();
+    longint job_cycles;
+    longint operand_span;
+    start_up();
+    queue_job(CASE_WORKLOAD);
+    start_job(CASE_WORKLOAD);
+    $display("%t  started workload", $realtime);
+    wait_jobs_done(20000.0);
+    job_cycles = last_result_cycle - first_operand_cycle + 1;
+    operand_span = last_operand_cycle - first_operand_cycle + 1;
+    $display("%t  first beat in cycle %0d, last beat in cycle %0d, last result in cycle %0d", $realtime,
+             first_operand_cycle, last_operand_cycle, last_result_cycle);
+    $display("FIGURE job_cycles %0d", job_cycles);
+    if (job_cycles > longint'(JOB_CYCLE_BOUND)) begin
+      report($sformatf("job took %0d cycles, bound %0d", job_cycles, JOB_CYCLE_BOUND));
+    end
+    if (operand_span != longint'(case_beats[CASE_WORKLOAD])) begin
+      report($sformatf("%0d beats took %0d cycles with op_valid held high", case_beats[CASE_WORKLOAD], operand_span));
+    end
+    check_quiet(32'h0);
+  endtask
+
+  // Stall 1 to 20 cycles before every operand beat and every other result beat
+  task automatic test_stalls();
+    int list [$];
+    stall_phase = 10 * (seed - 1);
+    start_up();
+    source_stall_mode = 1'b1;
+    sink_stall_mode = 1'b1;
+    list = '{CASE_SMALL_A, CASE_SMALL_C, CASE_SMALL_A, CASE_SMALL_B, CASE_SMALL_A,
+             CASE_SMALL_C, CASE_SMALL_A, CASE_SMALL_B, CASE_SMALL_A, CASE_SMALL_C};
+    run_jobs(list, 60000.0);
+    source_stall_mode = 1'b0;
+    sink_stall_mode = 1'b0;
+  endtask
+
+  // Run the special-value cases
+  task automatic test_special();
+    int list [$];
+    start_up();
+    list = '{CASE_SPECIAL, CASE_FLUSH, CASE_OVERFLOW, CASE_SCALE_NAN, CASE_SCALE_INF, CASE_SCALE_ZERO};
+    run_jobs(list, 20000.0);
+    sink_random_percent = 30;
+    run_jobs(list, 40000.0);
+    sink_random_percent = 0;
+  endtask
+
+  // Run back-to-back jobs and the requests that meet PENDING
+  task automatic test_back_to_back();
+    int list [$];
+    logic [31:0] data;
+    start_up();
+
+    // Read STATUS in the first access after each START
+    list = '{CASE_SMALL_B, CASE_SMALL_A, CASE_SMALL_C, CASE_SMALL_A, CASE_SMALL_B};
+    foreach (list[index]) begin
+      queue_job(list[index]);
+    end
+    foreach (list[index]) begin
+      wait_pending_clear();
+      start_job(list[index]);
+      read_check(ADDR_STATUS, STATUS_BUSY | STATUS_PENDING, "STATUS in the first access after START");
+    end
+    wait_jobs_done(10000.0);
+    check_quiet(32'h0);
+
+    // Hold a job mid-stream so that a third START stays pending
+    queue_job(CASE_SMALL_A);
+    queue_job(CASE_SMALL_C);
+    queue_job(CASE_SMALL_B);
+    start_job(CASE_SMALL_A);
+    while (source_beat < 5) begin
+      pclk_wait(1);
+    end
+    source_enabled = 1'b0;
+    $display("%t  operand source held at beat %0d of small_a", $realtime, source_beat);
+    wait_pending_clear();
+    start_job(CASE_SMALL_C);
+    wait_pending_clear();
+    start_job(CASE_SMALL_B);
+    pclk_wait(20);
+    read_check(ADDR_STATUS, STATUS_BUSY | STATUS_PENDING, "STATUS with a running, a waiting and a pending job");
+
+    // Refuse descriptor writes and START while PENDING
+    write_refused(ADDR_K, 32'h0000_0020, "K while PENDING");
+    write_refused(ADDR_SCALE, 32'h4000_0000, "SCALE while PENDING");
+    write_refused(ADDR_CONTROL, 32'h1, "START while PENDING");
+    apb_write(ADDR_CONTROL, 32'h0);
+    read_check(ADDR_K, case_k[CASE_SMALL_B], "K after refused writes");
+    read_check(ADDR_SCALE, case_scale[CASE_SMALL_B], "SCALE after refused writes");
+    read_check(ADDR_STATUS, STATUS_BUSY | STATUS_PENDING, "STATUS after refused writes");
+    source_enabled = 1'b1;
+
+    // Change K and SCALE once PENDING clears, while the jobs still run
+    wait_pending_clear();
+    apb_write(ADDR_K, 32'h0000_1000);
+    apb_write(ADDR_SCALE, 32'hC040_0000);
+    read_check(ADDR_K, 32'h0000_1000, "K written while a job runs");
+    wait_jobs_done(10000.0);
+    check_quiet(32'h0);
+    read_check(ADDR_JOBS, 32'd8, "JOBS after eight jobs");
+  endtask
+
+  // Check the APB registers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] address;
+    bit error;
+    int waits;
+    start_up();
+
+    // Reset values
+    read_check(ADDR_CONTROL, 32'h0, "CONTROL reset value");
+    read_check(ADDR_STATUS, 32'h0, "STATUS reset value");
+    read_check(ADDR_K, 32'h0, "K reset value");
+    read_check(ADDR_SCALE, SCALE_RESET, "SCALE reset value");
+    read_check(ADDR_JOBS, 32'h0, "JOBS reset value");
+    read_check(ADDR_ID, ID_VALUE, "ID");
+
+    // Read and write K and SCALE
+    apb_write(ADDR_K, 32'hFFFF_FFFF);
+    read_check(ADDR_K, 32'h0000_FFF0, "K after writing all ones");
+    apb_write(ADDR_K, 32'hA5A5_A5A5);
+    read_check(ADDR_K, 32'h0000_A5A0, "K after writing A5A5A5A5");
+    apb_write(ADDR_K | 8'h03, 32'h0000_5A5F);
+    read_check(ADDR_K | 8'h02, 32'h0000_5A50, "K through an address with bits 1:0 set");
+    apb_write(ADDR_SCALE, 32'hFFFF_FFFF);
+    read_check(ADDR_SCALE, 32'hFFFF_FFFF, "SCALE after writing all ones");
+    apb_write(ADDR_SCALE, 32'h0000_0000);
+    read_check(ADDR_SCALE, 32'h0000_0000, "SCALE after writing zero");
+    apb_write(ADDR_SCALE | 8'h01, 32'h1234_5678);
+    read_check(ADDR_SCALE | 8'h03, 32'h1234_5678, "SCALE through an address with bits 1:0 set");
+
+    // Read every address
+    for (int word = 0; word < 64; word++) begin
+      address = 8'(4 * word + random_range(0, 3));
+      case (address[7:2])
+        6'h00: expected = 32'h0;
+        6'h01: expected = 32'h0;
+        6'h02: expected = 32'h0000_5A50;
+        6'h03: expected = 32'h1234_5678;
+        6'h04: expected = 32'h0;
+        6'h05: expected = ID_VALUE;
+        default: expected = 32'h0;
+      endcase
+      apb_access(1'b0, address, random_word(), 4, data, error, waits);
+      if (waits != 0) begin
+        report($sformatf("read of %02h took %0d cycles more than two", address, waits));
+      end
+      if (data !== expected) begin
+        report($sformatf("read of %02h returned %h, expected %h", address, data, expected));
+      end
+      if (error != (address[7:2] > 6'h05)) begin
+        report($sformatf("read of %02h: apb_pslverr %0d", address, error));
+      end
+    end
+
+    // Write every address that takes no write, then check nothing changed
+    write_refused(ADDR_JOBS, 32'h0000_1234, "JOBS is read-only");
+    write_refused(ADDR_ID, 32'h0000_0000, "ID is read-only");
+    for (int word = 6; word < 64; word++) begin
+      write_refused(8'(4 * word + random_range(0, 3)), random_word(), "unmapped address");
+    end
+    read_check(ADDR_JOBS, 32'h0, "JOBS after refused writes");
+    read_check(ADDR_ID, ID_VALUE, "ID after refused writes");
+    read_check(ADDR_K, 32'h0000_5A50, "K after refused writes");
+    read_check(ADDR_SCALE, 32'h1234_5678, "SCALE after refused writes");
+    read_check(ADDR_STATUS, 32'h0, "STATUS after refused writes");
+
+    // CONTROL and STATUS writes that change nothing
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    read_check(ADDR_CONTROL, 32'h0, "CONTROL after writing START low");
+    read_check(ADDR_STATUS, 32'h0, "STATUS after writing START low");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_check(ADDR_STATUS, 32'h0, "STATUS after writing all ones");
+
+    // START with K at zero
+    apb_write(ADDR_K, 32'h0000_000F);
+    read_check(ADDR_K, 32'h0, "K after writing 0000000F");
+    write_refused(ADDR_CONTROL, 32'h1, "START with K at 0");
+    read_check(ADDR_STATUS, 32'h0, "STATUS after a refused START");
+    pclk_wait(40);
+    if (op_ready) begin
+      report("op_ready high after a refused START");
+    end
+
+    // Count jobs
+    queue_job(CASE_SMALL_C);
+    start_job(CASE_SMALL_C);
+    read_check(ADDR_K, case_k[CASE_SMALL_C], "K after START");
+    read_check(ADDR_SCALE, case_scale[CASE_SMALL_C], "SCALE after START");
+    wait_jobs_done(5000.0);
+    check_quiet(32'h0);
+    read_check(ADDR_JOBS, 32'd1, "JOBS after one job");
+  endtask
+
+  // Offer beats in the two cycles after op_ready falls, and after them
+  task automatic test_window();
+    int first;
+    int second;
+    int window_count;
+    source_garbage = 1'b1;
+    start_up();
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      source_gap_cycles = iteration % 4;
+      first = (iteration % 2 == 0) ? CASE_SMALL_A : CASE_SMALL_C;
+      second = (iteration % 3 == 0) ? CASE_SMALL_A : CASE_SMALL_C;
+      window_count = window_transfers;
+      queue_job(first);
+      queue_job(second);
+      start_job(first);
+      if (iteration < 4) begin
+        wait_pending_clear();
+        start_job(second);
+      end else begin
+        while (sink_jobs.size() > 1) begin
+          pclk_wait(1);
+        end
+        pclk_wait(10);
+        start_job(second);
+      end
+      wait_jobs_done(5000.0);
+      $display("%t  %s then %s, %0d idle cycles after the last beat, START %s: %0d beats transferred in the window",
+               $realtime, case_name[first], case_name[second], source_gap_cycles,
+               pick(iteration < 4, "early", "after the drain"), window_transfers - window_count);
+    end
+    if (window_transfers == 0) begin
+      report("no beat was transferred in the cycles after op_ready fell, so the window was not exercised");
+    end
+    check_quiet(32'h0);
+    source_garbage = 1'b0;
+  endtask
+
+  // Poll STATUS through a core reset and try a START while CORE_RESET is high
+  task automatic follow_core_reset(bit expect_aborted);
+    logic [31:0] status;
+    bit seen;
+    bit refused_tested;
+    int reads;
+    seen = 1'b0;
+    refused_tested = 1'b0;
+    reads = 0;
+    while (reads < 300) begin
+      apb_read(ADDR_STATUS, status);
+      reads = reads + 1;
+      if ((status & STATUS_CORE_RESET) != 0) begin
+        seen = 1'b1;
+        if (!refused_tested && (core_reset_active || $realtime - core_reset_rise_time < 8.0)) begin
+          write_refused(ADDR_CONTROL, 32'h1, "START while CORE_RESET");
+          refused_tested = 1'b1;
+        end
+      end else if (seen && !core_reset_active) begin
+        break;
+      end
+    end
+    $display("%t  CORE_RESET %s, START %s while it was high", $realtime, pick(seen, "seen and cleared", "not seen"),
+             pick(refused_tested, "tried", "not tried"));
+    if (!seen) begin
+      report("CORE_RESET never read high after rst_n");
+    end else if ((status & STATUS_CORE_RESET) != 0) begin
+      report("CORE_RESET did not clear after rst_n");
+    end
+    pclk_wait(4);
+    if (expect_aborted) begin
+      read_check(ADDR_STATUS, STATUS_ABORTED, "STATUS after rst_n cancelled work");
+    end else begin
+      apb_read(ADDR_STATUS, status);
+      if ((status & ~STATUS_ABORTED) != 0) begin
+        report($sformatf("STATUS reads %h after rst_n, expected nothing but ABORTED", status));
+      end
+    end
+
+    // Clear ABORTED, which only a one in bit 2 does
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    if (expect_aborted) begin
+      read_check(ADDR_STATUS, STATUS_ABORTED, "STATUS after writing zero to ABORTED");
+    end
+    apb_write(ADDR_STATUS, STATUS_ABORTED);
+    read_check(ADDR_STATUS, 32'h0, "STATUS after clearing ABORTED");
+    check_jobs_register();
+  endtask
+
+  // Fork a core reset at a random cycle, optionally inside a stall
+  task automatic core_reset_after(int delay_cycles, int kind, int length);
+    repeat (delay_cycles) @(posedge clk);
+    #(DRIVE_DELAY);
+    for (int tries = 0; tries < 20000; tries++) begin
+      if (kind == 0 || (kind == 1 && source_stall > 0 && ready_now) || (kind == 2 && held_valid)) begin
+        break;
+      end
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    $display("%t  rst_n falls %s", $realtime,
+             pick(kind == 1, "during an operand stall", pick(kind == 2, "during a result stall", "at a random cycle")));
+    pulse_core_reset(length);
+  endtask
+
+  // Assert rst_n alone in mid-traffic and across the START exchange
+  task automatic test_core_reset();
+    int length;
+    int kind;
+    real offset;
+    int job;
+    start_up();
+
+    // Reset in mid-traffic with a running, a waiting and a pending job
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      shift_pclk_phase();
+      kind = iteration % 3;
+      source_stall_mode = kind == 1;
+      sink_stall_mode = kind == 2;
+      length = (iteration % 2 == 0) ? 8 : random_range(9, 24);
+      queue_job(CASE_SMALL_B);
+      queue_job(CASE_SMALL_A);
+      queue_job(CASE_SMALL_C);
+      after_reset_jobs.push_back(CASE_SMALL_C);
+      start_job(CASE_SMALL_B);
+      wait_pending_clear();
+      start_job(CASE_SMALL_A);
+      wait_pending_clear();
+      start_job(CASE_SMALL_C);
+      fork
+        core_reset_after(random_range(0, 500), kind, length);
+      join_none
+      while (!core_reset_active) begin
+        pclk_wait(1);
+      end
+      follow_core_reset(core_reset_in_flight);
+      source_stall_mode = 1'b0;
+      sink_stall_mode = 1'b0;
+
+      // Run the next job from beat 0
+      start_job(CASE_SMALL_C);
+      wait_jobs_done(5000.0);
+      check_quiet(32'h0);
+    end
+
+    // Sweep rst_n across the START exchange
+    for (int point = 0; point < 16; point++) begin
+      shift_pclk_phase();
+      job = (point % 2 == 0) ? CASE_SMALL_C : CASE_SMALL_A;
+      offset = -2.0 + 1.75 * point + 1.75 * random_fraction();
+      queue_job(job);
+      after_reset_jobs.push_back(CASE_SMALL_C);
+      program_job(job);
+      fork
+        begin
+          #(pclk_period - DRIVE_DELAY + offset);
+          avoid_clock_edges();
+          rst_n = 1'b0;
+          core_reset_active = 1'b1;
+          core_reset_fall_time = $realtime;
+          core_reset_falls.push_back($realtime);
+          #(8 * clk_period);
+          rst_n = 1'b1;
+          core_reset_rise_time = $realtime;
+          core_reset_active = 1'b0;
+        end
+      join_none
+      apb_write(ADDR_CONTROL, 32'h1);
+      $display("%t  rst_n for 8 cycles at %0.2f ns after the START of %s", $realtime, offset, case_name[job]);
+      follow_core_reset(1'b1);
+      start_job(CASE_SMALL_C);
+      wait_jobs_done(5000.0);
+      check_quiet(32'h0);
+    end
+  endtask
+
+  // Assert presetn alone in mid-traffic, with an access in the first cycles after it
+  task automatic test_apb_reset();
+    int variant;
+    int length;
+    start_up();
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      shift_pclk_phase();
+      variant = iteration % 4;
+      length = (iteration % 2 == 0) ? 8 : random_range(9, 16);
+      queue_job(CASE_SMALL_B);
+      queue_job(CASE_SMALL_A);
+      start_job(CASE_SMALL_B);
+      wait_pending_clear();
+      start_job(CASE_SMALL_A);
+      wait_pending_clear();
+      apb_write(ADDR_K, 32'h0000_0330);
+      apb_write(ADDR_SCALE, 32'h4049_0FDB);
+      pclk_wait(random_range(0, 80));
+      $display("%t  %0d result jobs in flight", $realtime, sink_jobs.size());
+      apb_reset_with_access(length, variant);
+      check_registers_after_apb_reset(variant[0]);
+      wait_jobs_done(5000.0);
+      check_quiet(32'h0);
+    end
+  endtask
+
+  // Assert both resets together
+  task automatic test_both_reset();
+    int variant;
+    int core_length;
+    int apb_length;
+    logic [31:0] status;
+    start_up();
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      shift_pclk_phase();
+      variant = random_range(0, 3);
+      core_length = (iteration % 2 == 0) ? 8 : random_range(9, 40);
+      apb_length = (iteration % 2 == 0) ? 8 : random_range(9, 12);
+      queue_job(CASE_SMALL_B);
+      queue_job(CASE_SMALL_A);
+      queue_job(CASE_SMALL_C);
+      after_reset_jobs.push_back(CASE_SMALL_C);
+      start_job(CASE_SMALL_B);
+      wait_pending_clear();
+      start_job(CASE_SMALL_A);
+      wait_pending_clear();
+      start_job(CASE_SMALL_C);
+      pclk_wait(random_range(0, 150));
+      fork
+        begin
+          #(10.0 * random_fraction());
+          pulse_core_reset(core_length);
+        end
+      join_none
+      apb_reset_with_access(apb_length, variant);
+      while (core_reset_active) begin
+        pclk_wait(1);
+      end
+      wait_core_reset_clear();
+      pclk_wait(4);
+      apb_read(ADDR_STATUS, status);
+      $display("%t  STATUS %h after both resets", $realtime, status);
+      if ((status & ~STATUS_ABORTED) != 0) begin
+        report($sformatf("STATUS reads %h after both resets, expected nothing but ABORTED", status));
+      end
+      apb_write(ADDR_STATUS, STATUS_ABORTED);
+      check_registers_after_apb_reset(variant[0]);
+      start_job(CASE_SMALL_C);
+      wait_jobs_done(5000.0);
+      check_quiet(32'h0);
+    end
+  endtask
+
+  // Sweep presetn across the START exchange
+  task automatic test_start_sweep();
+    int job;
+    real offset;
+    bit error;
+    int waits;
+    bit accepted;
+    bit ran;
+    int ran_count;
+    int lost_count;
+    int refused_count;
+    int pulses;
+    logic [31:0] data;
+    ran_count = 0;
+    lost_count = 0;
+    refused_count = 0;
+    start_up();
+    for (int point = 0; point < 32; point++) begin
+      shift_pclk_phase();
+      job = (point % 2 == 0) ? CASE_SMALL_C : CASE_SMALL_A;
+      offset = -11.8 + 1.25 * point + 1.25 * random_fraction();
+      queue_job(job);
+      pulses = apb_reset_pulses;
+
+      // Assert presetn at the offset from the START's setup edge, five edges ahead
+      fork
+        begin
+          #(5 * pclk_period - DRIVE_DELAY + offset);
+          avoid_clock_edges();
+          presetn = 1'b0;
+          apb_reset_fall_time = $realtime;
+          #(8 * pclk_period);
+          presetn = 1'b1;
+          apb_reset_rise_time = $realtime;
+          apb_rise_edge = pclk_edges;
+          apb_reset_pulses = apb_reset_pulses + 1;
+        end
+      join_none
+      program_job(job);
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 20, data, error, waits);
+      accepted = !error;
+      if (waits != 0) begin
+        if (pclk_edges != apb_rise_edge + 4) begin
+          report($sformatf("START held through presetn ended %0d pclk edges after presetn rose, expected 3",
+                           int'(pclk_edges) - int'(apb_rise_edge) - 1));
+        end
+        if (accepted) begin
+          report("START held through presetn was accepted although K reads 0 after the reset");
+        end
+      end
+      while (apb_reset_pulses == pulses) begin
+        pclk_wait(1);
+      end
+      pclk_wait(50);
+
+      // Decide from the operand port whether the core took the job
+      ran = source_beat != 0 || source_jobs.size() == 0;
+      $display("%t  presetn at %0.2f ns after the START of %s: START %s, job %s", $realtime, offset, case_name[job],
+               pick(accepted, "accepted", "refused"), pick(ran, "runs", "lost"));
+      if (ran && !accepted) begin
+        report("a job runs after its START was refused");
+      end
+      if (ran) begin
+        ran_count = ran_count + 1;
+        wait_jobs_done(5000.0);
+        check_quiet(32'h0);
+      end else begin
+        if (accepted) begin
+          lost_count = lost_count + 1;
+          jobs_started = jobs_started - 1;
+        end else begin
+          refused_count = refused_count + 1;
+        end
+        read_check(ADDR_STATUS, 32'h0, "STATUS after a START lost to presetn");
+        read_check(ADDR_K, 32'h0, "K after presetn");
+        check_jobs_register();
+        start_job(job);
+        wait_jobs_done(5000.0);
+        check_quiet(32'h0);
+      end
+    end
+    $display("%t  START sweep: %0d jobs ran, %0d lost, %0d STARTs refused after the reset", $realtime,
+             ran_count, lost_count, refused_count);
+  endtask
+
+  // Select the test, run it under the watchdog and give the verdict
+  initial begin : main
+    $timeformat(-9, 2, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = random_state ^ (32'h9E37_79B9 * unsigned'(seed));
+    if (random_state == 0) begin
+      random_state = 32'h2545_F491;
+    end
+    $display("%t  test %s, seed %0d", $realtime, test_name, seed);
+    load_cases();
+    if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_reset" || test_name == "start_sweep") begin
+      pclk_phase = 0.2 + 3.6 * random_fraction();
+    end
+    case (test_name)
+      "workload": watchdog_ns = 30000.0;
+      "stalls": watchdog_ns = 60000.0;
+      "special": watchdog_ns = 30000.0;
+      "back_to_back": watchdog_ns = 40000.0;
+      "registers": watchdog_ns = 20000.0;
+      "window": watchdog_ns = 40000.0;
+      "core_reset": watchdog_ns = 60000.0;
+      "apb_reset": watchdog_ns = 40000.0;
+      "both_reset": watchdog_ns = 40000.0;
+      "start_sweep": watchdog_ns = 60000.0;
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    setup_done = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "special": test_special();
+      "back_to_back": test_back_to_back();
+      "registers": test_registers();
+      "window": test_window();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_reset": test_both_reset();
+      "start_sweep": test_start_sweep();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that hangs
+  initial begin : watchdog
+    wait (setup_done);
+    #(watchdog_ns);
+    report($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // Give the verdict
+  task automatic finish_run();
+    $display("%t  test %s done: %0d operand beats, %0d results checked, %0d jobs complete, %0d mismatches",
+             $realtime, test_name, operand_transfers, results_checked, jobs_completed, errors);
+    $display("%t  %0d operand stall cycles with op_ready high, %0d cycles with a result beat held", $realtime,
+             operand_stall_cycles, result_stall_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
