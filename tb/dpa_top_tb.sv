@@ -1143,7 +1143,7 @@ module dpa_top_tb;
       reads = reads + 1;
       if ((status & STATUS_CORE_RESET) != 0) begin
         seen = 1'b1;
-        if (!refused_tested && (core_reset_active || $realtime - core_reset_rise_time < 8.0)) begin
+        if (!refused_tested && (core_reset_active || $realtime - core_reset_rise_time < 24.0)) begin
           write_refused(ADDR_CONTROL, 32'h1, "START while CORE_RESET");
           refused_tested = 1'b1;
         end
@@ -1153,6 +1153,9 @@ module dpa_top_tb;
     end
     $display("%t  CORE_RESET %s, START %s while it was high", $realtime, pick(seen, "seen and cleared", "not seen"),
              pick(refused_tested, "tried", "not tried"));
+    if (seen && !refused_tested) begin
+      report("CORE_RESET read high too late to try a START against it");
+    end
     if (!seen) begin
       report("CORE_RESET never read high after rst_n");
     end else if ((status & STATUS_CORE_RESET) != 0) begin
