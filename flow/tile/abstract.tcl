@@ -1,0 +1,33 @@
+# Tile timing view and abstract
+
+set corner $::env(TILE_CORNER)
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+switch $corner {
+  slow {set tag SS}
+  fast {set tag FF}
+  typical {set tag TT}
+  default {error "unknown corner $corner"}
+}
+
+# Load one corner only
+# With several corners in a session the view of each gets the slow corner's
+# clock-to-output, which hides hold at the top.
+foreach lib [glob $libraries/asap7sc7p5t_*_{L,R,SL}VT_${tag}_*.lib*] {
+  read_liberty $lib
+}
+read_db $::env(TILE_DB)
+read_sdc $::env(TILE_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Time the placed tile with estimated wires
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+
+# Write the views
+write_timing_model -library_name dpa_tile_$corner $::env(TILE_OUT)/dpa_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(TILE_OUT)/dpa_tile.lef
+}
+puts "Wrote the $corner view of dpa_tile to $::env(TILE_OUT)"
