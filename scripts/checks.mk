@@ -24,3 +24,18 @@ vt-mix:
 vt-mix-fault:
 	FAULT_IN=$(VT_ODB) FAULT_OUT=$(CHECKS_DIR)/vt_mix_slvt.odb openroad -exit -no_init tests/faults/vt_mix_slvt.tcl
 	! CHECK_ODB=$(CHECKS_DIR)/vt_mix_slvt.odb openroad -exit -no_init scripts/check_vt_mix.tcl
+
+# Hold the slice registers of the routed tile to the slice plan
+SLICE_ODB ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.odb
+SLICE_PLAN ?= build/dpa_tile/slice_plan.csv
+
+.PHONY: slices slices-fault
+slices:
+	CHECK_ODB=$(SLICE_ODB) CHECK_PLAN=$(SLICE_PLAN) openroad -exit -no_init scripts/check_slices.tcl
+
+# Show the slice check failing on a copy with one register moved and one unplaced
+slices-fault:
+	mkdir -p $(CHECKS_DIR)/slices
+	FAULT_IN=$(SLICE_ODB) FAULT_PLAN=$(SLICE_PLAN) FAULT_OUT=$(CHECKS_DIR)/slices/moved.odb \
+		openroad -exit -no_init tests/faults/slice_move.tcl
+	! CHECK_ODB=$(CHECKS_DIR)/slices/moved.odb CHECK_PLAN=$(SLICE_PLAN) openroad -exit -no_init scripts/check_slices.tcl
