@@ -39,3 +39,20 @@ slices-fault:
 	FAULT_IN=$(SLICE_ODB) FAULT_PLAN=$(SLICE_PLAN) FAULT_OUT=$(CHECKS_DIR)/slices/moved.odb \
 		openroad -exit -no_init tests/faults/slice_move.tcl
 	! CHECK_ODB=$(CHECKS_DIR)/slices/moved.odb CHECK_PLAN=$(SLICE_PLAN) openroad -exit -no_init scripts/check_slices.tcl
+
+# Shift a pattern through every scan chain of the final netlists
+SCAN_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
+SCAN_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-fault
+scan-shift-tile:
+	scripts/scan_shift_sim.sh -t dpa_tile -c clk -o $(CHECKS_DIR)/scan_shift_tile $(SCAN_TILE_NETLIST)
+
+scan-shift-top:
+	scripts/scan_shift_sim.sh -t dpa_top -c clk,pclk -o $(CHECKS_DIR)/scan_shift_top $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+
+# Show the scan check failing on a copy with one flop's SI tied low
+scan-shift-fault:
+	mkdir -p $(CHECKS_DIR)/scan_shift_break
+	python3 tests/faults/scan_break.py $(SCAN_TILE_NETLIST) $(CHECKS_DIR)/scan_shift_break/broken.v 100
+	! scripts/scan_shift_sim.sh -t dpa_tile -c clk -o $(CHECKS_DIR)/scan_shift_fault $(CHECKS_DIR)/scan_shift_break/broken.v
