@@ -36,7 +36,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(CURDIR)/constrain
 	$(TILE_ORFS) WORK_HOME=$(TILE_WORK) do-floorplan
 
 # Place the slices, then the rest, and repair
-$(TILE_RESULTS)/3_6_place_repair_timing.odb: $(TILE_RESULTS)/2_floorplan.odb $(CURDIR)/flow/tile/slice_place.tcl
+$(TILE_RESULTS)/3_6_place_repair_timing.odb: $(TILE_RESULTS)/2_floorplan.odb $(CURDIR)/flow/tile/slice_place.tcl $(CURDIR)/flow/tile/connect_supplies.tcl
 	$(TILE_ORFS) WORK_HOME=$(TILE_WORK) do-place do-3_6_place_repair_timing
 
 $(TILE_WORK)/dpa_tile_placed.odb: $(TILE_RESULTS)/3_6_place_repair_timing.odb

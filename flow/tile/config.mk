@@ -50,3 +50,6 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Connect the supplies of the cells that repair added
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect_supplies.tcl

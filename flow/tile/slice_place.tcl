@@ -148,7 +148,8 @@ for {set column 0} {$column < $columns} {incr column} {
         set x [free_x $taken [lindex $origin 1] $x $width $site]
         $inst setOrient [$row getOrient]
         $inst setLocation $x [lindex $origin 1]
-        $inst setPlacementStatus FIXED
+        # Fix the register; FIRM is the database's name of DEF's FIXED
+        $inst setPlacementStatus FIRM
         dict lappend taken [lindex $origin 1] [list $x [expr {$x + $width}]]
         set widest [expr {max($widest, $x + $width - $lane_x)}]
         puts $plan [format "%s,%.3f,%.3f,%s,%d,%s,%d" [$inst getName] \
