@@ -15,7 +15,7 @@ TILE_ORFS = OMP_NUM_THREADS=$(TILE_THREADS) $(MAKE) --no-print-directory -C $(FL
 TILE_SOURCES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpa_tile.json"))["files"]))'))
 TILE_SCRIPTS := $(CURDIR)/flow/tile/config.mk $(CURDIR)/designs/dpa_tile.json
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-early tile-design tile-columns tile-cells
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-early tile-design tile-columns tile-cells tile-timing
 .SECONDARY:
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -81,3 +81,11 @@ tile-cells:
 	@for work in dpa_tile_c3 dpa_tile dpa_tile_c5; do \
 		tclsh flow/tile/cell_count.tcl build/$$work/results/asap7/dpa_tile/base/1_2_yosys.v; \
 	done
+
+# Report placed timing per mode and corner, one corner per session
+tile-timing: $(TILE_WORK)/dpa_tile_placed.odb
+	for mode in func shift; do for corner in slow fast; do \
+		SIGNOFF_MODE=$$mode TILE_CORNER=$$corner TILE_DB=$< TILE_SDC=constraints/dpa_tile.sdc \
+		openroad -no_init -exit -threads $(TILE_THREADS) flow/tile/timing.tcl > $(TILE_WORK)/timing_$${mode}_$${corner}.rpt 2>&1 || exit 1; \
+		grep '^timing' $(TILE_WORK)/timing_$${mode}_$${corner}.rpt; \
+	done; done
