@@ -19,3 +19,9 @@ tile-targets: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 # Run the continuous integration steps
 ci:
 	bash scripts/ci.sh
+
+# Show the target check failing on a flow setting that routes above M5
+.PHONY: tile-targets-selftest
+tile-targets-selftest: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
+	! CHECK_LEVEL=dpa_tile CHECK_ODB=$< CHECK_CONFIG=tests/faults/targets_wrong_layer.mk \
+		openroad -exit -no_init scripts/check_targets.tcl

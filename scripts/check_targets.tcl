@@ -21,6 +21,23 @@ proc report_item {ok text} {
   }
 }
 
+# Follow a net back through buffers to its source net
+proc source_net {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc config_value {file name} {
   set handle [open $file r]
   set value ""
@@ -135,7 +152,7 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   } elseif {[string match "ICG*" $master_name]} {
     incr clock_gates
-    set se_net [[$inst findITerm SE] getNet]
+    set se_net [source_net [[$inst findITerm SE] getNet]]
     if {$se_net eq "NULL" || [$se_net getName] ne "scan_en"} {
       incr gates_off_scan
     }
