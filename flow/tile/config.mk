@@ -46,10 +46,19 @@ export TILE_SLICE_PLAN = $(WORK_HOME)/slice_plan.csv
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# Scan chain stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+
+# Connect the supplies of the cells that repair added
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect_supplies.tcl
+
 # Routing layers of a tile
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Connect the supplies of the cells that repair added
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect_supplies.tcl
+# Clock tree, then repair against port budgets taken from the tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_wire.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
