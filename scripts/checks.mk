@@ -56,3 +56,27 @@ scan-shift-fault:
 	mkdir -p $(CHECKS_DIR)/scan_shift_break
 	python3 tests/faults/scan_break.py $(SCAN_TILE_NETLIST) $(CHECKS_DIR)/scan_shift_break/broken.v 100
 	! scripts/scan_shift_sim.sh -t dpa_tile -c clk -o $(CHECKS_DIR)/scan_shift_fault $(CHECKS_DIR)/scan_shift_break/broken.v
+
+# Time the top flat with its tiles, one mode and corner per session
+export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+export FLAT_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
+export FLAT_TOP_SPEF ?= build/dpa_top/results/asap7/dpa_top/base/6_final.spef
+export FLAT_TILE_SPEF ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.spef
+FLAT_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing:
+	mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $(CHECKS_DIR)/flat/$$mode-$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E '^flat_timing: (FAIL|pass  (setup|hold)|[0-9]+ checks)' $(CHECKS_DIR)/flat/$$mode-$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	  done; \
+	done; \
+	echo "flat timing: $$failed of 4 sessions failed"; \
+	test $$failed -eq 0
+
+# Show the flat timing run failing on a missing SPEF
+flat-timing-fault:
+	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_SPEF=$(CHECKS_DIR)/flat/missing.spef $(FLAT_RUN)
