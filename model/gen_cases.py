@@ -1,5 +1,6 @@
 # Test case generator
 
+import math
 import os
 import random
 import struct
@@ -205,6 +206,135 @@ def boundary_scale(accs):
     return min(candidates, key=lambda candidate: abs((candidate[1] & 0x7FFFFFFF) - median))[0]
 
 
+# Zero accumulators in whole rows and columns, for a large SCALE
+def zero_job(generator):
+    chunks = 3
+    a_blocks, b_blocks = random_job(generator, chunks)
+    zero_elements = lambda: [generator.choice([0x0, 0x8]) for _ in range(m.ELEMENTS)]
+    for chunk in range(chunks):
+
+        # Rows 1 and 6: zero and -0 elements only
+        for row in (1, 6):
+            a_blocks[chunk][row] = m.make_block(zero_elements(), normal_scale(generator))
+
+        # Row 3: zero A scales of either sign
+        a_blocks[chunk][3] = m.make_block(random_elements(generator), generator.choice([0x00, 0x80]))
+
+        # Columns 3c: zero B elements, columns 7c + 1: zero B scales
+        for column in range(64):
+            if column % 3 == 0:
+                b_blocks[chunk][column] = m.make_block(zero_elements(), normal_scale(generator))
+            elif column % 7 == 1:
+                b_blocks[chunk][column] = m.make_block(random_elements(generator), generator.choice([0x00, 0x80]))
+
+    # Row 4: chunk 1 cancels chunk 0 exactly, chunk 2 adds zero
+    b_blocks[1] = list(b_blocks[0])
+    a_blocks[1][4] = negate_block(a_blocks[0][4])
+    a_blocks[2][4] = m.make_block(zero_elements(), normal_scale(generator))
+    return a_blocks, b_blocks
+
+
+def floor_log2(integer, power):
+    return abs(integer).bit_length() - 1 + power
+
+
+# Normalisation depth of every accumulator add: leading zeros of the exact sum below the larger operand
+def cancellation_depths(a_blocks, b_blocks):
+    depths = [set() for _ in range(len(b_blocks[0]))]
+    for column in range(len(b_blocks[0])):
+        for row in range(m.ROWS):
+            acc = 0
+            for chunk in range(len(a_blocks)):
+                scaled = m.scaled_block_sum(a_blocks[chunk][row], b_blocks[chunk][column])
+                kind, sign, integer, power = m.fp32_decode(acc)
+                if chunk > 0 and kind == "finite" and scaled is not None and scaled[0] != 0:
+                    value, value_power = scaled
+                    low = min(power, value_power)
+                    total = ((-integer if sign else integer) << (power - low)) + (value << (value_power - low))
+                    if total != 0:
+                        top = max(floor_log2(integer, power), floor_log2(value, value_power))
+                        depths[column].add(top - floor_log2(total, low))
+                acc = m.accumulate(acc, chunk == 0, scaled)
+    return depths
+
+
+def element_sum(elements):
+    return sum(m.e2m1_twice(element) for element in elements)
+
+
+# Sixteen elements of one sign whose doubled values add up to total
+DOUBLED_CODES = {0: 0x0, 1: 0x1, 2: 0x2, 3: 0x3, 4: 0x4, 6: 0x5, 8: 0x6, 12: 0x7}
+
+# Sums of doubled magnitudes that k elements can reach
+REACHABLE = [{0}]
+for _ in range(16):
+    REACHABLE.append({reached + value for reached in REACHABLE[-1] for value in DOUBLED_CODES})
+
+
+def elements_with_sum(generator, total, negative):
+    doubled = DOUBLED_CODES
+    reachable = REACHABLE
+    elements = [0] * m.ELEMENTS
+    remaining = total
+    for slot in range(m.ELEMENTS):
+        left = m.ELEMENTS - slot - 1
+        choices = [value for value in doubled if remaining - value in reachable[left]]
+        value = generator.choice(choices)
+        elements[slot] = doubled[value] | (0x8 if negative else 0)
+        remaining -= value
+    assert remaining == 0
+    return elements
+
+
+def scale_value(code):
+    significand, power = m.e4m3_decode(code)
+    return significand * 2.0 ** power
+
+
+# Cancel all but the last bits of the accumulator: a small first value, then +b and -b at every depth
+def cancel_job(generator, events):
+    chunks = 1 + 2 * events
+    normal_codes = [code for code in range(0x01, 0x7F)]
+    sums = sorted(REACHABLE[m.ELEMENTS] - {0})
+
+    # One B block per column for the whole job, 16 equal elements, so that the ratio of two sums is the same in every column
+    columns = []
+    for column in range(64):
+        element = generator.choice([0x1, 0x2, 0x3, 0x4, 0x5, 0x6, 0x7]) | (generator.getrandbits(1) << 3)
+        columns.append(m.make_block([element] * m.ELEMENTS, generator.randrange(0x01, 0x7F) | (generator.getrandbits(1) << 7)))
+    b_blocks = [list(columns) for _ in range(chunks)]
+    a_blocks = [[None] * m.ROWS for _ in range(chunks)]
+
+    # Spread the target depths evenly over the rows and events
+    targets = [index % 25 for index in range(m.ROWS * events)]
+    generator.shuffle(targets)
+    for row in range(m.ROWS):
+
+        # Small first value: one element, small scale
+        small_elements = [0] * m.ELEMENTS
+        small_elements[generator.randrange(m.ELEMENTS)] = generator.choice([0x1, 0x2, 0x3, 0x9, 0xA, 0xB])
+        small_code = generator.choice([0x01, 0x02, 0x03, 0x05, 0x08])
+        a_blocks[0][row] = m.make_block(small_elements, small_code)
+        small = abs(element_sum(small_elements)) * scale_value(small_code)
+
+        # Each event adds b, then its negation, with b about 2^depth times the first value
+        for event in range(events):
+            target = targets[row * events + event] + generator.random() - 0.5
+            best = None
+            for _ in range(400):
+                total = generator.choice(sums)
+                code = generator.choice(normal_codes)
+                ratio = total * scale_value(code) / small
+                error = abs(math.log2(ratio + 1) - target - 0.5)
+                if best is None or error < best[0]:
+                    best = (error, total, code)
+            _, total, code = best
+            block = m.make_block(elements_with_sum(generator, total, generator.getrandbits(1)), code)
+            a_blocks[1 + 2 * event][row] = block
+            a_blocks[2 + 2 * event][row] = negate_block(block)
+    return a_blocks, b_blocks
+
+
 def write_top_cases():
     print("top cases")
 
@@ -269,6 +399,26 @@ def write_top_cases():
     b_blocks[0][9] = m.make_block(random_elements(generator), 0x7F)
     _, _, _, summary = write_top_case("scale_zero", a_blocks, b_blocks, 0x80000000, generator)
     assert summary["negative_zero"] > 0 and summary["zero"] > summary["negative_zero"] and summary["nan"] > 0
+
+    # Zero accumulators under SCALE 2^100 and -2^100, which must give signed zeros
+    for name, seed, scale_bits in (("zero_positive", 1011, 0x71800000), ("zero_negative", 1012, 0xF1800000)):
+        generator = random.Random(seed)
+        a_blocks, b_blocks = zero_job(generator)
+        accs, _, _, summary = write_top_case(name, a_blocks, b_blocks, scale_bits, generator)
+        zero_columns = [column for column in range(64) if any(accs[row][column] == 0 for row in range(m.ROWS))]
+        assert len(zero_columns) == 64 and summary["zero"] > 200
+        assert (summary["negative_zero"] > 0) == bool(scale_bits >> 31)
+
+    # Deep cancellation: every normalisation depth from 0 to 23 in every column
+    generator = random.Random(1013)
+    a_blocks, b_blocks = cancel_job(generator, 14)
+    depths = cancellation_depths(a_blocks, b_blocks)
+    missing = [(column, depth) for column in range(64) for depth in range(24) if depth not in depths[column]]
+    assert not missing, "cancellation depths missing: %s" % missing[:10]
+    print("  cancel: depths per column from %d to %d, depth 24 in %d columns" % (
+        min(min(found) for found in depths), max(max(found) for found in depths),
+        sum(1 for found in depths if 24 in found)))
+    write_top_case("cancel", a_blocks, b_blocks, random_normal_fp32(generator, -4, 4), generator)
 
 
 class Trace:
