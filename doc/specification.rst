@@ -182,9 +182,12 @@ Units and pipeline
 ------------------
 
 The number of columns of a tile is the package parameter ``COLUMNS``, which the
-tile and the top both read. It is 4. Only 4 gives the 648-bit beat, and at 3 or
-5 columns the throughput bound of 2,360 cycles is missed, so a size miss
-corrects the estimates and the outline, not the column count.
+tile and the top both read. It is 4. The tile numbers its accumulators row by
+row, i = row x COLUMNS + column, and drain pair q holds accumulators 2q and
+2q + 1, so the tile also builds with 3 or 5 columns for size studies. Only 4
+gives the 648-bit beat, and at 3 or 5 columns the throughput bound of 2,360 cycles is
+missed, so a size miss corrects the estimates and the outline, not the column
+count.
 
 ========================= ============ ==============================================
 Unit                      Level        Function
@@ -218,9 +221,10 @@ W1       top, west strip        skid buffer, beat tags, dispatch to W2
 W2       top, west strip        distribution registers, one set per tile row
 T0       tile input             A and tags, B shadow and active
 T1       tile column            16 products and partial sums
-T2       tile column            block sum S, scale product
-T3       tile column, sliced    scaled block sum
-T4       tile column, sliced    accumulator read, exponent compare, alignment
+T2       tile column            magnitude of S and scale product, both normalized
+T3       tile column, sliced    scaled block sum, normalized, accumulator read,
+                                exponent difference
+T4       tile column, sliced    alignment
 T5       tile column, sliced    add
 T6       tile column, sliced    normalize
 T7       tile column, sliced    round, write to the row
@@ -233,8 +237,8 @@ E5       top, east pins         res_valid and res_data registers
 
 A beat sampled at the tile's pins at edge e is in T0 after e, and its
 accumulator row is written at edge e + 7. A drain load can read that row from
-edge e + 8 on. The accumulator loop, from the read in T4 to the write at the
-end of T7, takes 4 cycles. The next beat for the same row comes at least 8
+edge e + 8 on. The accumulator loop, from the read in T3 to the write at the
+end of T7, takes 5 cycles. The next beat for the same row comes at least 8
 cycles later, so no value is forwarded around the loop. The depth of the
 multiplier (E1 to E3) can change once placed timing is known, and the cycle
 budget below shows the margin for it.

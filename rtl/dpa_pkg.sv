@@ -17,8 +17,9 @@ package dpa_pkg;
   localparam int TILES_PER_ROW = 4;
   localparam int ACC_ROWS = 8;
 
-  // Drain pairs per tile
+  // Drain pairs per tile and the width of their index
   localparam int PAIRS = ACC_ROWS * COLUMNS / 2;
+  localparam int PAIR_INDEX_BITS = $clog2(PAIRS);
 
   // Scan chains at the top
   localparam int SCAN_CHAINS = TILES + 4;

@@ -3,22 +3,22 @@
 module dpa_tile_drain
   import dpa_pkg::*;
 (
-  input  logic               clk,
-  input  logic               scan_en,
-  input  logic               drain_load,
-  input  logic               drain_shift,
-  input  logic               pair_high,
-  input  logic [31:0]        column_word [COLUMNS],
-  input  logic [63:0]        drain_in,
-  output logic [63:0]        drain_out
+  input  logic                       clk,
+  input  logic                       scan_en,
+  input  logic                       drain_load,
+  input  logic                       drain_shift,
+  input  logic [PAIR_INDEX_BITS-1:0] drain_index,
+  input  logic [31:0]                accumulator_word [ACC_ROWS*COLUMNS],
+  input  logic [63:0]                drain_in,
+  output logic [63:0]                drain_out
 );
 
   logic [63:0] drain_q;
   logic [63:0] pair_word;
   logic        drain_clk;
 
-  // Select the column pair
-  assign pair_word = pair_high ? {column_word[3], column_word[2]} : {column_word[1], column_word[0]};
+  // Select accumulators 2q and 2q + 1, numbered row by row
+  assign pair_word = {accumulator_word[{drain_index, 1'b1}], accumulator_word[{drain_index, 1'b0}]};
 
   // Load a pair or pass the western register along
   dpa_clock_gate u_gate (

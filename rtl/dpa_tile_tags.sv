@@ -8,8 +8,8 @@ module dpa_tile_tags (
   input  logic       t0_first,
   input  logic [2:0] t0_row,
   output logic [6:1] valid,
-  output logic       t3_first,
-  output logic [2:0] t3_row,
+  output logic       t2_first,
+  output logic [2:0] t2_row,
   output logic [2:0] t6_row
 );
 
@@ -18,7 +18,6 @@ module dpa_tile_tags (
   logic [6:1] stage_clk;
   logic       t1_first_q;
   logic       t2_first_q;
-  logic       t3_first_q;
   logic [2:0] t1_row_q;
   logic [2:0] t2_row_q;
   logic [2:0] t3_row_q;
@@ -59,7 +58,6 @@ module dpa_tile_tags (
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    t3_first_q <= t2_first_q;
     t3_row_q <= t2_row_q;
   end
 
@@ -76,8 +74,8 @@ module dpa_tile_tags (
   end
 
   assign valid = valid_q;
-  assign t3_first = t3_first_q;
-  assign t3_row = t3_row_q;
+  assign t2_first = t2_first_q;
+  assign t2_row = t2_row_q;
   assign t6_row = t6_row_q;
 
 endmodule

@@ -8,10 +8,11 @@ set columns 4
 # Stages from west to east: place in the core's width, then lanes of registers
 # side by side. Each lane lists its registers, least significant bit first, and
 # bit i of a lane goes on line i. The 8 accumulator rows sit between T3 and T4,
-# because the row read opens the longest stage.
+# next to the row register of T3 that reads them.
 set stages {
   T3 0.34 {
     {u_scale.t3_magnitude u_scale.t3_exponent u_scale.t3_sign u_scale.t3_nan}
+    {u_accumulator.t3_x_q}
   }
   T7 0.40 {
     {u_accumulator.gen_row[0].t7_row_q}
