@@ -80,3 +80,21 @@ flat-timing:
 # Show the flat timing run failing on a missing SPEF
 flat-timing-fault:
 	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_SPEF=$(CHECKS_DIR)/flat/missing.spef $(FLAT_RUN)
+
+# Measure the clock offset across the tile boundary, flat, at each corner
+.PHONY: clock-skew clock-skew-fault
+clock-skew:
+	mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl > $(CHECKS_DIR)/flat/skew-$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^clock_skew: (FAIL|note  .*port registers|worst|[0-9]+ checks)' $(CHECKS_DIR)/flat/skew-$$corner.log | sed "s/^/$$corner: /"; \
+	done; \
+	echo "clock skew: $$failed of 2 corners failed"; \
+	test $$failed -eq 0
+
+# Show the skew check failing with six buffers on one tile's clock
+clock-skew-fault:
+	mkdir -p $(CHECKS_DIR)/flat
+	python3 tests/faults/skew_late_tile.py $(FLAT_TOP_NETLIST) $(CHECKS_DIR)/flat/late_tile.v 5
+	! FLAT_TOP_NETLIST=$(CHECKS_DIR)/flat/late_tile.v FLAT_CORNER=fast sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl
