@@ -9,6 +9,7 @@ all: tile-place top-place
 include tb/bench.mk
 include flow/tile.mk
 include flow/top.mk
+include scripts/checks.mk
 
 # Hold the placed tile to its floorplan and scan targets
 .PHONY: tile-targets ci
