@@ -28,6 +28,7 @@ echo "ci: regenerate the cases and compare"
 python3 model/gen_cases.py --out build/ci/cases >/dev/null || exit 1
 diff -rq tests/cases build/ci/cases || { echo "ci: tests/cases differ from the model"; exit 1; }
 
+start_step four_state make four-state
 start_step tile_function signoff run signoff/dpa_tile.toml -j 2 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 start_step top_function signoff run signoff/dpa_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/top_function
 start_step tile_flow bash -c 'make tile-place && make tile-targets && make tile-early'
