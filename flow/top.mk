@@ -1,0 +1,44 @@
+# dpa_top flow targets
+
+TOP_BUILD ?= $(CURDIR)/build/dpa_top
+TOP_CPUS ?= 9-14
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/dpa_top/base
+
+# Run one ORFS target on the top, on six pinned cores
+# DONT_USE_CELLS goes on the command line because the platform's setting overrides the design's.
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=6 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-early top-clean
+
+# Synthesize the top's own logic with the tiles as black boxes
+top-synth:
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+# Build the floorplan: pins, tile grid, taps and power grid
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+
+# Place the top's own logic around the tiles
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+
+# Build the clock tree
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# Route globally
+top-route: top-cts
+	$(TOP_ORFS) 5_1_grt
+
+# Check the constraints on the placed database
+top-early: top-place
+	signoff run signoff/dpa_top.toml --early $(TOP_BUILD)/placed.odb
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports

@@ -1,0 +1,59 @@
+# dpa_top scan shift constraints
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 120 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan enable
+# Hold scan_en high, so that every chain shifts and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Ports of the clk domain
+set core_outside [at_mean_arrival clk]
+set core_inputs [get_ports {op_valid op_data[*] res_ready}]
+set core_outputs [get_ports {op_ready res_valid res_data[*]}]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Ports of the pclk domain
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[19]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[19]}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Raw resets
+# Each pin reaches only the first stage of its two-flop reset synchronizer, which takes it as asynchronous data.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Clock-domain crossings
+# Every path between clk and pclk ends in a two-flop synchronizer, or in the descriptor copy that the clk side samples only while its synchronized request is high.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

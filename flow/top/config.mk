@@ -1,0 +1,79 @@
+# dpa_top flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/top
+
+export DESIGN_NAME = dpa_top
+export DESIGN_NICKNAME = dpa_top
+export PLATFORM = asap7
+
+# Sources
+# The tile is a hardened block, so its own RTL stays out and its Liberty view makes it a black box.
+# The package and the clock-gate wrapper are shared by both levels.
+TOP_FILES_SCRIPT := import json; d = lambda n: json.load(open("$(PROJECT_DIR)/designs/" + n + ".json"))["files"]; \
+  tile = set(d("dpa_tile")) - {"rtl/dpa_pkg.sv", "rtl/dpa_clock_gate.sv"}; \
+  print(" ".join(f for f in d("dpa_top") if f not in tile))
+TOP_VERILOG ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c '$(TOP_FILES_SCRIPT)'))
+export VERILOG_FILES = $(TOP_VERILOG)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/dpa_top_func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Tile views
+TILE_ABSTRACT ?= $(PROJECT_DIR)/build/dpa_tile/abstract
+export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/dpa_tile.lef
+export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/dpa_tile_slow.lib
+
+# Corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/dpa_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/dpa_tile_fast.lib
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
+# Floorplan
+# Tiles sit in a 4 x 4 grid with plain channels. The strips around the grid hold the top's own logic.
+TILE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(TILE_ABSTRACT)/dpa_tile.lef 2>/dev/null)
+export TILE_WIDTH = $(word 1,$(TILE_SIZE))
+export TILE_HEIGHT = $(word 2,$(TILE_SIZE))
+export TILE_CHANNEL = 10.0
+export WEST_STRIP = 20.0
+export EAST_STRIP = 16.0
+export SOUTH_STRIP = 10.0
+export NORTH_STRIP = 3.0
+export CORE_EDGE = 1.08
+DIE_WIDTH := $(shell echo "$(WEST_STRIP) + 4 * $(TILE_WIDTH) + 3 * $(TILE_CHANNEL) + $(EAST_STRIP) + 2 * $(CORE_EDGE)" | bc)
+DIE_HEIGHT := $(shell echo "$(SOUTH_STRIP) + 4 * $(TILE_HEIGHT) + 3 * $(TILE_CHANNEL) + $(NORTH_STRIP) + 2 * $(CORE_EDGE)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_EDGE) $(CORE_EDGE) $(shell echo "$(DIE_WIDTH) - $(CORE_EDGE)" | bc) $(shell echo "$(DIE_HEIGHT) - $(CORE_EDGE)" | bc)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_tiles.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 0.864
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,232 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# Return the output pin of an instance
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Collect the scan flip-flops that a clock port reaches
+# The walk passes through clock gates, buffers and inverters.
+proc clock_sinks {port_name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $inst
+      } elseif {[regexp {^(ICG|BUF|INV|CKINV)} $master]} {
+        set output [output_pin $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Order instances in a snake of bands along one axis
+# With axis y the bands run across the strip and are taken from low to high y.
+proc snake {insts axis} {
+  set band_width [expr {round(2.16 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$axis eq "y"} {
+      set band [expr {$y / $band_width}]
+      set across $x
+    } else {
+      set band [expr {$x / $band_width}]
+      set across $y
+    }
+    if {$band % 2} {
+      set across [expr {-$across}]
+    }
+    lappend keyed [list $band $across $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Find the flip-flop that a synchronizer's first stage feeds
+proc second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+        lappend nets [[output_pin $inst] getNet]
+      }
+    }
+  }
+  error "no second stage after [$first getName]"
+}
+
+# Keep each synchronizer's first stage right before its second
+# The first stage then feeds only the next stage of its own synchronizer, also through the chain.
+proc pair_synchronizers {order} {
+  set firsts {}
+  foreach inst $order {
+    if {[string match *first_q* [$inst getName]]} {
+      lappend firsts $inst
+    }
+  }
+  foreach first $firsts {
+    set order [lsearch -all -inline -not -exact $order $first]
+    set index [lsearch -exact $order [second_stage $first]]
+    set order [linsert $order $index $first]
+  }
+  return $order
+}
+
+# Find the box of the tile grid
+set grid_left 1e12
+set grid_bottom 1e12
+set grid_right 0
+set grid_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpa_tile"} {
+    set box [$inst getBBox]
+    set grid_left [expr {min($grid_left, [$box xMin])}]
+    set grid_bottom [expr {min($grid_bottom, [$box yMin])}]
+    set grid_right [expr {max($grid_right, [$box xMax])}]
+    set grid_top [expr {max($grid_top, [$box yMax])}]
+  }
+}
+
+# Order the clk flip-flops through the strips
+# The path runs down the west strip, along the south strip and up the east strip.
+set west {}
+set south {}
+set east {}
+foreach inst [clock_sinks clk] {
+  lassign [$inst getLocation] x y
+  if {$x < $grid_left} {
+    lappend west $inst
+  } elseif {$x > $grid_right} {
+    lappend east $inst
+  } else {
+    lappend south $inst
+  }
+}
+set core_order [concat [lreverse [snake $west y]] [snake $south x] [snake $east y]]
+set core_order [pair_synchronizers $core_order]
+set apb_order [pair_synchronizers [snake [clock_sinks pclk] x]]
+puts "Scan flip-flops: [llength $west] west, [llength $south] south, [llength $east] east on clk, [llength $apb_order] on pclk"
+
+# Return the net that a scan input port drives
+proc scan_input_net {port_name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[output_pin $inst] getNet]
+    }
+  }
+  return $net
+}
+
+# Drive a scan output port from a net
+# The port is tied low until now, directly or through its port buffer.
+proc drive_scan_output {port_name net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set driver "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie_net $port_net
+    $port disconnect
+    $port connect $net
+  }
+
+  # Remove the tie cell that is left without a load
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# Return the net on a flip-flop's QN, making one if QN is unused
+proc scan_output_net {inst} {
+  set pin [$inst findITerm QN]
+  if {[$pin getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return [$pin getNet]
+}
+
+# Stitch one chain from its scan input port to its scan output port
+proc stitch {chain insts} {
+  set previous [scan_input_net "scan_in\[$chain\]"]
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $inst]
+  }
+  drive_scan_output "scan_out\[$chain\]" $previous
+  puts "Chain $chain: [llength $insts] flip-flops"
+}
+
+# Split the clk flip-flops into chains 16 to 18
+# A cut never falls between the two stages of a synchronizer.
+set chains 3
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {($chain + 1) * [llength $core_order] / $chains}]
+  while {$end < [llength $core_order] && [string match *first_q* [[lindex $core_order [expr {$end - 1}]] getName]]} {
+    incr end
+  }
+  stitch [expr {16 + $chain}] [lrange $core_order $start [expr {$end - 1}]]
+  set start $end
+}
+stitch 19 $apb_order
+
+# Check that every scan flip-flop has a chain input
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "[$inst getName] is in no scan chain"
+  }
+}
