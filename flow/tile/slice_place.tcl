@@ -7,12 +7,13 @@ set columns 4
 
 # Stages from west to east: place in the core's width, then lanes of registers
 # side by side. Each lane lists its registers, least significant bit first, and
-# bit i of a lane goes on line i. The 8 accumulator rows sit between T3 and T4,
-# next to the row register of T3 that reads them.
+# bit i of a lane goes on line i. The 8 accumulator rows sit between the scale
+# registers of T3 and the row that T3 reads, which T4 takes next.
 set stages {
   T3 0.34 {
-    {u_scale.t3_magnitude u_scale.t3_exponent u_scale.t3_sign u_scale.t3_nan}
-    {u_accumulator.t3_x_q}
+    {u_scale.t3_magnitude u_scale.t3_exponent u_scale.t3_sticky_exponent u_scale.t3_sign u_scale.t3_nan}
+    {u_accumulator.t3_x_distance_q[0] u_accumulator.t3_x_distance_q[1]
+     u_accumulator.t3_v_distance_q[0] u_accumulator.t3_v_distance_q[1]}
   }
   T7 0.40 {
     {u_accumulator.gen_row[0].t7_row_q}
@@ -23,6 +24,9 @@ set stages {
     {u_accumulator.gen_row[5].t7_row_q}
     {u_accumulator.gen_row[6].t7_row_q}
     {u_accumulator.gen_row[7].t7_row_q}
+  }
+  T3 0.57 {
+    {u_accumulator.t3_x_q u_accumulator.t3_x_sticky_exponent_q}
   }
   T4 0.60 {
     {u_accumulator.t4_x_q u_accumulator.t4_exponent_q}
