@@ -18,7 +18,7 @@ TILE_OPENROAD = taskset -c $(TILE_CPUS) openroad -no_init -exit -threads $(TILE_
 TILE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpa_tile.json"))["files"]))')
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-check \
-	tile-early tile-design tile-signoff tile-columns tile-cells tile-timing FORCE
+	tile-early tile-design tile-signoff tile-picture tile-columns tile-cells tile-timing FORCE
 .SECONDARY:
 
 FORCE:
@@ -97,6 +97,13 @@ $(TILE_WORK)/abstract/dpa_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_INPUTS)/a
 	TILE_CORNER=slow $(TILE_VIEW_RUN) flow/tile/abstract.tcl
 	TILE_CORNER=fast $(TILE_VIEW_RUN) flow/tile/abstract.tcl
 	TILE_CORNER=typical $(TILE_VIEW_RUN) flow/tile/abstract.tcl
+
+# Draw the routed tile
+tile-picture: $(TILE_WORK)/dpa_tile.png
+
+$(TILE_WORK)/dpa_tile.png: $(TILE_RESULTS)/6_final.gds $(CURDIR)/flow/tile/picture.py
+	TILE_GDS=$< TILE_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp TILE_PICTURE=$@ \
+		klayout -zz -r flow/tile/picture.py
 
 # Sign-off of the constraints on the placed tile, and of the design files
 tile-early: $(TILE_WORK)/dpa_tile_placed.odb
