@@ -5,25 +5,33 @@ import os
 import pya
 
 gds = os.environ["TILE_GDS"]
-layers = os.environ["TILE_LAYERS"]
 picture = os.environ["TILE_PICTURE"]
-size = int(os.environ.get("TILE_PICTURE_SIZE", "1000"))
+size = int(os.environ.get("TILE_PICTURE_SIZE", "900"))
 
-# Load the GDS with the kit's layer colours
+# Show the routing layers M2 to M5 in solid colours, lowest first
+metals = [
+    ("M2", "20/0", 0x4a7bd0),
+    ("M3", "30/0", 0x3fa34d),
+    ("M4", "40/0", 0xe08a1e),
+    ("M5", "50/0", 0xc0392b),
+]
+
 view = pya.LayoutView()
-view.load_layout(gds, True)
-view.load_layer_props(layers)
+view.load_layout(gds, False)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-
-# Hide fill and the cells' inside, which only darken the picture
-for layer in view.each_layer():
-    name = layer.source_name if hasattr(layer, "source_name") else ""
-    source = layer.source
-    if source.startswith("1/") or source.startswith("2/") or "FILL" in layer.name.upper():
-        layer.visible = False
+view.clear_layers()
+for name, source, colour in metals:
+    layer = pya.LayerPropertiesNode()
+    layer.name = name
+    layer.source = source
+    layer.fill_color = colour
+    layer.frame_color = colour
+    layer.dither_pattern = 0
+    layer.width = 0
+    view.insert_layer(view.end_layers(), layer)
 
 # Save the whole die
 view.zoom_fit()
