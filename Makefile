@@ -28,8 +28,8 @@ tile-targets-selftest: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 		openroad -exit -no_init scripts/check_targets.tcl
 
 # Draw a layout picture of the placed tile (runs/tile_placed.png is made so)
-.PHONY: tile-picture
-tile-picture: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
+.PHONY: tile-placed-picture
+tile-placed-picture: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 	PICTURE_ODB=$< PICTURE_CSV=build/dpa_tile/cells.csv openroad -exit -no_init scripts/dump_cells.tcl
 	PICTURE_CSV=build/dpa_tile/cells.csv PICTURE_SLICES=build/dpa_tile/slice_plan.csv \
 		PICTURE_PNG=runs/tile_placed.png klayout -zz -r scripts/layout_picture.py
