@@ -33,3 +33,8 @@ tile-placed-picture: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 	PICTURE_ODB=$< PICTURE_CSV=build/dpa_tile/cells.csv openroad -exit -no_init scripts/dump_cells.tcl
 	PICTURE_CSV=build/dpa_tile/cells.csv PICTURE_SLICES=build/dpa_tile/slice_plan.csv \
 		PICTURE_PNG=runs/tile_placed.png klayout -zz -r scripts/layout_picture.py
+
+# Check the top's constraints on its synthesized netlist
+.PHONY: top-early-synth
+top-early-synth:
+	signoff run signoff/dpa_top.toml --early build/dpa_top/synth.v --out build/signoff/dpa_top.early_synth
