@@ -60,7 +60,7 @@ load_ff = 10
 
 # Power from the tile bench's full-rate run
 [power]
-workload = "workload"
+workload = "test=workload"
 
 # Scan flops replace plain ones after synthesis; chains are stitched later
 [[inserted]]
