@@ -4,8 +4,12 @@ Lovebug-DPA design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
 below gives the case that fails, its severity, the fix now in the
-specification, and the test or run that covers it. Bench runs are runs of the
-top-level testbench ``tb/dpa_top_tb.sv``, selected with ``+test=NAME``.
+specification, and the test or run that covers it. Bench runs are the runs
+listed in ``designs/dpa_top.json`` for the top-level testbench
+``tb/dpa_top_tb.sv`` and in ``designs/dpa_tile.json`` for the tile testbench
+``tb/dpa_tile_tb.sv``, selected with ``+test=NAME``. Check targets are those of
+``scripts/checks.mk`` and the Makefile. Where a check needs a stage of the flow
+that has not yet run, the entry says so.
 
 Findings on the plan
 --------------------
@@ -29,8 +33,10 @@ Findings on the plan
      - COLUMNS is the value nearest 450,000 placed cells among those that meet
        every interface and throughput target, which is only 4. A size miss
        corrects the estimates and the outline.
-     - Synthesis of the tile at COLUMNS = 3, 4 and 5 and the trial placement at
-       4, recorded in runs/. The cycle figure of ``+test=workload``.
+     - Synthesis of the tile at COLUMNS = 3, 4 and 5 (``make tile-columns``),
+       21,610, 28,416 and 35,640 cells, so COLUMNS stays 4. The trial
+       placement at 4 in ``runs/tile_place.rst``. The cycle figure of the top
+       bench run ``+test=workload``, 2,331 cycles against 2,360.
    * - R2
      - With clock-gated valid bits, the last beat of a job leaves T0's gate
        closed and its valid bit at 1, so T1 to T7 reload the beat in every cycle
@@ -42,8 +48,11 @@ Findings on the plan
        that loads the previous valid bit in every cycle. Only data registers are
        gated, and a gated register that must reset is enabled by its valid bit
        or the reset.
-     - ``+test=workload``, bit-exact. ``+test=stalls``, with stalls of 1 to 20
-       cycles at every beat position. ``+test=reset_in_stall``.
+     - Top bench runs ``+test=workload``, bit-exact, and ``+test=stalls``,
+       with stalls of 1 to 20 cycles before every operand beat and every
+       other result beat. ``+test=core_reset``, which asserts rst_n during an
+       operand stall and during a result stall. Tile bench runs
+       ``+test=stalls`` and ``+test=reset``.
    * - R3
      - Job 1 runs with K = 4,096 and scale s1 while software queues job 2 with
        K2 and s2. With one descriptor register behind the crossing, job 1 is
@@ -55,8 +64,9 @@ Findings on the plan
        its own SCALE until the job's last result leaves. START sets PENDING on
        the APB side until the acknowledge returns, STATUS reports it as BUSY,
        and a write to K or SCALE while it is set is refused with apb_pslverr.
-     - ``+test=back_to_back``, with a different K and SCALE for each job.
-       ``+test=status_after_start``. ``+test=descriptor_pending``.
+     - ``+test=back_to_back``, with a different K and SCALE for each job. It
+       reads STATUS in the first access after each START, and it writes K,
+       SCALE and START while PENDING is set and expects each to be refused.
    * - R4
      - An APB read mux from apb_paddr to apb_prdata has
        4.0 - 2.0 - 2.0 - 0.12 = -0.12 ns. A result FIFO that bypasses when
@@ -64,8 +74,9 @@ Findings on the plan
      - medium
      - op_ready, res_valid, res_data and every APB output come straight from
        registers, and an APB read registers its data in the setup cycle.
-     - Placed timing of the top in func mode at the slow corner, with no path
-       from an input port to an output port. ``+test=apb_registers``.
+     - Timing of the top in func mode at the slow corner, with no path from an
+       input port to an output port, not yet recorded in ``runs/``.
+       ``+test=registers``.
    * - R5
      - Every scaled block sum is a multiple of 2^-20 and below 2^27, so a
        nonzero accumulator is at least 2^-20 and no K overflows FP32. Flush and
@@ -75,8 +86,10 @@ Findings on the plan
      - The specification derives both bounds, the reference model asserts them
        on every add, and only the per-tensor multiply has flush and overflow
        logic.
-     - The model's assertions over every test case. ``+test=flush`` and
-       ``+test=overflow``, which flush and overflow in the per-tensor multiply.
+     - The model's assertions over every test case. ``+test=special``, whose
+       cases flush and overflow flush and overflow in the per-tensor multiply,
+       with zero accumulators under SCALE 2^100 and -2^100 and deep
+       cancellation in every column.
    * - R6
      - A hardened block's power comes from its own bench, and the top counts
        every tile copy at that power. A bench of directed runs with stalls and
@@ -91,15 +104,18 @@ Findings on the plan
        ``+test=workload`` at the top.
    * - R7
      - Over tiles x = 0 and 1 of a row the top carries about 661 wires on M6,
-       its only horizontal layer above the tiles, against 1,093 tracks over a
-       70 um tile. Stock M6 straps leave about 899, and the router's stock
-       adjustment about 674, so 98% are used and wider straps overflow.
+       its only horizontal layer above the tiles, against 1,093 tracks over
+       the planned 70 um tile. Stock M6 straps leave about 899, and the
+       router's stock adjustment about 674, so 98% are used and wider straps
+       overflow. The measured tile of 84.24 um gives 1,316 tracks for 663
+       wires, 82% with stock straps and adjustment.
      - medium
      - No M6 straps over the tiles. The top's grid there runs on M7 above the
        tiles' M5 stripes with short M6 landings, and the router's M6
        adjustment is set low.
-     - The top's global route, with its report of M6 usage over each tile row
-       and no overflow.
+     - The top's global route (``make top-route``), with its report of M6
+       usage over each tile row and no overflow. The top has not yet been
+       routed.
    * - R8
      - A tile closed at the locked 8 ps of hold uncertainty with +2 ps reads -2
        to -4 ps in flat timing in all 16 copies. A top tree that clocks tile
@@ -110,8 +126,9 @@ Findings on the plan
      - The tile's constraints use 15 ps of hold uncertainty. The top's tree
        places tile flip-flops within 30 ps of W2. Tile views are written one
        corner per session from constraints without a driving cell on clk.
-     - The flat timing script across the hierarchy at the fast corner. The
-       skew script at the tile boundary.
+     - ``make flat-timing`` (``scripts/flat_timing.tcl``) at the fast corner
+       and ``make clock-skew`` (``scripts/clock_skew.tcl``) at the tile
+       boundary. Both need the routed top and have not yet run on it.
    * - R9
      - Sign-off lets a synthesized netlist hold 1.5 times the planned size, so
        a planned 54,000 passed an 81,000-cell tile. An area goal alone accepts
@@ -123,6 +140,7 @@ Findings on the plan
        limits as a goal on the die area and a goal on the ratio of width to
        height.
      - The size check of both levels. The outline goals from RTL freeze on.
+       The top's floorplan now sets a die of 405.12 by 382.12 um (1.06 to 1).
 
 Cases where requests meet
 -------------------------
@@ -143,7 +161,7 @@ interface document now states the rule for each.
      - A beat is transferred when op_valid is high and op_ready was high in
        that cycle or one of the two before it. Every transferred beat is kept,
        and the skid buffer holds the next job's beats until that job starts.
-     - ``+test=operand_window``
+     - ``+test=window``
    * - After a core reset alone, a START that survived on the APB side, or
        one written at once, starts a job that takes the beats the source still
        holds from the aborted job as its own first beats.
@@ -151,7 +169,8 @@ interface document now states the rule for each.
        pending or a job was in flight. START is refused while CORE_RESET is
        set, the core takes no request until it has seen req low after its
        reset, and the source must restart at beat 0 before a new START.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, in mid-traffic and with rst_n swept across the
+       START exchange
    * - An APB reset resets K and SCALE while the core is copying the
        descriptor of a START across the crossing, so the job runs with a mix of
        the old and the reset values.
@@ -159,8 +178,8 @@ interface document now states the rule for each.
        only by an accepted START. A START whose descriptor was being taken
        during the reset either runs with exactly the descriptor written before
        it or is lost.
-     - ``+test=presetn_sweep``, with presetn asserted in each pclk cycle of an
-       exchange.
+     - ``+test=start_sweep``, with presetn asserted across the START
+       exchange in steps of 1.25 ns. ``+test=both_reset``.
    * - An access that begins in the first pclk cycle after presetn rises has
        its setup cycle while the internal reset still holds the APB side, so a
        slave that expects a setup cycle before every access cycle misses it and
@@ -169,4 +188,5 @@ interface document now states the rule for each.
        that is already in its access phase when the internal reset ends takes
        that cycle as its setup cycle and completes one cycle later with its
        read data and error.
-     - ``+test=apb_reset_first_access``
+     - ``+test=apb_reset``, with the first access in the first pclk cycle
+       after presetn, or already selected during the reset

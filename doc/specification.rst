@@ -185,21 +185,22 @@ The number of columns of a tile is the package parameter ``COLUMNS``, which the
 tile and the top both read. It is 4. The tile numbers its accumulators row by
 row, i = row x COLUMNS + column, and drain pair q holds accumulators 2q and
 2q + 1, so the tile also builds with 3 or 5 columns for size studies. Only 4
-gives the 648-bit beat, and at 3 or 5 columns the throughput bound of 2,360 cycles is
-missed, so a size miss corrects the estimates and the outline, not the column
-count.
+gives the 648-bit beat, and at 3 or 5 columns the throughput bound of 2,360
+cycles is missed. A size miss therefore corrects the estimates and the outline,
+not the column count.
 
 ========================= ============ ==============================================
 Unit                      Level        Function
 ========================= ============ ==============================================
-operand capture           top          W0 capture, skid buffer, registered op_ready
+operand capture           top          W0 capture, 2-entry skid buffer, op_ready
 sequencer                 top          counts beats, tags them, keeps the pending and
                                        running descriptors, starts the drain
 distribution              top          one register set for each tile row (W2)
 APB register file         top, pclk    K, SCALE, CONTROL, STATUS, JOBS, ID
 clock-domain crossing     top          descriptor and START into clk, acknowledge and
                                        status into pclk
-drain and scaling         top          chain merge, two FP32 multipliers, result FIFO
+drain and scaling         top          drain controller, chain merge, two FP32
+                                       multipliers, result FIFO of 14 entries
 tile input                tile         A register and tags, B shadow and active registers
 column dot product        tile, x4     16 exact products and their sum
 column scale path         tile, x4     scale product, then times the block sum
@@ -211,37 +212,53 @@ Stages
 ~~~~~~
 
 Each row of this table is one clk cycle. A beat that is transferred at the
-pins in cycle t is in W0 in cycle t + 1.
+pins in cycle t is in W0 in cycle t + 1 and in stage T7 in cycle t + 11.
 
 ======== ====================== ====================================================
 Stage    Where                  Content
 ======== ====================== ====================================================
-W0       top, west pins         op_data and op_valid, loaded on a transfer
-W1       top, west strip        skid buffer, beat tags, dispatch to W2
+W0       top, west pins         op_data, loaded whenever op_valid is high, and a
+                                valid bit for a transfer
+W1       top, west strip        skid buffer of 2 entries, read with the beat's tags
 W2       top, west strip        distribution registers, one set per tile row
 T0       tile input             A and tags, B shadow and active
-T1       tile column            16 products and partial sums
-T2       tile column            magnitude of S and scale product, both normalized
-T3       tile column, sliced    scaled block sum, normalized, accumulator read,
-                                exponent difference
-T4       tile column, sliced    alignment
-T5       tile column, sliced    add
+T1       tile column            16 products and two partial sums, the two scales
+T2       tile column            magnitude of S (12 bits) and the scale product
+                                (8-bit significand), both normalized
+T3       tile column, sliced    scaled block sum v, normalized, with its exponent,
+                                the accumulator row read (8 to 1), both exponent
+                                differences and the sticky thresholds
+T4       tile column, sliced    alignment, which selects a difference, clamps it
+                                and shifts
+T5       tile column, sliced    add or subtract
 T6       tile column, sliced    normalize
 T7       tile column, sliced    round, write to the row
-D        tile, east edge        drain register
-E0       top, east strip        merge of the four chains
-E1 to E3 top, east strip        FP32 multiply, one multiplier per 32-bit lane
-E4       top, east strip        result FIFO
-E5       top, east pins         res_valid and res_data registers
 ======== ====================== ====================================================
+
+The drain runs from the drain controller's command in cycle c. The command is in
+the W2 set of its tile row in cycle c + 1, and the result is in the result
+register in cycle c + 10.
+
+======== ====================== ====================================================
+Stage    Where                  Content
+======== ====================== ====================================================
+D        tile, east edge        drain register, loaded or shifted (c + 2)
+E0       top, east strip        merge of the four chains (c + 3)
+E1 to E6 top, east strip        FP32 multiply, one multiplier per 32-bit lane
+E7       top, east pins         res_valid and res_data registers (c + 10)
+======== ====================== ====================================================
+
+The result FIFO's 14 entries sit beside E7. A result goes straight from E6 to
+E7 while the FIFO is empty and E7 is free, and waits in the FIFO otherwise.
 
 A beat sampled at the tile's pins at edge e is in T0 after e, and its
 accumulator row is written at edge e + 7. A drain load can read that row from
-edge e + 8 on. The accumulator loop, from the read in T3 to the write at the
+edge e + 8 on. The accumulator loop, from the read into T3 to the write at the
 end of T7, takes 5 cycles. The next beat for the same row comes at least 8
-cycles later, so no value is forwarded around the loop. The depth of the
-multiplier (E1 to E3) can change once placed timing is known, and the cycle
-budget below shows the margin for it.
+cycles later, so no value is forwarded around the loop. Because T3 registers
+both exponent differences, T4 only selects one, clamps it and shifts. The
+multiplier has six stages, and the cycle budget below shows the margin for
+another.
 
 An operand stall travels as a bubble. Every stage's valid bit is an ungated
 register with a synchronous reset that loads the previous stage's valid bit in
@@ -264,14 +281,21 @@ left.
 
 The result FIFO returns a credit to the drain controller for each beat that
 leaves on res_*. A falling res_ready therefore stops the controller without a
-path from res_ready to the tiles. The FIFO needs as many entries as there are
-cycles in the credit loop, from the controller's command through W2, D, E0 to
-E4 and back, for the drain to run at one beat per cycle. Fewer entries slow the
-drain but lose nothing.
+path from res_ready to the tiles. The controller holds 15 credits, one for each
+FIFO entry and one for E7, so every command in flight has a place when
+res_ready falls. A credit comes back to the controller 13 cycles after the
+command that used it, through W2, D, E0 to E7 and two registers on the way
+back, so the drain runs at one beat per cycle with 2 credits to spare. Fewer
+entries would slow the drain but lose nothing.
 
-op_ready falls after the last beat of each job. It rises for the next job once
-that job's descriptor is taken and every accumulator of the previous job has
-been loaded into the drain. The next job's first accumulator write comes at
+The controller waits 7 cycles after the sequencer issues the job's last beat
+from W1, so that its first command comes in the cycle in which that beat is
+in T6. The first drain load then reads the rows at edge e + 8 of the last beat.
+
+op_ready falls in the cycle after the last beat of each job. It rises for the
+next job once that job's descriptor is taken, every accumulator of the previous
+job has been loaded into the drain, and the transfer window of the previous job
+has closed. The next job's first accumulator write comes at
 least 19 cycles after its first beat in any case.
 
 Clocks, resets and modes
@@ -406,7 +430,9 @@ Floorplan and clocking
 The top is a 4 by 4 grid of identical tiles, all in orientation R0. Tile t
 sits in tile row y = t / 4, with y = 0 at the south, and tile column
 x = t mod 4, with x = 0 at the west. Both tiles of a pair share a tile row.
-The channels between tiles are at most 12 um wide.
+The flow snaps the grid to the tiles' own rows and tracks, which leaves
+channels of 9.936 um between tile columns and 8.64 um between tile rows, below
+the limit of 12 um that the placement script checks.
 
 The top's own logic sits in three strips around the array. The west strip holds
 W0, the skid buffer, the sequencer and the four W2 register sets, each next to
@@ -415,19 +441,34 @@ and the result FIFO. The south strip holds the APB register file, the crossings,
 the reset synchronizers and the scan ports, near the west corner. Wires between
 the strips and the tiles run over the tiles on M6 and M7.
 
-============================ =====================================================
-Item                         Plan
-============================ =====================================================
-tile                         about 70 by 70 um at 54% starting utilization
-array                        about 316 by 316 um, 4 tiles and 3 channels a side
-top outline                  about 360 by 335 um (1.07 to 1), an estimate, fixed
-                             at RTL freeze within 1:1 to 1.25:1
-top layers                   signals to M7, the chip's grid on M8 and M9
-tile layers                  M1 to M5
-============================ =====================================================
+The top's floorplan takes the tile's size from the tile's abstract and sets
+the die from it (``flow/top/config.mk``). The grid's placement comes from
+``flow/top/place_tiles.tcl``.
 
-At RTL freeze the outline joins the locked limits as a goal on the die area and
-a goal on the ratio of width to height.
+============================ ===================================================
+Item                         Value
+============================ ===================================================
+tile                         84.24 by 84.24 um, 55% placed utilization with
+                             taps (``runs/tile_place.rst``)
+strips                       west 20 um, east 16 um, south 10 um, north 3 um,
+                             core edge 1.08 um
+die width                    20 + 4 x 84.24 + 3 x 10 + 16 + 2 x 1.08
+                             = 405.12 um
+die height                   10 + 4 x 84.24 + 3 x 10 + 3 + 2 x 1.08
+                             = 382.12 um
+die area                     154,804 um2
+ratio of width to height     1.06 to 1
+tile grid                    366.768 by 362.88 um, from (21.168, 12.96) to
+                             (387.936, 375.84) um
+top layers                   signals on M2 to M7, the chip's grid on M8 and M9
+tile layers                  M1 to M5
+============================ ===================================================
+
+The die uses the nominal channel of 10 um, while the snapped grid is a little
+narrower, so the east strip is 16.10 um and the north margin 5.20 um wide in
+the core. The outline is not yet a locked goal. At RTL freeze it joins the
+locked limits as a goal on the die area and a goal on the ratio of width to
+height.
 
 Pins
 ~~~~
@@ -447,17 +488,21 @@ Tile bands and slice plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four columns of a tile are horizontal bands stacked from south to north,
-each about 17.5 um or 64 placement rows high. In each band the data flows from
+each 76 placement rows or 20.52 um high. In each band the data flows from
 west to east. The B registers and the A fan-in sit at the west edge, then the
 product tree, then the sliced registers of T3 to T7 with the 8-row accumulator
 bank, and the drain register at the east edge.
 
-The slice plan places the registers of T3 to T7 and the accumulator bank of
-every column in bit order. Bit i of every sliced stage of a column sits on one
-horizontal line, and the stages follow each other in pipeline order from west
-to east. The placement script finds these registers by name, places them and
-fixes them before global placement. A check of the project's own confirms on the
-routed tile that each of them stays within 2 um of its planned site.
+The slice plan places the registers of T3 to T7 of every column in bit order.
+Bit i of every sliced register of a column sits on one horizontal line. From
+west to east a band holds the T3 registers of v and of the exponent
+differences, the 8 accumulator rows (T7), the T3 register of the row read, and
+then T4, T5 and T6. The placement script ``flow/tile/slice_place.tcl`` finds
+these registers by name, places them and fixes them before global placement,
+and it writes the planned sites to ``slice_plan.csv`` under ``build/``. The
+project's slice check (``make slices``, ``scripts/check_slices.tcl``) fails if
+any of them lies more than 2 um from its planned site in the routed tile. Its
+result is not yet recorded in ``runs/``.
 
 M6 over a tile row
 ~~~~~~~~~~~~~~~~~~
@@ -470,21 +515,26 @@ x = 2 and 3 cross x = 1.
 Item                                                            Value
 =============================================================== ===========
 M6 pitch in the ASAP7 technology LEF                            0.064 um
-M6 tracks over a 70 um tile                                     1,093
+M6 tracks over an 84.24 um tile                                 1,316
 B to tiles x = 2 (low half) and x = 3 (high half)               576
 A and its scale                                                 72
 a_valid, a_first, a_row                                         5
 b_load of tiles x = 1 to 3                                      3
 drain_load, drain_shift, drain_index                            6
-wires over tile x = 0                                           662
-use of the tracks with no M6 strap and no router adjustment     61%
-use with stock M6 straps and the router's stock adjustment      98%
+rst_n of the tiles                                              1
+wires over tile x = 0                                           663
+use with no M6 strap and no router adjustment                   50%
+use with no M6 strap and the flow's M6 adjustment of 0.05       53%
+use with stock M6 straps and the router's stock adjustment      82%
 =============================================================== ===========
 
-M6 over the tiles is therefore kept for signals. The top's straps over the
-tiles run on M7, joined to the tiles' M5 stripes by short M6 landings, and the
-global router's M6 adjustment is set low. The top's global route reports the M6
-usage over each tile row.
+The stock ASAP7 grid puts a pair of 0.288 um M6 straps every 5.4 um, which
+takes about 18% of the tracks and leaves about 1,082. The stock adjustment of
+0.25 then leaves about 812. M6 over the tiles is kept for signals. The top's
+straps over the tiles run on M7, joined to the tiles' M5 stripes by short M6
+landings (``flow/top/pdn.tcl`` and ``flow/top/pdn_post.tcl``), and the global
+router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``). The top has not
+yet been routed, so its M6 usage over each tile row is not yet measured.
 
 Clock tree
 ~~~~~~~~~~
@@ -493,21 +543,27 @@ Each tile has its own tree from its clk pin. The top's tree drives the 16 tile
 clk pins and the top's own registers, and it must place the tiles' flip-flops
 within 30 ps of the W2 registers that feed them. The W2 to T0 paths are short,
 and a tile clock that arrives late turns each of them into a hold repair. The
-project's skew script measures that offset at the tile boundary.
+project's skew check (``make clock-skew``, ``scripts/clock_skew.tcl``) measures
+that offset at the tile boundary in the flat design and fails above 30 ps. It
+needs the routed top and has not yet run on it.
 
-Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile alone,
-so the tile's own constraints use a hold uncertainty of 15 ps, the locked 8 ps
-and that loss with a picosecond to spare. The tile's timing views are written
+Hold inside a tile is expected to read 4 to 6 ps worse in flat timing than in
+the tile alone, so the tile's own constraints use a hold uncertainty of 15 ps,
+the locked 8 ps and that loss with a picosecond to spare. The flat timing run
+(``make flat-timing``, ``scripts/flat_timing.tcl``) will measure it on the
+routed top. The tile's timing views are written
 one corner per session, from constraints without a driving cell on clk, because
 that cell adds about 25 ps to every arc and hides hold at the top.
 
 Power grid
 ----------
 
-The tile uses M1 and M2 rails and M4 and M5 straps, with its supply pins as M5
-stripes. Over the tiles the top adds M7 straps above the tiles' M5 stripes,
-joined to them by short M6 landings, and it uses no M6 straps there. Over its
-strips it uses M5 to M7 straps. The chip's grid runs on M8 and M9, and the
+The tile uses M1 and M2 rails and M5 straps of 0.12 um every 5.4 um, which are
+its supply pins (``flow/tile/pdn.tcl``). It has no M4 straps, because M4 straps
+across the rows left rails that the grid generator could not join to M5
+(``runs/tile_place.rst``). Over every second pair of the tiles' M5 stripes the
+top adds a pair of M7 straps, joined to the stripes by short M6 landings, and
+it uses no M6 straps there. Over its strips it uses M5 to M7 straps. The chip's grid runs on M8 and M9, and the
 static drop is fed from bump sites on M9 rather than from the whole top layer.
 
 The static drop of 3% on each rail is divided between the levels, because their
@@ -532,8 +588,9 @@ chosen                                       2.0 W/mm2   40 um     1.0%
 limit, the top's share                                             2.0%
 ============================================ =========== ========= ===========
 
-The bump sites are 16 um pads on M9, 40 um apart for each rail, with the VDD
-and VSS sites offset by half a pitch in both directions. At 50 um the drop
+The bump sites are planned as 16 um pads on M9, 40 um apart for each rail, with
+the VDD and VSS sites offset by half a pitch in both directions. The top's flow
+does not place them yet. At 50 um the drop
 would already take 80% of the top's share, while the power density of about
 2 W/mm2 is a first estimate. At 40 um the power can be about twice that
 estimate before the top's share is used up. The pitch is an estimate until the
@@ -548,26 +605,27 @@ Cycle budget
 
 The throughput figure runs from the cycle in which the first operand beat is
 transferred to the cycle in which the last result beat is transferred, with
-op_valid and res_ready held high, for K = 4,096.
+op_valid and res_ready held high, for K = 4,096. The top bench run
+``+test=workload`` measures it (``FIGURE job_cycles``) at 2,331 cycles, and the
+steps below add up to that figure.
 
 ================================================================ ======== ========
 Step                                                             Cycles   Cycle
 ================================================================ ======== ========
 first beat transferred                                           1        1
 remaining 2,055 beats                                            2,055    2,056
-last beat through W0 to T7, accumulator written                  10       2,066
-first drain load into D                                          1        2,067
-first result through E0 to E5, transferred                       7        2,074
-remaining 255 result beats                                       255      2,329
+last beat through W0 to T7, accumulator written                  11       2,067
+first drain load into D                                          1        2,068
+first result through E0 to E7, transferred                       8        2,076
+remaining 255 result beats                                       255      2,331
 bound                                                                     2,360
-margin                                                                    31
+margin                                                                    29
 ================================================================ ======== ========
 
-The path from the pins to the last accumulator write is thus 11 cycles, and
-the drain's first read to the first result is 7. The drain controller may send
-its first load up to 7 cycles earlier, since row 0 is written 7 cycles before
-row 7, which only adds margin. Each extra multiplier stage costs one cycle of
-the margin.
+The drain controller's first command comes in cycle 2,066, 8 cycles after the
+last beat leaves W1. It could come up to 7 cycles earlier, since row 0 is
+written 7 cycles before row 7, which would only add margin. Each extra
+multiplier stage costs one cycle of the margin.
 
 Skid buffer
 ~~~~~~~~~~~
@@ -583,6 +641,12 @@ Where the count that lowers op_ready is taken    op_ready low    Beats after L
 at the pins, from op_valid and the beat count    from L + 1      2 (L + 1, L + 2)
 at W0                                            from L + 2      3 (L + 1 to L + 3)
 ================================================ =============== =================
+
+The operand capture takes the count at the pins. It judges the last beat from
+its own registers, because op_valid arrives late, and lowers op_ready from
+L + 1. W0 passes every transferred beat on to the skid buffer in the next
+cycle, so the buffer has 2 entries. Beats of the next job that arrive after
+op_ready falls are counted, and the next job expects that many fewer.
 
 Every one of these beats must be kept, in W0 or in the skid buffer, until the
 next job may start. The buffer needs the number in the table less one if W0
@@ -631,48 +695,66 @@ left, less the gates' setup time.
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every tile input except drain_in comes from a W2 register in the west strip,
+The operands and the drain controls come from a W2 register in the west strip,
 over up to about 300 um of M6 and M7 wire with repeaters. drain_in comes from
-the west neighbour's drain register across a channel of 12 um, and drain_out
+the west neighbour's drain register across a channel of 9.936 um, and drain_out
 of tile x = 3 goes to the east strip. The tile's budgets split each cycle so
-that the inside and the outside parts together fit in the period less the
-uncertainty:
+that the inside and the outside parts together fit in the period less the setup
+uncertainty of 0.03 ns. They stand in ``signoff/dpa_tile.toml`` and
+``constraints/dpa_tile.sdc``.
 
 ====================== ============== ============== ==============================
 Ports                  Outside (max)  Inside         Outside part, estimate
 ====================== ============== ============== ==============================
-a_*, b_*, drain_load,  0.60 ns        0.37 ns        W2 clock to output 0.06,
+a_*, b_*, drain_load,  0.55 ns        0.42 ns        W2 clock to output 0.06,
 drain_shift,                                         300 um wire with repeaters
-drain_index, rst_n                                   0.15, clock offset 0.03,
+drain_index                                          0.15, clock offset 0.03,
                                                      total 0.24 ns
-drain_in               0.60 ns        0.37 ns        neighbour inside 0.37 at
-                                                     most, channel 0.01, offset
-                                                     between tiles 0.06, total
-                                                     0.44 ns
-drain_out              0.60 ns        0.37 ns        channel 0.01, neighbour
-                                                     inside 0.37 at most, offset
-                                                     0.06, total 0.44 ns
+rst_n, scan_en,        0.55 ns        0.42 ns        not estimated
+scan_in
+drain_in               0.45 ns        0.52 ns        neighbour's drain_out inside
+                                                     0.37 at most, channel 0.01,
+                                                     offset between tiles 0.06,
+                                                     total 0.44 ns
+drain_out              0.60 ns        0.37 ns        channel 0.01, neighbour's
+                                                     drain_in inside 0.52 at
+                                                     most, offset 0.06, total
+                                                     0.59 ns
+scan_out               0.50 ns        0.47 ns        not estimated
 ====================== ============== ============== ==============================
 
 The minimum outside delay is 0 ns on every port, and the tile's hold
 uncertainty of 15 ps covers the clock offset at the fast corner. The wire
 figure is taken from the ASAP7 extraction values of M6, 11.9 ohm and 0.176 fF
-per um, which give about 70 ps for 300 um without repeaters. All estimates
-leave at least 0.16 ns of the outside budget unused. The budgets stand in the
-tile's sign-off configuration, and the flat timing run across the hierarchy
-checks them.
+per um, which give about 70 ps for 300 um without repeaters. The operand
+estimate leaves 0.31 ns of its budget unused. The drain chain from one tile's
+drain register to the next uses 0.37 + 0.01 + 0.52 + 0.06 = 0.96 ns of the
+0.97 ns, so it has 0.01 ns to spare if the offset between tiles stays at
+0.06 ns. The flat timing run across the hierarchy is to check these budgets
+once the top is routed.
 
 Cell counts
 ~~~~~~~~~~~
 
-================== ======================= ======================= =================
-Part               Estimate                Flip-flops, estimate    Locked plan size
-================== ======================= ======================= =================
-tile, 4 columns    27,000                  2,800                   36,000
-top, own logic     20,000                  5,500                   26,700
-total              about 450,000
-================== ======================= ======================= =================
+The tile's figures come from Yosys through the synthesis script of
+OpenROAD-flow-scripts at the slow corner (``make tile-columns`` and
+``make tile-cells``), on the RTL that drains any column count. The top's own
+logic has no recorded synthesis yet.
 
-Sign-off allows 1.5 times the locked plan size, which is twice the estimate.
-The counts measured at each synthesis and at the trial placement are recorded
-in runs/.
+================== ========= ============ ========== ============ =============
+Part               Estimate  Flip-flops,  Measured   Flip-flops,  Locked plan
+                             estimate                measured     size
+================== ========= ============ ========== ============ =============
+tile, 3 columns                           21,610     2,381
+tile, 4 columns    27,000    2,800        28,416     3,119        36,000
+tile, 5 columns                           35,640     3,857
+top, own logic     20,000    5,500        not yet                 26,700
+total, 4 columns   450,000                474,656
+================== ========= ============ ========== ============ =============
+
+The measured total counts 16 measured tiles and the top's estimate. Each
+column adds about 7,000 cells and 738 flip-flops. COLUMNS stays 4, the
+only value that meets the interface and throughput targets. Sign-off allows
+1.5 times the locked plan size, which is twice the estimate. The trial
+placement in ``runs/tile_place.rst`` was made on the netlist before this RTL,
+which had 27,645 cells and 2,716 flip-flops (``runs/tile_synth.rst``).
