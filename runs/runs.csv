@@ -4,3 +4,6 @@ tile_synth_c4,dpa_tile,synthesis,,,,,,3363,tile_synth.rst
 tile_synth_c5,dpa_tile,synthesis,,,,,,3323,tile_synth.rst
 tile_place_1,dpa_tile,floorplan (grid failed),,,,,,,tile_place.rst
 tile_place_2,dpa_tile,placement repair,-2.2,-5.1,2.7,0.10,,3651,tile_place.rst
+tile_synth2_c3,dpa_tile,synthesis,,,,,,,tile_synth.rst
+tile_synth2_c4,dpa_tile,synthesis,,,,,,,tile_synth.rst
+tile_synth2_c5,dpa_tile,synthesis,,,,,,,tile_synth.rst
