@@ -335,6 +335,141 @@ def cancel_job(generator, events):
     return a_blocks, b_blocks
 
 
+# Probe B block: one element of 0.5, so that v depends on A's first element alone
+def probe_block(sign, scale):
+    return m.make_block([0x1 | sign] + [0x8 * (index & 1) for index in range(m.ELEMENTS - 1)], scale)
+
+
+def large_elements(generator):
+    return [generator.randrange(4, 8) for _ in range(m.ELEMENTS)]
+
+
+# Accumulators along one column, with one add replaced by a faulty result
+def column_results(a_blocks, b_column, row, fault_chunk, fault):
+    acc = 0
+    for chunk in range(len(a_blocks)):
+        scaled = m.scaled_block_sum(a_blocks[chunk][row], b_column[chunk])
+        if chunk == fault_chunk:
+            acc = fault(acc, scaled, a_blocks[chunk][row], b_column[chunk])
+        else:
+            acc = m.accumulate(acc, chunk == 0, scaled)
+    return acc
+
+
+# Alignment of x against a zero scale product that takes its exponent from the block sum
+def zero_product_fault(acc, scaled, a_block, b_block):
+    kind, sign, integer, power = m.fp32_decode(acc)
+    _, a_scale = m.block_fields(a_block)
+    _, b_scale = m.block_fields(b_block)
+    total = m.block_sum(a_block, b_block)
+    if kind != "finite" or scaled != (0, 0) or total == 0 or ((a_scale & 0x7F) != 0 and (b_scale & 0x7F) != 0):
+        return None
+    exponent = 0
+    for code in (a_scale, b_scale):
+        field = (code >> 3) & 15
+        significand = (int(field != 0) << 3) | (code & 7)
+        leading = 4 - significand.bit_length() if significand else 0
+        exponent += max(field, 1) - leading
+    pseudo = exponent - 16 + abs(total).bit_length() - 1
+    shift = pseudo - (power + 23)
+    trailing = (integer & -integer).bit_length() - 1
+    if shift < trailing + 4 or shift > 26:
+        return None
+    lost = integer & ((1 << (shift - 2)) - 1)
+    integer = (integer >> (shift - 2) << (shift - 2)) | (int(lost != 0) << (shift - 3))
+    return m.fp32_pack(sign, integer, power)
+
+
+# Sticky bit of x set when v's exponent is x's plus 2 plus x's trailing zeros
+def sticky_fault(acc, scaled, a_block, b_block):
+    kind, sign, integer, power = m.fp32_decode(acc)
+    if kind != "finite" or scaled is None or scaled[0] == 0:
+        return None
+    value, value_power = scaled
+    trailing = (integer & -integer).bit_length() - 1
+    x_top = power + 23
+    v_top = floor_log2(value, value_power)
+    if v_top - x_top != 2 + trailing:
+        return None
+    low = min(power - 1, value_power)
+    x_value = -integer if sign else integer
+    nudge = 1 if (x_value < 0) == (value < 0) else -1
+    total = (x_value << (power - low)) + (value << (value_power - low)) + nudge * (1 if value > 0 else -1)
+    significand, result_power, _ = m.round24(abs(total), low)
+    return m.fp32_pack(int(total < 0), significand, result_power)
+
+
+# Count faults that change a result: zero scale products, and sticky faults by the parity of v's exponent
+def alignment_faults(a_blocks, b_blocks, scale_bits):
+    found = [{"zero": 0, "even": 0, "odd": 0} for _ in range(len(b_blocks[0]))]
+    for column in range(len(b_blocks[0])):
+        b_column = [chunk[column] for chunk in b_blocks]
+        for row in range(m.ROWS):
+            good = m.tensor_scale(column_results(a_blocks, b_column, row, None, None), scale_bits)
+            for chunk in range(1, len(a_blocks)):
+                for name, fault in (("zero", zero_product_fault), ("sticky", sticky_fault)):
+                    before = column_results(a_blocks[:chunk], b_column, row, None, None)
+                    faulty = fault(before, m.scaled_block_sum(a_blocks[chunk][row], b_column[chunk]), a_blocks[chunk][row], b_column[chunk])
+                    if faulty is None:
+                        continue
+                    rest = faulty
+                    for later in range(chunk + 1, len(a_blocks)):
+                        rest = m.accumulate(rest, False, m.scaled_block_sum(a_blocks[later][row], b_column[later]))
+                    if m.tensor_scale(rest, scale_bits) == good:
+                        continue
+                    if name == "sticky":
+                        scaled = m.scaled_block_sum(a_blocks[chunk][row], b_column[chunk])
+                        name = "odd" if (floor_log2(*scaled) + 127) & 1 else "even"
+                    found[column][name] += 1
+    return found
+
+
+# Full-precision x against zero scale products and against v two to four exponent steps larger
+def align_job(generator):
+    chunks = 7
+    signs = [generator.choice([0, 8]) for _ in range(64)]
+    factors = [generator.choice([0, 1]) for _ in range(64)]
+    b_blocks = [[None] * 64 for _ in range(chunks)]
+    for column in range(64):
+        b_blocks[0][column] = probe_block(signs[column], 0x38 + 8 * factors[column])
+        b_blocks[1][column] = probe_block(signs[column], 0x01 + factors[column])
+        b_blocks[3][column] = probe_block(signs[column], 0x38 + 8 * factors[column])
+        b_blocks[5][column] = probe_block(signs[column], 0x38 + 8 * factors[column])
+        for chunk in (2, 6):
+            b_blocks[chunk][column] = m.make_block(large_elements(generator), generator.choice([0x00, 0x80]))
+        b_blocks[4][column] = m.make_block(large_elements(generator), generator.choice([0x7E, 0xFE]))
+    a_blocks = [[None] * m.ROWS for _ in range(chunks)]
+    for row in range(m.ROWS):
+
+        # Set x to 8 .. 16 plus 2^-20 or 2^-19, so that its trailing zeros are 0 or 1
+        while True:
+            code = generator.randrange(1, 8) | (generator.getrandbits(1) << 3)
+            scale = normal_scale(generator)
+            value = abs(m.e2m1_twice(code)) / 4.0 * scale_value(scale)
+            if 8.0 <= value < 16.0:
+                break
+        x_negative = (code >> 3) ^ (scale >> 7)
+        trailing = (row >> 1) & 1
+        a_blocks[0][row] = m.make_block([code] + random_elements(generator)[1:], scale)
+        a_blocks[1][row] = m.make_block([(1 << trailing) | (code & 8)] + random_elements(generator)[1:], 0x01 | (scale & 0x80))
+
+        # Take zero scale products against 448
+        a_blocks[2][row] = m.make_block(large_elements(generator), generator.choice([0x7E, 0xFE]))
+        a_blocks[4][row] = m.make_block(large_elements(generator), generator.choice([0x00, 0x80]))
+        a_blocks[6][row] = m.make_block(large_elements(generator), generator.choice([0x7E, 0xFE]))
+
+        # Subtract a power of two at 2^(5 + trailing zeros), in chunk 3 for rows 0 to 3 and chunk 5 for the others
+        event, idle = (3, 5) if row < 4 else (5, 3)
+        doubled = generator.choice([1, 2, 4, 8])
+        element = DOUBLED_CODES[doubled]
+        exponent_field = 14 + trailing - (doubled.bit_length() - 1)
+        scale_sign = generator.getrandbits(1)
+        element_sign = scale_sign ^ x_negative ^ 1
+        a_blocks[event][row] = m.make_block([element | (element_sign << 3)] + random_elements(generator)[1:], (scale_sign << 7) | (exponent_field << 3))
+        a_blocks[idle][row] = m.make_block([generator.choice([0x0, 0x8])] + random_elements(generator)[1:], normal_scale(generator))
+    return a_blocks, b_blocks
+
+
 def write_top_cases():
     print("top cases")
 
@@ -419,6 +554,17 @@ def write_top_cases():
         min(min(found) for found in depths), max(max(found) for found in depths),
         sum(1 for found in depths if 24 in found)))
     write_top_case("cancel", a_blocks, b_blocks, random_normal_fp32(generator, -4, 4), generator)
+
+    # Alignment faults: zero scale products and the sticky bit of x, in every column
+    generator = random.Random(1014)
+    a_blocks, b_blocks = align_job(generator)
+    scale_bits = random_normal_fp32(generator, -4, 4)
+    faults = alignment_faults(a_blocks, b_blocks, scale_bits)
+    missing = [column for column in range(64) if min(faults[column].values()) == 0]
+    assert not missing, "alignment faults not seen in columns %s" % missing
+    print("  align: per column at least %d zero-product, %d even and %d odd sticky faults seen" % tuple(
+        min(found[name] for found in faults) for name in ("zero", "even", "odd")))
+    write_top_case("align", a_blocks, b_blocks, scale_bits, generator)
 
 
 class Trace:
@@ -829,6 +975,14 @@ def tile_cancel():
         b_fields = [pack_tile_b(columns) for columns in b_columns]
         trace.comment("cancellation job %d, pattern %d" % (job, pattern))
         trace.job(a_blocks, b_fields, job % 4)
+        trace.load_drain()
+
+    # Alignment faults of the top case, with the columns of every tile
+    a_blocks, b_blocks = align_job(random.Random(1014))
+    for tile in range(m.TILES):
+        b_fields = [pack_tile_b(b_blocks[chunk][4 * tile:4 * tile + 4]) for chunk in range(len(b_blocks))]
+        trace.comment("alignment job, columns of tile %d" % tile)
+        trace.job(a_blocks, b_fields, tile % 4)
         trace.load_drain()
     trace.write("cancel")
 

@@ -7,7 +7,7 @@ module dpa_top_tb;
   // Shapes
   localparam int BEAT_BITS = 648;
   localparam int RESULT_BEATS = 256;
-  localparam int CASES = 13;
+  localparam int CASES = 14;
   localparam int BEAT_SLOTS = 2056;
   localparam int JOB_CYCLE_BOUND = 2360;
   localparam int ERROR_LIMIT = 20;
@@ -26,6 +26,7 @@ module dpa_top_tb;
   localparam int CASE_ZERO_POSITIVE = 10;
   localparam int CASE_ZERO_NEGATIVE = 11;
   localparam int CASE_CANCEL = 12;
+  localparam int CASE_ALIGN = 13;
 
   // Register addresses
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
@@ -155,7 +156,7 @@ module dpa_top_tb;
   // Test cases
   string case_name [0:CASES-1] = '{"workload", "small_a", "small_b", "small_c", "special",
                                     "flush", "overflow", "scale_nan", "scale_inf", "scale_zero",
-                                    "zero_positive", "zero_negative", "cancel"};
+                                    "zero_positive", "zero_negative", "cancel", "align"};
   logic [BEAT_BITS-1:0] operand_memory [0:CASES*BEAT_SLOTS-1];
   logic [63:0] result_memory [0:CASES*RESULT_BEATS-1];
   logic [31:0] descriptor_memory [0:1];
@@ -940,7 +941,7 @@ module dpa_top_tb;
     int list [$];
     start_up();
     list = '{CASE_SPECIAL, CASE_FLUSH, CASE_OVERFLOW, CASE_SCALE_NAN, CASE_SCALE_INF, CASE_SCALE_ZERO,
-             CASE_ZERO_POSITIVE, CASE_ZERO_NEGATIVE, CASE_CANCEL};
+             CASE_ZERO_POSITIVE, CASE_ZERO_NEGATIVE, CASE_CANCEL, CASE_ALIGN};
     run_jobs(list, 20000.0);
     sink_random_percent = 30;
     run_jobs(list, 40000.0);
