@@ -35,6 +35,17 @@ tile-placed-picture: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 		PICTURE_PNG=runs/tile_placed.png klayout -zz -r scripts/layout_picture.py
 
 # Check the top's constraints on its synthesized netlist
+TILE_VIEWS ?= build/dpa_tile/abstract
 .PHONY: top-early-synth
 top-early-synth:
-	signoff run signoff/dpa_top.toml --early build/dpa_top/synth.v --out build/signoff/dpa_top.early_synth
+	signoff run signoff/dpa_top.toml --early build/dpa_top/synth.v -D tile_views=$(TILE_VIEWS) --out build/signoff/dpa_top.early_synth
+
+# Write estimated views of the placed tile, so that the top can be
+# synthesized before the tile is routed
+.PHONY: tile-abstract-placed
+tile-abstract-placed: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
+	mkdir -p build/dpa_tile/abstract_placed
+	for corner in slow fast typical; do \
+		TILE_CORNER=$$corner TILE_PLACED_VIEW=1 TILE_DB=$< TILE_SDC=constraints/dpa_tile.sdc TILE_VIEW=1 \
+			TILE_OUT=build/dpa_tile/abstract_placed openroad -no_init -exit -threads 6 flow/tile/abstract.tcl || exit 1; \
+	done

@@ -18,16 +18,25 @@ foreach lib [glob $libraries/asap7sc7p5t_*_{L,R,SL}VT_${tag}_*.lib*] {
 read_db $::env(TILE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Extract the routed tile
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Extract the routed tile, or estimate the wires of a placed one
+# The placed views let the top be synthesized and checked before the tile is
+# routed, as in continuous integration. They are estimates.
+set placed_view [expr {[info exists ::env(TILE_PLACED_VIEW)] && $::env(TILE_PLACED_VIEW)}]
+if {!$placed_view} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
 
 # Read the constraints with the tree built
 # TILE_VIEW leaves the clock port without a driving cell, whose delay would
 # enter every arc of the view.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+if {$placed_view} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end

@@ -1,0 +1,72 @@
+# Lovebug-DPA top: sign-off configuration
+include = "signoff/dpa_top.limits.toml"
+design = "designs/dpa_top.json"
+patience = 3
+
+# Folder of the tile's views; CI points it at the placed tile's estimated views
+[vars]
+tile_views = "build/dpa_tile/abstract"
+
+[files]
+synth = "build/dpa_top/results/asap7/dpa_top/base/1_2_yosys.v"
+odb = "build/dpa_top/results/asap7/dpa_top/base/6_final.odb"
+gds = "build/dpa_top/results/asap7/dpa_top/base/6_final.gds"
+
+# Functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/dpa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpa_top_shift.sdc"]
+
+# The hardened tile, from its own build
+[[macro]]
+name = "dpa_tile"
+lef = "$tile_views/dpa_tile.lef"
+gds = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds"
+lib = { slow = "$tile_views/dpa_tile_slow.lib", typical = "$tile_views/dpa_tile_typical.lib", fast = "$tile_views/dpa_tile_fast.lib" }
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"
+
+# Request into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.req_q"]
+reason = "four-phase request of a START, held until the acknowledgement returns"
+
+# Acknowledgement and core levels into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.ack_q", "u_crossing.busy_q", "u_crossing.resetting_q", "u_crossing.done_toggle_q"]
+reason = "acknowledgement, busy and resetting levels and the job-done toggle, each a register of clk"
+
+# Descriptor copy into clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.copy_chunks_q", "u_crossing.copy_scale_q"]
+reason = "loaded only by an accepted START and held while the request is high; the clk side reads it only behind the synchronized request"
+
+# Raw resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each pin reaches only the first stage of its two-flop reset synchronizer"
+
+# Raw resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the synchronizers' first stages take the chain through their scan muxes, and the reset pins are unused"
+
+# Scan flip-flops and the chains of the top's own registers
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+stage = "layout"
+reason = "scan flip-flops are swapped in before placement and chains 16 to 19 are stitched after global placement"
