@@ -7,3 +7,6 @@ tile_place_2,dpa_tile,placement repair,-2.2,-5.1,2.7,0.10,,3651,tile_place.rst
 tile_synth2_c3,dpa_tile,synthesis,,,,,,,tile_synth.rst
 tile_synth2_c4,dpa_tile,synthesis,,,,,,,tile_synth.rst
 tile_synth2_c5,dpa_tile,synthesis,,,,,,,tile_synth.rst
+tile_cts_1,dpa_tile,clock tree and repair (earlier RTL),-1.9,,4.4,,,,tile_route.rst
+tile_grt_1,dpa_tile,global route and repair (earlier RTL),-4.7,-13.6,,0,,,tile_route.rst
+tile_route_1,dpa_tile,routed sign-off timing and layout (earlier RTL),-8.2,-19.6,-0.3,0,0,3886,tile_route.rst

@@ -1,0 +1,82 @@
+Tile clock tree, routing and sign-off
+=====================================
+
+The tile was taken from placement to GDS twice. The first run started from the
+placed database of the earlier RTL and was driven stage by stage with the
+flow's ``do-`` targets, so that the RTL change in progress could not restart
+synthesis. It served to find the problems of the later stages. The second run
+rebuilt the tile from synthesis of the new RTL (T4 relieved, drain for any
+column count) with the final scripts, through ``make tile-final``.
+
+Scan chain
+----------
+
+``flow/tile/scan_stitch.tcl`` runs after global placement. It stitches every
+scan flop into one chain from ``scan_in`` to ``scan_out``, up the west half of
+the core and down the east half, one placement row at a time in alternate
+directions, so that the chain begins and ends near the scan pins in the middle
+of the south edge. Each SI takes the QN of the flop before it, so the data
+inverts at every stage. A BUFx4 drives the chain from ``scan_in`` and another
+drives ``scan_out``, whose tie cell is removed with the tie cells that held SI
+low::
+
+   Scan chain: 2716 flops from scan_in to scan_out, 14871 um between flops, 235 tie cells removed
+   Scan chain: 3119 flops from scan_in to scan_out, 21325 um between flops, 278 tie cells removed
+
+The first line is the earlier RTL, the second the new one.
+
+Clock tree
+----------
+
+The tree is built with BUFx12 and the clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``). After the tree, ``flow/tile/cts_repair.tcl``
+sets ``::clock_tree_built``, reads the SDC again so that the port budgets count
+from the mean clock arrival at the registers, and repairs setup and hold. The
+tree builder treats the 74 clock gates as macro sinks and builds one tree to
+them and one below each gate. The gates therefore see the clock about 150 ps
+before the flops, which the report of the tree shows as setup skew::
+
+   297.21 source latency u_tags.valid[3]$_SDFF_PN0_/CLK ^
+  -138.87 target latency gen_column[0].u_column.u_accumulator.u_t4_gate.u_icg/CLK ^
+   188.33 setup skew
+
+This costs only the enable paths of the clock gates, which are short. The
+flops themselves are clocked between 250 and 304 ps at the slow corner, and
+every register on a port path lies within 30 ps of the mean (sign-off's clocks
+check passed on the first run). The spread between neighbouring flops on
+different gated branches makes the chain need hold buffers.
+
+Routing
+-------
+
+Global routing of the first run had no overflow (M2 48%, M3 35%, M4 24%,
+M5 5%) and reached setup -4.7 ps (TNS -13.6 ps) after its repair. Detailed
+routing converged from 9,595 violations after the first pass to 0 after the
+seventh, in 34 minutes on six threads. The last six were spacing and end-of-line
+markers between signal wires on M3 and the via stacks of the M5 straps::
+
+   violation type: Metal Spacing
+     srcs: net:VSS net:net5572
+     bbox = (51.3360, 31.8770) - (51.3540, 31.8910) on Layer M3
+
+Sign-off of the first run
+-------------------------
+
+``signoff run`` with timing, layout and decks on the first routed tile passed
+placement, grid, routing, DRC, LVS, clocks, parasitics, corners, SDC,
+constraints and exceptions. Power and IR drop stopped at first because the
+configuration named the workload ``workload``, which is not the name of a run:
+
+   error run: power.workload is plusargs, or one of the bench's runs: test=workload, ...
+
+With ``test=workload`` they passed (14.2 mW). Two checks failed::
+
+   fail setup/func/SS: -0.008208 ns (at least 0), drain_index[1] to u_drain.drain_out[11]$_DFF_P_/D
+   fail hold/func/FF: -0.000267 ns (at least 0), drain_in[63] to u_drain.drain_out[63]$_DFF_P_/D
+   fail slew/func/FF: 21 pins over; worst u_input.b_shadow_q[286]$_DFF_P_/SE 0.3329 ns (at most 0.32)
+
+The slew miss is one net of the scan enable tree: a BUFx24 that placement
+repair inserted drives 94 SE pins over a long wire, which the extracted
+parasitics load more than the flow's estimate. The hold miss is the drain
+input, which passes through only an input buffer and one gate, and comes within
+0.3 ps of its margin.
