@@ -10,3 +10,6 @@ tile_synth2_c5,dpa_tile,synthesis,,,,,,,tile_synth.rst
 tile_cts_1,dpa_tile,clock tree and repair (earlier RTL),-1.9,,4.4,,,,tile_route.rst
 tile_grt_1,dpa_tile,global route and repair (earlier RTL),-4.7,-13.6,,0,,,tile_route.rst
 tile_route_1,dpa_tile,routed sign-off timing and layout (earlier RTL),-8.2,-19.6,-0.3,0,0,3886,tile_route.rst
+tile_cts_2,dpa_tile,clock tree and repair,-7.2,,4.8,,,,tile_route.rst
+tile_grt_2,dpa_tile,global route and repair,-5.1,-7.0,,0,,,tile_route.rst
+tile_route_2,dpa_tile,routed (flow's final report),-32.3,-368.7,,0,0,4131,tile_route.rst

@@ -80,3 +80,51 @@ repair inserted drives 94 SE pins over a long wire, which the extracted
 parasitics load more than the flow's estimate. The hold miss is the drain
 input, which passes through only an input buffer and one gate, and comes within
 0.3 ps of its margin.
+
+Rebuild from the new RTL
+------------------------
+
+The new RTL synthesized to 28,607 cells with 3,119 flops and 78 clock gates.
+The slice script fixed 2,044 registers on 41 lines, with the new T3 registers
+added to the plan. Placement reached 59% utilization, and the tree's repair
+inserted 1,455 hold buffers, most of them on the scan chain between flops of
+different gated branches, which spread from 222 to 307 ps::
+
+   221.94 source latency u_input.b_shadow_q[165]$_DFF_P_/CLK ^
+  -306.75 target latency gen_column[2].u_column.u_scale.t3_magnitude[6]$_DFF_P_/CLK ^
+
+Global routing again had no overflow (M2 54%, M3 44%, M4 39%, M5 11%), with
+setup -5.1 ps and TNS -7.0 ps after repair. Detailed routing went from 10,599
+violations to 0 in 51 minutes. The flow's final report, with extracted wires,
+reads setup -32.3 ps (TNS -368.7 ps) on the drain input::
+
+   Startpoint: drain_index[2] (input port clocked by clk)
+   Endpoint: u_drain.drain_out[35]$_DFF_P_
+       64   60.94   51.70   48.23  956.66 v place4670/Y (BUFx10_ASAP7_75t_L)
+                   228.24   74.96 1031.63 v _52398_/A (OR3x1_ASAP7_75t_SL)
+                                 -32.32   slack (VIOLATED)
+
+The generalized drain decodes ``drain_index`` for all 64 bits of the drain
+register through one BUFx10, and the extracted wire of that net takes 75 ps
+more than the global-route estimate. The same net kind (a repair buffer driving
+a long net of many loads) gave the slew miss of the first run. Both call for
+repair with a slew margin, so that such nets are split before routing. This
+was not run.
+
+The whole sign-off of this database was started with ``--record``. Its results
+land in ``build/signoff/dpa_tile/report.json``.
+
+======================== ========= ========= ======== ======== ===== =========
+Run                      Setup WNS Setup TNS Hold WNS Overflow DRC   Area um2
+======================== ========= ========= ======== ======== ===== =========
+Earlier RTL, tree        -1.9 ps             +4.4 ps
+Earlier RTL, global      -4.7 ps   -13.6 ps            0
+Earlier RTL, sign-off    -8.2 ps   -19.6 ps  -0.3 ps  0        0     3,886
+New RTL, tree            -7.2 ps             +4.8 ps
+New RTL, global          -5.1 ps   -7.0 ps             0
+New RTL, flow report     -32.3 ps  -368.7 ps          0        0     4,131
+======================== ========= ========= ======== ======== ===== =========
+
+Hold figures of the tree and global route are the flow's, against 15 ps of
+uncertainty and 5 ps of margin. The area of the new RTL is the flow's design
+area, that of the earlier RTL sign-off's cell area.
