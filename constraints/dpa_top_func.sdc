@@ -17,9 +17,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Scan enable
-# Hold scan_en low in sign-off. The flow leaves it free, so that shift paths get hold repair too.
+# Sign-off holds scan_en low, and high in shift. The flow leaves it free, so that repair builds a
+# buffer tree for its 7,000 loads, and drops its paths, which no sign-off mode times. The scan
+# inputs of the flip-flops keep their checks in both cases.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

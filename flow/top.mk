@@ -23,10 +23,10 @@ top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
 
-# Place the top's own logic around the tiles
+# Place the top's own logic around the tiles and repair its timing
 top-place: top-floorplan
-	$(TOP_ORFS) place
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+	$(TOP_ORFS) place place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 
 # Build the clock tree
 top-cts: top-place
@@ -42,3 +42,12 @@ top-early: top-place
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
+
+# Report placed timing at the slow corner in both modes
+TOP_TIMING = TOP_DB=$(TOP_BUILD)/placed.odb TILE_ABSTRACT=$(CURDIR)/build/dpa_tile/abstract FLOW_HOME=$(FLOW_HOME) \
+	taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6
+
+.PHONY: top-timing
+top-timing: top-place
+	TOP_MODE=func TOP_SDC=constraints/dpa_top_func.sdc TOP_REPORT=$(TOP_BUILD)/timing_func.rpt $(TOP_TIMING) flow/top/timing.tcl
+	TOP_MODE=shift TOP_SDC=constraints/dpa_top_shift.sdc TOP_REPORT=$(TOP_BUILD)/timing_shift.rpt $(TOP_TIMING) flow/top/timing.tcl

@@ -83,4 +83,11 @@ for {set row 1} {$row < 4} {incr row} {
 }
 set blockage [odb::dbBlockage_create $block $left $grid_top $grid_right [$core yMax]]
 $blockage setSoft
-puts "Blocked the channels and the north margin for global placement"
+
+# Keep the south strip east of tile column 0 free
+# The APB registers, the crossing and the reset synchronizers belong beside their pins at the west
+# end of the south strip. Without this the placer drew the sequencer and the operand control there,
+# far from the operand pins.
+set blockage [odb::dbBlockage_create $block [expr {$left + round($pitch_x * $microns)}] [$core yMin] $grid_right $bottom]
+$blockage setSoft
+puts "Blocked the channels, the north margin and the south strip east of tile column 0 for global placement"

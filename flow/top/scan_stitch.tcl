@@ -94,19 +94,25 @@ proc second_stage {first} {
 
 # Keep each synchronizer's first stage right before its second
 # The first stage then feeds only the next stage of its own synchronizer, also through the chain.
-proc pair_synchronizers {order} {
-  set firsts {}
-  foreach inst $order {
-    if {[string match *first_q* [$inst getName]]} {
-      lappend firsts $inst
+proc pair_synchronizers {order firsts} {
+  foreach first $firsts {
+    set index [lsearch -exact $order [second_stage $first]]
+    if {$index >= 0} {
+      set order [linsert $order $index $first]
     }
   }
-  foreach first $firsts {
-    set order [lsearch -all -inline -not -exact $order $first]
-    set index [lsearch -exact $order [second_stage $first]]
-    set order [linsert $order $index $first]
-  }
   return $order
+}
+
+# Start a chain at the corner too
+# The order given ends at the south-west corner. The last flip-flops are split, so that half of them
+# begin the chain: both scan ports then have short paths, and one flip-flop to flip-flop hop in the
+# chain crosses the strip, with a whole cycle for it.
+proc start_at_corner {order} {
+  set count [expr {min(16, [llength $order] / 4)}]
+  set cut [expr {[llength $order] - 2 * $count}]
+  return [concat [lrange $order $cut [expr {$cut + $count - 1}]] [lrange $order 0 [expr {$cut - 1}]] \
+    [lrange $order [expr {$cut + $count}] end]]
 }
 
 # Find the box of the tile grid
@@ -124,12 +130,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order the clk flip-flops through the strips
-# The path runs down the west strip, along the south strip and up the east strip.
+# Sort the clk flip-flops by strip
 set west {}
 set south {}
 set east {}
+set core_firsts {}
 foreach inst [clock_sinks clk] {
+  if {[string match *first_q* [$inst getName]]} {
+    lappend core_firsts $inst
+    continue
+  }
   lassign [$inst getLocation] x y
   if {$x < $grid_left} {
     lappend west $inst
@@ -139,10 +149,39 @@ foreach inst [clock_sinks clk] {
     lappend south $inst
   }
 }
-set core_order [concat [lreverse [snake $west y]] [snake $south x] [snake $east y]]
-set core_order [pair_synchronizers $core_order]
-set apb_order [pair_synchronizers [snake [clock_sinks pclk] x]]
-puts "Scan flip-flops: [llength $west] west, [llength $south] south, [llength $east] east on clk, [llength $apb_order] on pclk"
+puts "Scan flip-flops on clk: [llength $west] west, [llength $south] south, [llength $east] east"
+
+# Split the west strip into its outer and inner half
+set west_x [lsort -integer [lmap inst $west {lindex [$inst getLocation] 0}]]
+set middle [lindex $west_x [expr {[llength $west_x] / 2}]]
+set west_outer {}
+set west_inner {}
+foreach inst $west {
+  if {[lindex [$inst getLocation] 0] < $middle} {
+    lappend west_outer $inst
+  } else {
+    lappend west_inner $inst
+  }
+}
+
+# Order each chain from and to the south-west corner
+# Scan ports are timed in functional mode too, and all sit at the corner. Chain 16 comes down the
+# east strip and back along the south strip. Chains 17 and 18 run down the outer and the inner half
+# of the west strip.
+set core_chains [list \
+  16 [pair_synchronizers [start_at_corner [concat [lreverse [snake $east y]] [lreverse [snake $south x]]]] $core_firsts] \
+  17 [pair_synchronizers [start_at_corner [lreverse [snake $west_outer y]]] $core_firsts] \
+  18 [pair_synchronizers [start_at_corner [lreverse [snake $west_inner y]]] $core_firsts]]
+set apb_firsts {}
+set apb_rest {}
+foreach inst [clock_sinks pclk] {
+  if {[string match *first_q* [$inst getName]]} {
+    lappend apb_firsts $inst
+  } else {
+    lappend apb_rest $inst
+  }
+}
+set apb_order [pair_synchronizers [start_at_corner [lreverse [snake $apb_rest x]]] $apb_firsts]
 
 # Return the net that a scan input port drives
 proc scan_input_net {port_name} {
@@ -210,17 +249,9 @@ proc stitch {chain insts} {
   puts "Chain $chain: [llength $insts] flip-flops"
 }
 
-# Split the clk flip-flops into chains 16 to 18
-# A cut never falls between the two stages of a synchronizer.
-set chains 3
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {($chain + 1) * [llength $core_order] / $chains}]
-  while {$end < [llength $core_order] && [string match *first_q* [[lindex $core_order [expr {$end - 1}]] getName]]} {
-    incr end
-  }
-  stitch [expr {16 + $chain}] [lrange $core_order $start [expr {$end - 1}]]
-  set start $end
+# Stitch the chains
+dict for {chain order} $core_chains {
+  stitch $chain $order
 }
 stitch 19 $apb_order
 
