@@ -49,3 +49,9 @@ tile-abstract-placed: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 		TILE_CORNER=$$corner TILE_PLACED_VIEW=1 TILE_DB=$< TILE_SDC=constraints/dpa_tile.sdc TILE_VIEW=1 \
 			TILE_OUT=build/dpa_tile/abstract_placed openroad -no_init -exit -threads 6 flow/tile/abstract.tcl || exit 1; \
 	done
+
+# Hold the placed top to its floorplan and scan targets
+.PHONY: top-targets
+top-targets:
+	CHECK_LEVEL=dpa_top CHECK_ODB=build/dpa_top/placed.odb CHECK_CONFIG=flow/top/config.mk \
+		openroad -exit -no_init scripts/check_targets.tcl

@@ -90,6 +90,9 @@ report_item [expr {$max_layer eq $top_layer}] "MAX_ROUTING_LAYER is $max_layer, 
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set pins_above 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
@@ -99,7 +102,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-report_item [expr {$pins_above == 0}] "$pins_above pin shapes above $top_layer"
+report_item [expr {$pins_above == 0}] "$pins_above signal pin shapes above $top_layer"
 
 # Check pin sides
 set misplaced {}
