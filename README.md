@@ -14,24 +14,44 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the review
 findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed tile](runs/tile_placed.png)
+![routed tile](runs/tile_routed.png)
+
+The picture shows the routed tile (M2 to M5), with its four column bands
+stacked from south to north. `runs/tile_placed.png` shows the placed tile with
+the fixed slices of the scale, align and accumulate registers.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, both benches, the
-constraints and the flow through placement of both levels are in place. Clock
-tree, routing, GDS and the full sign-off runs are in progress; every open item
-is listed in `signoff/pending` with its cause.
+The design is **not signed off**. The RTL, the reference model, both benches,
+the constraints and the flow of both levels through placement are in place,
+and the tile has been routed to GDS. Every open item is listed in
+`signoff/pending` or below, with its cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
-| tile placed, func setup WNS at SS | at least -50 ps (placement) | -2.2 ps | runs/tile_place.rst |
-| tile cells at synthesis (COLUMNS = 4) | at most 54,000 | 27,645 | runs/tile_synth.rst |
-| tile utilization at the floorplan | 54% | 55% with taps | runs/tile_place.rst |
-| SLVT share of cells | at most 28% | 19.2% (placed tile) | runs/tile_place.rst |
+| top bench, mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI, `signoff --only mutants` |
+| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,607 | runs/tile_synth.rst |
+| top's own cells at synthesis | at most 40,050 | 27,728 | runs/top_place.rst |
+| tile placed, func setup WNS at SS | at least -50 ps | -2.2 ps (earlier RTL) | runs/tile_place.rst |
+| tile routed, sign-off setup and hold | 0 ps | -33.3 ps and -1.1 ps | runs/tile_route.rst |
+| top placed, func setup WNS at SS | at least -50 ps | -468.5 ps (open) | runs/top_place.rst |
+| top outline ratio | 1 to 1.25 | 1.06 (405.1 x 382.1 um) | runs/top_place.rst |
+| channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
+| SLVT share of cells | at most 28% | 20.2% (tile synthesis) | runs/tile_synth.rst |
 
-Figures come from commit `02b9ecb` and the runs named in each row.
+Figures come from the commits and runs named in each record under `runs/`.
+
+Open:
+
+- The top misses its placed timing goal on nets from the south strip to the
+  far tiles, which cross the tiles unbuffered (runs/top_place.rst).
+- The routed tile misses setup by 33.3 ps on the drain index decode and hold
+  by 1.1 ps on two scan paths (runs/tile_route.rst, `signoff/pending`).
+- The top has no clock tree, routing or GDS yet, so its full sign-off run,
+  the flat timing run, the clock offset check across the tile boundary, the
+  scan shift simulation of the top and the M6 usage report have not been run.
+- Coverage of the top runs outside CI only.
 
 ## What you need
 
@@ -50,7 +70,8 @@ test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 the tile and `--only lock,design,bench,mutants` on the top, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It takes about 30 minutes on 15 cores.
+synthesized netlist. It takes about 35 minutes on 15 cores. The top's early check reads views of
+the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
 
