@@ -51,3 +51,10 @@ TOP_TIMING = TOP_DB=$(TOP_BUILD)/placed.odb TILE_ABSTRACT=$(CURDIR)/build/dpa_ti
 top-timing: top-place
 	TOP_MODE=func TOP_SDC=constraints/dpa_top_func.sdc TOP_REPORT=$(TOP_BUILD)/timing_func.rpt $(TOP_TIMING) flow/top/timing.tcl
 	TOP_MODE=shift TOP_SDC=constraints/dpa_top_shift.sdc TOP_REPORT=$(TOP_BUILD)/timing_shift.rpt $(TOP_TIMING) flow/top/timing.tcl
+
+# Route the placed top globally and report M6 over each tile row
+.PHONY: top-route-check
+top-route-check: top-place
+	TOP_DB=$(TOP_BUILD)/placed.odb TOP_BUILD=$(TOP_BUILD) TOP_FLOW_DIR=$(CURDIR)/flow/top \
+		M6_REPORT=$(TOP_BUILD)/m6_usage.csv taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6 \
+		flow/top/route_check.tcl | tee $(TOP_BUILD)/route_check.log

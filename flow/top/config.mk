@@ -71,6 +71,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT = 100
 
 # Timing repair
