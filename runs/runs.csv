@@ -14,3 +14,5 @@ tile_cts_2,dpa_tile,clock tree and repair,-7.2,,4.8,,,,tile_route.rst
 tile_grt_2,dpa_tile,global route and repair,-5.1,-7.0,,0,,,tile_route.rst
 tile_route_2,dpa_tile,routed (flow's final report),-32.3,-368.7,,0,0,4131,tile_route.rst
 top_place_1,dpa_top,placement repair,-468.5,-1929.5,5.9,,,118863,top_place.rst
+top_place_2,dpa_top,placement repair,-140.2,-772.1,7.5,,,118856,top_place.rst
+top_route_check_1,dpa_top,global route without clock tree,,,,4034,,118856,top_place.rst

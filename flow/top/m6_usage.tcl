@@ -27,8 +27,8 @@ foreach net [$block getNets] {
   }
   set boxes {}
   foreach guide [$net getGuides] {
-    if {[$guide getTechLayer] eq $m6} {
-      lappend boxes $guide
+    if {[$guide getLayer] eq $m6} {
+      lappend boxes [$guide getBox]
     }
   }
   if {![llength $boxes]} {
@@ -55,7 +55,7 @@ foreach inst $tiles {
   set tile [$inst getBBox]
   set row [lsearch $rows [$tile yMin]]
   set column [lsearch $columns [$tile xMin]]
-  set tracks [expr {[$tile dy] / $track_pitch}]
+  set tracks [expr {[$tile getDY] / $track_pitch}]
   set nets [dict get $counts [$inst getName]]
   lappend lines [format "%d,%d,%d,%d,%.1f" $row $column $nets $tracks [expr {100.0 * $nets / $tracks}]]
 }
