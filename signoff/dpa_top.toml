@@ -47,7 +47,7 @@ reason = "acknowledgement, busy and resetting levels and the job-done toggle, ea
 # Descriptor copy into clk
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.copy_chunks_q", "u_crossing.copy_scale_q"]
+from = ["u_crossing.request_chunks", "u_crossing.request_scale"]
 reason = "loaded only by an accepted START and held while the request is high; the clk side reads it only behind the synchronized request"
 
 # Raw resets in functional mode
@@ -62,7 +62,7 @@ reason = "each pin reaches only the first stage of its two-flop reset synchroniz
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "in shift the synchronizers' first stages take the chain through their scan muxes, and the reset pins are unused"
+reason = "in shift the first stages of the reset synchronizers take the chain through their scan muxes, so the reset pins reach no register"
 
 # Scan flip-flops and the chains of the top's own registers
 [[inserted]]
