@@ -35,7 +35,7 @@ and the tile has been routed to GDS. Every open item is listed in
 | top's own cells at synthesis | at most 40,050 | 27,728 | runs/top_place.rst |
 | tile placed, func setup WNS at SS | at least -50 ps | -2.2 ps (earlier RTL) | runs/tile_place.rst |
 | tile routed, sign-off setup and hold | 0 ps | -33.3 ps and -1.1 ps | runs/tile_route.rst |
-| top placed, func setup WNS at SS | at least -50 ps | -468.5 ps (open) | runs/top_place.rst |
+| top placed, func setup WNS at SS | at least -50 ps | -140.2 ps (open) | runs/top_place.rst |
 | top outline ratio | 1 to 1.25 | 1.06 (405.1 x 382.1 um) | runs/top_place.rst |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 | SLVT share of cells | at most 28% | 20.2% (tile synthesis) | runs/tile_synth.rst |
@@ -44,8 +44,8 @@ Figures come from the commits and runs named in each record under `runs/`.
 
 Open:
 
-- The top misses its placed timing goal on nets from the south strip to the
-  far tiles, which cross the tiles unbuffered (runs/top_place.rst).
+- The top misses its placed timing goal on res_ready into the result FIFO and on the
+  scan ports of the far tiles; its global route overflows on M6 (runs/top_place.rst).
 - The routed tile misses setup by 33.3 ps on the drain index decode and hold
   by 1.1 ps on two scan paths (runs/tile_route.rst, `signoff/pending`).
 - The top has no clock tree, routing or GDS yet, so its full sign-off run,
