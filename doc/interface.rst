@@ -99,9 +99,9 @@ a_row         in    3     Accumulator row that the beat updates.
 a_data        in    72    A micro-block: elements ``[63:0]``, scale ``[71:64]``.
 b_load        in    1     Load ``b_data`` into the B shadow register.
 b_data        in    288   B micro-blocks of four columns, column c at ``[72c+71:72c]``.
-drain_load    in    1     Load accumulator pair ``drain_index`` into the drain register.
+drain_load    in    1     Load the pair that ``drain_index`` gave one cycle earlier into the drain register.
 drain_shift   in    1     Load ``drain_in`` into the drain register.
-drain_index   in    4     Pair q: row ``q >> 1``, columns ``2(q & 1)`` and ``2(q & 1) + 1``.
+drain_index   in    4     Pair q of the next load: row ``q >> 1``, columns ``2(q & 1)`` and ``2(q & 1) + 1``.
 drain_in      in    64    Drain register of the tile to the west.
 drain_out     out   64    Drain register. Lower column in ``[31:0]``.
 scan_en       in    1     Scan shift enable, and test enable of the tile's clock gates.
@@ -111,6 +111,12 @@ scan_out      out   1     Chain output.
 
 ``drain_load`` and ``drain_shift`` are never high together. When both are low
 the drain register holds its value.
+
+The tile registers ``drain_index`` at every edge, and a ``drain_load`` sampled
+at edge e loads the pair that ``drain_index`` held at edge e - 1. The top
+therefore gives the next load's pair on ``drain_index`` from the cycle after
+each load and holds it until that load. Before the first load of a job, and
+after a core reset, it gives pair 0.
 
 A valid A beat with ``a_row`` = 0 first copies the B shadow register into the
 B active register, and the beat then uses the new active value. Every valid A

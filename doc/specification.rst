@@ -279,6 +279,14 @@ chain 0 first and chain 3 last, which gives the result order of the interface
 document. The drain keeps its own copy of SCALE until the job's last result has
 left.
 
+The tile registers drain_index, so that its wide pair select starts from a
+register, and a load takes the index given in the cycle before it. The
+controller therefore moves drain_index on to the next pair in the cycle after
+each load, and the W2 set passes the index on in every cycle, not only with a
+load. While a load waits for a credit, its pair stays on drain_index. At the
+end of a job and after a core reset the index rests at pair 0, the first load
+of the next job.
+
 The result FIFO returns a credit to the drain controller for each beat that
 leaves on res_*. A falling res_ready therefore stops the controller without a
 path from res_ready to the tiles. The controller holds 15 credits, one for each
@@ -588,9 +596,12 @@ chosen                                       2.0 W/mm2   40 um     1.0%
 limit, the top's share                                             2.0%
 ============================================ =========== ========= ===========
 
-The bump sites are planned as 16 um pads on M9, 40 um apart for each rail, with
-the VDD and VSS sites offset by half a pitch in both directions. The top's flow
-does not place them yet. At 50 um the drop
+The bump sites are 16 um pads on M9. Each sits on an M9 strap of its rail, so
+the sites of one rail are 43.2 um apart across the straps (every second strap of
+the rail) and 40 um apart along them, and the VSS sites are offset by half a
+pitch in both directions. ``make top-bumps`` writes them, four feed points under
+each pad, to ``signoff/dpa_top.bumps.toml``, which the top's sign-off reads as
+its power sources. At 50 um the drop
 would already take 80% of the top's share, while the power density of about
 2 W/mm2 is a first estimate. At 40 um the power can be about twice that
 estimate before the top's share is used up. The pitch is an estimate until the

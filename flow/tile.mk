@@ -46,7 +46,7 @@ endef
 $(eval $(call tile_inputs,synth,$(TILE_SOURCES) designs/dpa_tile.json constraints/dpa_tile.sdc,$(TILE_DONT_USE) $(call tile_settings,Corners)))
 $(eval $(call tile_inputs,floorplan,constraints/dpa_tile.sdc flow/tile/pins.tcl flow/tile/scan_flops.tcl flow/tile/pdn.tcl,$(TILE_DONT_USE) $(call tile_settings,Placement)))
 $(eval $(call tile_inputs,place,flow/tile/slice_place.tcl flow/tile/scan_stitch.tcl flow/tile/connect_supplies.tcl,$(TILE_DONT_USE) $(call tile_settings,Clock tree)))
-$(eval $(call tile_inputs,cts,flow/tile/config.mk constraints/dpa_tile.sdc flow/tile/cts_wire.tcl flow/tile/cts_repair.tcl,$(TILE_DONT_USE)))
+$(eval $(call tile_inputs,cts,flow/tile/config.mk constraints/dpa_tile.sdc flow/common/cts_wire.tcl flow/common/cts_repair.tcl,$(TILE_DONT_USE)))
 $(eval $(call tile_inputs,route,flow/tile/config.mk,$(TILE_DONT_USE)))
 $(eval $(call tile_inputs,final,flow/tile/config.mk,))
 $(eval $(call tile_inputs,abstract,constraints/dpa_tile.sdc flow/tile/abstract.tcl,))

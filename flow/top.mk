@@ -4,14 +4,15 @@ TOP_BUILD ?= $(CURDIR)/build/dpa_top
 TOP_CPUS ?= 9-14
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dpa_top/base
+TILE_GDS ?= $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
 
 # Run one ORFS target on the top, on six pinned cores
 # DONT_USE_CELLS goes on the command line because the platform's setting overrides the design's.
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=6 \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
+	DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_GDS=$(TILE_GDS) $(TOP_ORFS_ARGS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-clean
 
 # Synthesize the top's own logic with the tiles as black boxes
 top-synth:
@@ -28,13 +29,31 @@ top-place: top-floorplan
 	$(TOP_ORFS) place place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 
-# Build the clock tree
-top-cts: top-place
-	$(TOP_ORFS) cts
+# Build the clock tree from the repaired placement
+# The stages after placement run by their do- targets, so that the tile's routed views, which
+# replace the estimated ones used for placement, restart no earlier stage. The stock tree step
+# reads 3_place.odb, which is the placement before repair.
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
-# Route globally
-top-route: top-cts
-	$(TOP_ORFS) 5_1_grt
+# The tile's views and GDS are checked here but not rebuilt, so that a top stage never restarts
+# the tile's flow.
+TILE_FINAL_VIEWS := $(CURDIR)/build/dpa_tile/abstract
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.odb
+	test -s $(TILE_FINAL_VIEWS)/dpa_tile.lef -a -s $(TILE_FINAL_VIEWS)/dpa_tile_slow.lib -a -s $(TILE_FINAL_VIEWS)/dpa_tile_fast.lib
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+# Route globally and in detail, then fill the rows
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+# Write the final database, netlist, parasitics and GDS with the tiles' layout
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	test -s $(TILE_GDS)
+	$(TOP_ORFS) do-finish do-gds
 
 # Check the constraints on the placed database
 top-early: top-place
@@ -58,3 +77,9 @@ top-route-check: top-place
 	TOP_DB=$(TOP_BUILD)/placed.odb TOP_BUILD=$(TOP_BUILD) TOP_FLOW_DIR=$(CURDIR)/flow/top \
 		M6_REPORT=$(TOP_BUILD)/m6_usage.csv taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6 \
 		flow/top/route_check.tcl | tee $(TOP_BUILD)/route_check.log
+
+# Write the bump sites that feed the static drop at sign-off
+.PHONY: top-bumps
+top-bumps:
+	TOP_DB=$(TOP_BUILD)/floorplan.odb BUMP_TOML=signoff/dpa_top.bumps.toml \
+		openroad -no_init -exit flow/top/bump_sources.tcl

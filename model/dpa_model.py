@@ -271,6 +271,7 @@ class TileModel:
         self.active = None
         self.acc = [[None] * COLUMNS for _ in range(ROWS)]
         self.drain = [None, None]
+        self.index = 0
         self.flight = []
         self.edge = 0
         self.reset_edges = set()
@@ -297,8 +298,9 @@ class TileModel:
         if in_reset:
             new_drain = [None, None]
         elif pins["drain_load"]:
-            row = pins["drain_index"] >> 1
-            half = pins["drain_index"] & 1
+            # A load takes the pair index of the cycle before it
+            row = self.index >> 1
+            half = self.index & 1
             if row in writes:
                 new_drain = [None, None]
             else:
@@ -347,5 +349,6 @@ class TileModel:
                                     "a": pins["a_data"], "b": self.active})
 
         self.drain = new_drain
+        self.index = pins["drain_index"]
         self.edge += 1
         return list(self.drain)

@@ -577,6 +577,7 @@ class Trace:
         self.row_write = {}
         self.job_result = None
         self.final_loads = []
+        self.index_claims = {}
         self.reset_delays = (0,)
 
     def idle_pins(self):
@@ -635,6 +636,13 @@ class Trace:
             self.cycles.append(pins)
         return beat_cycles
 
+    # A load at cycle `cycle` takes the pair index given in the cycle before it
+    def claim_index(self, cycle, q):
+        assert cycle >= 1, "a load needs a cycle before it for its pair index"
+        assert self.index_claims.get(cycle - 1, q) == q, "two loads claim the index of cycle %d" % (cycle - 1)
+        self.index_claims[cycle - 1] = q
+        self.cycles[cycle - 1]["drain_index"] = q
+
     def pad_to(self, length):
         while len(self.cycles) < length:
             self.idle(1)
@@ -647,7 +655,7 @@ class Trace:
             assert not pins["drain_load"] and not pins["drain_shift"]
             if operation[0] == "load":
                 pins["drain_load"] = 1
-                pins["drain_index"] = operation[1]
+                self.claim_index(start + offset, operation[1])
                 if final:
                     q = operation[1]
                     row = self.job_result[q >> 1]
@@ -742,7 +750,7 @@ def random_loads(trace, generator, start, end, probability):
         if generator.random() < probability and not pins["drain_load"] and not pins["drain_shift"]:
             if generator.random() < 0.7:
                 pins["drain_load"] = 1
-                pins["drain_index"] = generator.randrange(16)
+                trace.claim_index(cycle, trace.index_claims.get(cycle - 1, generator.randrange(16)))
             else:
                 pins["drain_shift"] = 1
 

@@ -276,9 +276,11 @@ def test_tile_model():
         tile.step(pins)
     for _ in range(8):
         tile.step(dict(idle))
+    # Each load takes the pair index given in the cycle before it
+    tile.step(dict(idle, drain_index=0))
     for q in range(16):
         pins = dict(idle)
-        pins.update(drain_load=1, drain_index=q)
+        pins.update(drain_load=1, drain_index=(q + 1) % 16)
         out = tile.step(pins)
         assert out == [expected[q >> 1][2 * (q & 1)], expected[q >> 1][2 * (q & 1) + 1]], q
 

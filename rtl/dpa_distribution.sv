@@ -73,11 +73,10 @@ module dpa_distribution
     end
   end
 
-  // Hold the pair index of the drain
+  // Pass the pair index on every cycle
+  // The tiles register it too, and a load takes the index of the cycle before.
   always_ff @(posedge clk) begin
-    if (drain_load) begin
-      drain_index_q <= drain_index;
-    end
+    drain_index_q <= drain_index;
   end
 
   // Register the A field and tags

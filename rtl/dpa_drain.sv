@@ -94,7 +94,11 @@ module dpa_drain
   end
 
   assign drain_busy = waiting_q | active_q;
-  assign drain_index = pair_q;
+
+  // Give each tile the pair of its next load one cycle ahead, since a tile
+  // registers the index. After a load the index moves on to the next pair,
+  // and at the end of a job, or after a reset, it rests at pair 0.
+  assign drain_index = (step_q == 2'd0) ? pair_q : pair_q + 4'd1;
 
   // Load first, then shift three times
   always_comb begin

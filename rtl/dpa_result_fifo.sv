@@ -29,6 +29,7 @@ module dpa_result_fifo
   logic        res_valid_q;
   logic [63:0] res_data_q;
   logic        output_clk;
+  logic        pop_q;
   logic [7:0]  beat_q;
   logic        credit_return_q;
   logic        job_done_q;
@@ -99,15 +100,20 @@ module dpa_result_fifo
   assign res_data = res_data_q;
 
   // Return a credit and count beats of the job
+  // The pop is registered first, so that res_ready, which arrives late in the
+  // cycle, reaches only the read side of the FIFO, and the count and the job
+  // flag follow one cycle later from a register.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      pop_q <= 1'b0;
       beat_q <= 8'd0;
       credit_return_q <= 1'b0;
       job_done_q <= 1'b0;
     end else begin
+      pop_q <= pop;
       credit_return_q <= pop;
-      job_done_q <= pop & (beat_q == 8'd255);
-      if (pop) begin
+      job_done_q <= pop_q & (beat_q == 8'd255);
+      if (pop_q) begin
         beat_q <= beat_q + 8'd1;
       end
     end

@@ -13,12 +13,19 @@ module dpa_tile_drain
   output logic [63:0]                drain_out
 );
 
-  logic [63:0] drain_q;
-  logic [63:0] pair_word;
-  logic        drain_clk;
+  logic [PAIR_INDEX_BITS-1:0] index_q;
+  logic [63:0]                drain_q;
+  logic [63:0]                pair_word;
+  logic                       drain_clk;
+
+  // Register the pair index: a load takes the index of the cycle before it,
+  // so the wide select starts from a register inside the tile
+  always_ff @(posedge clk) begin
+    index_q <= drain_index;
+  end
 
   // Select accumulators 2q and 2q + 1, numbered row by row
-  assign pair_word = {accumulator_word[{drain_index, 1'b1}], accumulator_word[{drain_index, 1'b0}]};
+  assign pair_word = {accumulator_word[{index_q, 1'b1}], accumulator_word[{index_q, 1'b0}]};
 
   // Load a pair or pass the western register along
   dpa_clock_gate u_gate (

@@ -1,5 +1,5 @@
 # Lovebug-DPA top: sign-off configuration
-include = "signoff/dpa_top.limits.toml"
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.bumps.toml"]
 design = "designs/dpa_top.json"
 patience = 3
 

@@ -10,6 +10,7 @@ module dpa_top_tb;
   localparam int CASES = 14;
   localparam int BEAT_SLOTS = 2056;
   localparam int JOB_CYCLE_BOUND = 2360;
+  localparam int FIRST_RESULT_CYCLE = 2076;
   localparam int ERROR_LIMIT = 20;
 
   // Case numbers
@@ -303,6 +304,7 @@ module dpa_top_tb;
   logic [63:0] transfer_data;
   bit held_valid = 1'b0;
   logic [63:0] held_data;
+  longint first_result_cycle = -1;
   longint last_result_cycle = -1;
   int jobs_completed = 0;
   real completion_times [$];
@@ -375,6 +377,9 @@ module dpa_top_tb;
                        3 - sink_beat % 4, transfer_data, expected));
     end
     sink_beat = sink_beat + 1;
+    if (first_result_cycle < 0) begin
+      first_result_cycle = longint'(clk_edges);
+    end
     last_result_cycle = longint'(clk_edges);
     if (sink_beat == RESULT_BEATS) begin
       void'(sink_jobs.pop_front());
@@ -903,6 +908,7 @@ module dpa_top_tb;
   task automatic test_workload();
     longint job_cycles;
     longint operand_span;
+    longint first_result_span;
     start_up();
     queue_job(CASE_WORKLOAD);
     start_job(CASE_WORKLOAD);
@@ -910,14 +916,26 @@ module dpa_top_tb;
     wait_jobs_done(20000.0);
     job_cycles = last_result_cycle - first_operand_cycle + 1;
     operand_span = last_operand_cycle - first_operand_cycle + 1;
-    $display("%t  first beat in cycle %0d, last beat in cycle %0d, last result in cycle %0d", $realtime,
-             first_operand_cycle, last_operand_cycle, last_result_cycle);
+    first_result_span = first_result_cycle - first_operand_cycle + 1;
+    $display("%t  first beat in cycle %0d, last beat in cycle %0d, first result in cycle %0d, last result in cycle %0d",
+             $realtime, first_operand_cycle, last_operand_cycle, first_result_cycle, last_result_cycle);
     $display("FIGURE job_cycles %0d", job_cycles);
     if (job_cycles > longint'(JOB_CYCLE_BOUND)) begin
       report($sformatf("job took %0d cycles, bound %0d", job_cycles, JOB_CYCLE_BOUND));
     end
     if (operand_span != longint'(case_beats[CASE_WORKLOAD])) begin
       report($sformatf("%0d beats took %0d cycles with op_valid held high", case_beats[CASE_WORKLOAD], operand_span));
+    end
+
+    // Hold the drain to the cycle budget
+    // An early drain start still gives correct results, so only its timing shows it.
+    if (first_result_span != longint'(FIRST_RESULT_CYCLE)) begin
+      report($sformatf("first result transferred in cycle %0d of the job, the cycle budget gives %0d",
+                       first_result_span, FIRST_RESULT_CYCLE));
+    end
+    if (last_result_cycle - first_result_cycle + 1 != longint'(RESULT_BEATS)) begin
+      report($sformatf("%0d result beats took %0d cycles with res_ready held high", RESULT_BEATS,
+                       last_result_cycle - first_result_cycle + 1));
     end
     check_quiet(32'h0);
   endtask

@@ -26,7 +26,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan: outline, pins and scan flops
@@ -59,6 +59,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Clock tree, then repair against port budgets taken from the tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(TILE_FLOW)/cts_wire.tcl
+export PRE_CTS_TCL = $(TILE_ROOT)/flow/common/cts_wire.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export REPAIR_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(TILE_ROOT)/flow/common/cts_repair.tcl

@@ -79,3 +79,25 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# The tree builder counts the tile's clock insertion delay from its Liberty view, and repair then
+# runs against port budgets taken from the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_wire.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+
+# Routing
+# The global router counts only about half of the M6 tracks over a hardened tile as free (M6
+# capacity of 2.48 million with the tiles placed, 4.23 million with them removed, on the same
+# database), although the tile's abstract has no M6 shape. Its overflow over the tiles is
+# therefore allowed, and detailed routing, which routes on the real tracks, judges it.
+export MIN_CLK_ROUTING_LAYER = M4
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Final database and GDS with the tile's layout
+TILE_GDS ?= $(PROJECT_DIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

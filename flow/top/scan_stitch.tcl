@@ -151,6 +151,42 @@ foreach inst [clock_sinks clk] {
 }
 puts "Scan flip-flops on clk: [llength $west] west, [llength $south] south, [llength $east] east"
 
+# Lend two flip-flops near the corner to each tile chain
+# Scan ports are timed in functional mode too, and all sit at the south-west corner, while the
+# far tiles lie 620 um away. Each tile chain therefore starts and ends at a flip-flop of the top's
+# own logic near the ports, so that the long hop to and from the tile is a whole cycle between
+# registers. Synchronizer stages are left out.
+set synchronizer_stages $core_firsts
+foreach first $core_firsts {
+  lappend synchronizer_stages [second_stage $first]
+}
+set keyed {}
+foreach inst [concat $west $south $east] {
+  if {$inst in $synchronizer_stages} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend keyed [list [expr {abs($x - $grid_left) + abs($y - $grid_bottom)}] $inst]
+}
+set tile_count 16
+set lent {}
+foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {2 * $tile_count - 1}]] {
+  lappend lent [lindex $item 1]
+}
+proc without {insts removed} {
+  set kept {}
+  foreach inst $insts {
+    if {$inst ni $removed} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+set west [without $west $lent]
+set south [without $south $lent]
+set east [without $east $lent]
+puts "Lent [llength $lent] flip-flops near the corner to the tile chains"
+
 # Split the west strip into its outer and inner half
 set west_x [lsort -integer [lmap inst $west {lindex [$inst getLocation] 0}]]
 set middle [lindex $west_x [expr {[llength $west_x] / 2}]]
@@ -254,6 +290,120 @@ dict for {chain order} $core_chains {
   stitch $chain $order
 }
 stitch 19 $apb_order
+
+# Put a lent flip-flop before and after each tile
+# Chain t runs from scan_in[t] through the first lent flip-flop, the tile's own chain and the
+# second lent flip-flop to scan_out[t].
+# Remove the buffers between a scan input port's own buffer and a net
+# Placement buffered the long nets to the tiles before the chains were stitched. The buffers
+# would now lead from the corner to the tile and back, so they go, and the net that the port's
+# buffer drives is returned.
+proc strip_input_buffers {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set input_net [[$driver findITerm A] getNet]
+    if {[llength [$input_net getBTerms]]} {
+      return $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Remove the buffers between a tile's scan output and the output port's own buffer
+proc strip_output_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return $net
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return $net
+    }
+    set output_net [[output_pin $buffer] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      return $net
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+}
+
+# Return the input port that drives a net, through buffers
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpa_tile" && [regexp {gen_tile\\?\[(\d+)\\?\]} [$inst getName] -> t]} {
+    dict set tiles $t $inst
+  }
+}
+if {[dict size $tiles] != $tile_count} {
+  error "found [dict size $tiles] tiles, expected $tile_count"
+}
+for {set t 0} {$t < $tile_count} {incr t} {
+  set tile [dict get $tiles $t]
+  set head [lindex $lent [expr {2 * $t}]]
+  set tail [lindex $lent [expr {2 * $t + 1}]]
+
+  # Feed the tile from the head flip-flop
+  set tile_input [$tile findITerm scan_in]
+  if {[driving_port [$tile_input getNet]] ne "scan_in\[$t\]"} {
+    error "tile $t scan_in is not driven by scan_in\[$t\]"
+  }
+  [$head findITerm SI] connect [strip_input_buffers [$tile_input getNet]]
+  $tile_input disconnect
+  $tile_input connect [scan_output_net $head]
+
+  # Drive the scan output from the tail flip-flop
+  set tile_output_net [strip_output_buffers [[$tile findITerm scan_out] getNet]]
+  [$tail findITerm SI] connect $tile_output_net
+  drive_scan_output "scan_out\[$t\]" [scan_output_net $tail]
+  puts "Chain $t: [$head getName], tile $t, [$tail getName]"
+}
 
 # Check that every scan flip-flop has a chain input
 foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@
 # Read the constraints again with the tree built
 # The port budgets then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(REPAIR_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -setup
