@@ -174,3 +174,63 @@ and 2 (1,010 and 825 over column 0), where the router gives some M6 cells a
 capacity of 3 tracks. Why the capacity falls that low over the tiles has not
 been found yet, so the M6 landings of the power grid and the router's
 adjustment are the next things to check. Detailed routing has not been run.
+
+Registered pop and lent scan flip-flops
+---------------------------------------
+
+Two changes answered the misses above. The result FIFO now counts beats and
+raises ``job_done`` from a registered pop, so ``res_ready`` reaches only the
+FIFO's read side. Each tile chain now starts and ends at a flip-flop of the
+top's own logic near the scan ports (``flow/top/scan_stitch.tcl`` lends the 32
+flip-flops nearest the grid's south-west corner), so the long hop to a far tile
+is a whole cycle between registers. The drain controller also gives the next
+pair's index one cycle ahead, since the tile now registers it.
+
+The first placement with lent flip-flops read -249 ps. Timing-driven global
+placement had already buffered the old nets from ``scan_in[t]`` to each tile,
+so the new head flip-flop sat at the end of a buffer chain that ran out to the
+tile and back::
+
+   Startpoint: scan_in[11] (input port clocked by clk)
+       1   23.0   22.0   71.8 1138.6 v wire22491/Y (BUFx16f_ASAP7_75t_SL)
+                 116.0   37.9 1176.5 v gen_row[0].u_distribution.b_data_q[298]$_DFF_P_/SI
+                                -249.3   slack (VIOLATED)
+
+The stitch script now removes those buffers before it joins the chains. Placed
+timing of commit fc62b3c at the slow corner, with the sign-off constraints,
+placement parasitics, ideal clocks and the routed tile's views:
+
+===== ============ ============ ===========
+Mode  Setup WNS    Setup TNS    Hold WNS
+===== ============ ============ ===========
+func  -28.3 ps     -41.7 ps     +10.4 ps
+shift met          0            +11.6 ps
+===== ============ ============ ===========
+
+The func WNS is within the goal of -50 ps. The flow's own placement repair
+ended at +0.9 ps.
+
+M6 capacity over the tiles
+--------------------------
+
+Global routing of the placed top, without a clock tree, overflowed by 3,733
+(2,604 on M6 and 990 on M4). Most overflowing cells lie over tile columns 0
+and 1, where the router gives an M6 cell of 0.57 um a capacity of 3 tracks
+against the 8.9 that the M6 pitch of 64 nm gives. The same database was routed
+globally with parts of it removed, to find where the capacity goes:
+
+================================== ============== ============== =========
+Variant                            M6 capacity    M6 overflow    Total
+================================== ============== ============== =========
+as built                           2,477,901      2,604          3,733
+every second via stack removed     2,479,086      2,421          3,669
+every via stack removed            2,481,996      2,255          3,738
+every supply wire removed          2,537,359      .              .
+supply wires and tiles removed     4,233,439      0              0
+================================== ============== ============== =========
+
+The power grid's landings cost little (2% of the M6 overflow per half of the
+stacks). The tiles themselves halve the router's M6 capacity over them,
+although the tile's abstract has no M6 shape. The top flow therefore allows
+global-route overflow over the tiles, and detailed routing, which uses the
+real tracks, judges whether M6 suffices.
