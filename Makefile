@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/tile.mk
 include flow/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Hold the placed tile to its floorplan and scan targets
 .PHONY: tile-targets ci
@@ -20,6 +21,11 @@ tile-targets: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 # Run the continuous integration steps
 ci:
 	bash scripts/ci.sh
+
+# Build both levels to GDS and run the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # Show the target check failing on a flow setting that routes above M5
 .PHONY: tile-targets-selftest

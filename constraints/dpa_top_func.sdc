@@ -27,8 +27,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Timing views leave the clock ports undriven, because a driving cell there
+# adds its delay to every arc of the view.
+if {![info exists ::env(TOP_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 
 # Operand interface
 set core_outside [at_mean_arrival clk]

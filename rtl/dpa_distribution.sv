@@ -34,7 +34,6 @@ module dpa_distribution
   logic                     load_a;
   logic                     load_b;
   logic                     a_clk;
-  logic                     b_clk;
   logic                     tile_reset_n_q;
   logic                     a_valid_q;
   logic                     a_first_q;
@@ -94,15 +93,14 @@ module dpa_distribution
   end
 
   // Register the B field of this row's pairs
-  dpa_clock_gate u_b_gate (
-    .clk       (clk),
-    .enable    (load_b),
-    .scan_en   (scan_en),
-    .gated_clk (b_clk)
-  );
-
-  always_ff @(posedge b_clk) begin
-    b_data_q <= issue_data[BEAT_BITS-1:BLOCK_BITS];
+  // These 576 registers feed tiles across the whole row and spread along the
+  // west strip and its channels, so they hold their value by a multiplexer on
+  // the ungated clock. A gated branch of that size took twice the insertion
+  // delay of the rest of the tree.
+  always_ff @(posedge clk) begin
+    if (load_b) begin
+      b_data_q <= issue_data[BEAT_BITS-1:BLOCK_BITS];
+    end
   end
 
   assign tile_reset_n = tile_reset_n_q;

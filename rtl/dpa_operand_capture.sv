@@ -98,9 +98,11 @@ module dpa_operand_capture
     end
   end
 
+  // Open the W0 gate for the whole transfer window, since op_valid arrives
+  // too late in the cycle for a clock-gate enable
   dpa_clock_gate u_w0_gate (
     .clk       (clk),
-    .enable    (op_valid),
+    .enable    (~window_closed),
     .scan_en   (scan_en),
     .gated_clk (w0_clk)
   );

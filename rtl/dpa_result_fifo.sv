@@ -23,7 +23,6 @@ module dpa_result_fifo
   logic        stored;
   logic        pop;
   logic        load_output;
-  logic        from_entry;
   logic        write_entry;
   logic        read_entry;
   logic        res_valid_q;
@@ -34,13 +33,14 @@ module dpa_result_fifo
   logic        credit_return_q;
   logic        job_done_q;
 
-  // Pass a result straight to the port when nothing waits
+  // Write every result to an entry, and read it back at once when nothing waits
+  // The entry gates and the output gate then open on registers alone, because
+  // res_ready arrives too late in the cycle for a clock-gate enable.
   assign stored = count_q != 4'd0;
   assign pop = res_valid_q & res_ready;
   assign load_output = ~res_valid_q | pop;
-  assign from_entry = load_output & stored;
-  assign read_entry = from_entry;
-  assign write_entry = in_valid & ~(load_output & ~stored);
+  assign write_entry = in_valid;
+  assign read_entry = load_output & (stored | in_valid);
 
   // Write the storage entries
   for (genvar i = 0; i < RESULT_ENTRIES; i++) begin : gen_entry
@@ -87,13 +87,15 @@ module dpa_result_fifo
 
   dpa_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (load_output & (stored | in_valid)),
+    .enable    (stored | in_valid),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    res_data_q <= stored ? entry_data[read_pointer_q] : in_data;
+    if (load_output) begin
+      res_data_q <= stored ? entry_data[read_pointer_q] : in_data;
+    end
   end
 
   assign res_valid = res_valid_q;

@@ -16,3 +16,8 @@ tile_route_2,dpa_tile,routed (flow's final report),-32.3,-368.7,,0,0,4131,tile_r
 top_place_1,dpa_top,placement repair,-468.5,-1929.5,5.9,,,118863,top_place.rst
 top_place_2,dpa_top,placement repair,-140.2,-772.1,7.5,,,118856,top_place.rst
 top_route_check_1,dpa_top,global route without clock tree,,,,4034,,118856,top_place.rst
+tile_place_3,dpa_tile,placement repair (registered drain index),-4.6,-6.0,10.9,,,,tile_route.rst
+tile_route_3,dpa_tile,routed (sign-off),-23.2,-292.8,3.8,0,0,4112,tile_route.rst
+top_place_3,dpa_top,placement repair (lent scan flip-flops),-249.3,-578.7,10.4,,,,top_place.rst
+top_place_4,dpa_top,placement repair (buffers of the old scan nets removed),-28.3,-41.7,10.4,,,,top_place.rst
+top_route_check_2,dpa_top,global route without clock tree,,,,3733,,,top_place.rst

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Full build and sign-off of both levels
+#
+# Builds the tile to GDS with its timing ECO, writes its views, builds the top
+# to GDS on them, runs the sign-off command on both levels, then the project's
+# own checks. A failing step is reported and the later steps still run where
+# their inputs exist. The script fails if any step fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+failed=0
+passed=0
+
+# Run one step and report it
+step() {
+  local name=$1
+  shift
+  echo "signoff: start $name"
+  if ( "$@" ) > "$log_dir/$name.log" 2>&1; then
+    echo "signoff: pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "signoff: FAIL  $name (log: $log_dir/$name.log)"
+    tail -5 "$log_dir/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Build the tile, its ECO and its views
+step tile_build make tile-final
+step tile_eco make tile-eco
+step tile_views make tile-abstract TILE_VARIANT=eco
+step tile_signoff signoff run signoff/dpa_tile.toml -D variant=eco -j 6 --record
+
+# Build the top on the tile's views
+step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds'
+step top_bumps make top-bumps
+step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
+
+# Run the project's own checks
+step four_state make four-state
+step tile_targets make tile-targets
+step top_targets make top-targets
+step slices make slices SLICE_ODB=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb
+step vt_mix_tile make vt-mix VT_ODB=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb
+step vt_mix_top make vt-mix VT_ODB=build/dpa_top/results/asap7/dpa_top/base/6_final.odb
+step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
+step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
+step flat_timing make flat-timing FLAT_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v \
+  FLAT_TILE_SPEF=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
+step clock_skew make clock-skew FLAT_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v \
+  FLAT_TILE_SPEF=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
+step handoff make handoff TILE_VARIANT=eco
+
+echo "signoff: $passed passed, $failed failed"
+grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log 2>/dev/null
+[ "$failed" -eq 0 ]
