@@ -453,11 +453,20 @@ The top's floorplan takes the tile's size from the tile's abstract and sets
 the die from it (``flow/top/config.mk``). The grid's placement comes from
 ``flow/top/place_tiles.tcl``.
 
+The outline follows from the measured tile. The frozen RTL synthesizes to
+28,730 tile cells with 3,513 um2 of cell area, scan flip-flops included. At a
+starting utilization of 54% the tile's core needs 3,513 / 0.54 = 6,506 um2, a
+square of 80.66 um. Rounded up to the 2.16 um step of eight placement rows, the
+core is 38 x 2.16 = 82.08 um wide and high, which starts at 52.1%, and the
+tile adds a core edge of 1.08 um on each side. The top then adds three
+channels of at most 12 um in each direction (10 um nominal) and its strips.
+
 ============================ ===================================================
 Item                         Value
 ============================ ===================================================
-tile                         84.24 by 84.24 um, 55% placed utilization with
-                             taps (``runs/tile_place.rst``)
+tile core                    82.08 by 82.08 um, 52.1% at the start
+tile                         84.24 by 84.24 um, 57% after placement with taps
+                             and repair
 strips                       west 20 um, east 16 um, south 10 um, north 3 um,
                              core edge 1.08 um
 die width                    20 + 4 x 84.24 + 3 x 10 + 16 + 2 x 1.08
@@ -474,9 +483,8 @@ tile layers                  M1 to M5
 
 The die uses the nominal channel of 10 um, while the snapped grid is a little
 narrower, so the east strip is 16.10 um and the north margin 5.20 um wide in
-the core. The outline is not yet a locked goal. At RTL freeze it joins the
-locked limits as a goal on the die area and a goal on the ratio of width to
-height.
+the core. At RTL freeze the outline joins the targets as a die area of
+154,804 um2 and a ratio of width to height of 1.06 to 1.
 
 Pins
 ~~~~

@@ -70,3 +70,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before placement and chains 16 to 19 are stitched after global placement"
+
+# Outline, from the measured tile at RTL freeze (doc/specification.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 154805
+
+[[goal]]
+figure = "die_ratio"
+value = "die_width_um / die_height_um"
+min = 1.0
+max = 1.25

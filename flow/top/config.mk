@@ -93,9 +93,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
 # The global router counts only about half of the M6 tracks over a hardened tile as free (M6
 # capacity of 2.48 million with the tiles placed, 4.23 million with them removed, on the same
 # database), although the tile's abstract has no M6 shape. Its overflow over the tiles is
-# therefore allowed, and detailed routing, which routes on the real tracks, judges it.
+# therefore allowed, and detailed routing, which routes on the real tracks, judges it. Extra
+# iterations cannot remove that overflow and took two minutes each, so there are three.
 export MIN_CLK_ROUTING_LAYER = M4
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 
 # Final database and GDS with the tile's layout
 TILE_GDS ?= $(PROJECT_DIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds

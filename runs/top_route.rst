@@ -1,0 +1,57 @@
+Top clock tree and routing
+==========================
+
+The top's clock tree is built by the flow's tree builder from the placed
+database, with the tile's routed views, which give the builder each tile's
+clock insertion delay. Repair then runs against port budgets taken from the
+built tree (``flow/common/cts_repair.tcl``).
+
+First tree
+----------
+
+The first tree, on the RTL of commit fc62b3c, stopped in hold repair::
+
+   [INFO RSZ-0032] Inserted 9345 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Its setup repair had started from -247 ps at W0's clock-gate enable, which
+``op_valid`` drove straight from its port. The gated branches of the W2 B
+registers (626 sinks per row, average sink wire 132 um) reached 825 ps of
+insertion against 417 ps at the tile pins::
+
+    825.24 source latency gen_row[0].u_distribution.b_data_q[479]$_DFF_P_/CLK ^
+   -416.75 target latency gen_tile[3].u_tile/clk ^
+
+and the scan chain's hops between those branches and the rest gave hold
+misses of up to 126 ps that 9,345 buffers did not mend. Three RTL changes
+followed (commit b46de97). W0's gate opens for the whole transfer window,
+from registers. The result FIFO writes each result to an entry, so its gates
+open on registers alone, and ``res_ready`` reaches only the output register's
+multiplexer. The 576 W2 B registers of each row hold by a multiplexer on the
+ungated clock. The top bench passes on the new RTL, and the placed top then
+met setup in both modes with the sign-off constraints (func and shift WNS
+0.0 ps, hold +11.1 ps and +13.7 ps at the slow corner).
+
+Second tree
+-----------
+
+The second tree finished. The builder splits ``clk`` into a tree for the 16
+tile pins and the clock gates (39 sinks) and one for 3,676 registers, and puts
+a line of nine BUFx12 (230 ps) at the root of the register tree to match the
+tiles' insertion. The register tree spans all three strips with twelve levels,
+so the W2 registers of the far rows are clocked 825 ps after the port, and
+the tile pins 398 ps after it::
+
+       2   15.6   22.2   23.6   57.2 ^ wire23912/Y (BUFx12f_ASAP7_75t_SL)
+       1    2.8   12.4   30.0   87.2 ^ delaybuf_68_clk/Y (BUFx12_ASAP7_75t_L)
+       ...
+       1    1.0   10.3   21.9  292.4 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
+       ...
+       6    4.7   19.1   76.9  729.4 ^ clkbuf_leaf_396_clk_regs/Y (BUFx12_ASAP7_75t_L)
+
+Repair after the tree ended at setup -2.2 ps and hold -7.1 ps with 4,958 hold
+buffers. Of the pins those buffers drive, 3,046 are scan inputs, where the
+chain, stitched by location, hops between registers whose clocks differ by up
+to 490 ps, and 816 are data inputs. A tree that reaches the strips with less
+spread, or a chain order that follows the tree's branches, would save most of
+these buffers. Neither has been tried.

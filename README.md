@@ -22,36 +22,48 @@ the fixed slices of the scale, align and accumulate registers.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, both benches,
-the constraints and the flow of both levels through placement are in place,
-and the tile has been routed to GDS. Every open item is listed in
-`signoff/pending` or below, with its cause.
+The design is **not signed off**. Both levels are built from this checkout:
+the tile is routed to GDS and has had its full sign-off run, and the top is
+placed, has its clock tree and is being routed. The RTL is frozen (see the
+specification's section on the floorplan, which derives the outline from the
+frozen tile). Every open item is listed in `signoff/pending` or below, with its
+cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
-| top bench, mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI, `signoff --only mutants` |
-| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,607 | runs/tile_synth.rst |
-| top's own cells at synthesis | at most 40,050 | 27,728 | runs/top_place.rst |
-| tile placed, func setup WNS at SS | at least -50 ps | -2.2 ps (earlier RTL) | runs/tile_place.rst |
-| tile routed, sign-off setup and hold | 0 ps | -33.3 ps and -1.1 ps | runs/tile_route.rst |
-| top placed, func setup WNS at SS | at least -50 ps | -140.2 ps (open) | runs/top_place.rst |
-| top outline ratio | 1 to 1.25 | 1.06 (405.1 x 382.1 um) | runs/top_place.rst |
+| top bench, mutants | 85% of 30 and 70% of 20 | 28 of 30 and 19 of 20 | `signoff --only mutants`, in CI |
+| top coverage, lines and branches | at least 90% | 100% and 99.6% | `signoff --only coverage`, in CI |
+| tile coverage, lines and branches | at least 90% | 100% and 100% | `signoff --only coverage`, in CI |
+| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,730 | runs/signoff.csv |
+| top's own cells at synthesis | at most 40,050 | 27,767 | runs/top_place.rst |
+| tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
+| top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
+| tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
+| tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
+| tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
+| SLVT share of cells | at most 28% | 13.8% (routed tile) | `make vt-mix` |
+| top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | doc/specification.rst |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
-| SLVT share of cells | at most 28% | 20.2% (tile synthesis) | runs/tile_synth.rst |
 
-Figures come from the commits and runs named in each record under `runs/`.
+The tile figures come from commit fc62b3c (its sign-off run wrote
+runs/signoff.csv), the top's from commit b46de97. Each record under `runs/`
+names its commit.
 
 Open:
 
-- The top misses its placed timing goal on res_ready into the result FIFO and on the
-  scan ports of the far tiles; its global route overflows on M6 (runs/top_place.rst).
-- The routed tile misses setup by 33.3 ps on the drain index decode and hold
-  by 1.1 ps on two scan paths (runs/tile_route.rst, `signoff/pending`).
-- The top has no clock tree, routing or GDS yet, so its full sign-off run,
-  the flat timing run, the clock offset check across the tile boundary, the
-  scan shift simulation of the top and the M6 usage report have not been run.
-- Coverage of the top runs outside CI only.
+- The routed tile misses setup by 23.2 ps on the fanout of `u_tags.t2_row`
+  and the slew limit on 34 scan-enable pins (0.349 ns against 0.32 ns). A
+  timing ECO on the routed tile is the next step (`signoff/pending`).
+- The top's clock tree clocks the far W2 registers 825 ps after the port and
+  the tile pins 398 ps after it, which cost 4,958 hold buffers
+  (runs/top_route.rst).
+- The top's routing, GDS, full sign-off, flat timing, clock offset across the
+  tile boundary, scan shift simulation and M6 usage at its global route are
+  in progress or not yet run.
+- Three top mutants survive that no port can show (an infinite accumulator,
+  A beats during chunk 0 that the first beat overwrites, and a B swap that
+  copies an unchanged value).
 
 ## What you need
 
@@ -65,12 +77,17 @@ Open:
 
     make ci
 
+`make signoff` builds both levels to GDS, runs the sign-off command on each
+and the project's own checks (scan shift, four-state, flat timing, clock
+offset, slices, Vt mix, targets), and writes the hand-off views
+(`make handoff`). It takes hours and runs outside CI.
+
 This is what `.ci/run` calls. It checks the reference model and the committed
 test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
-the tile and `--only lock,design,bench,mutants` on the top, takes the tile
+both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It takes about 35 minutes on 15 cores. The top's early check reads views of
+synthesized netlist. It took 18 minutes on 15 cores at the last landing. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
