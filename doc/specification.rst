@@ -432,6 +432,15 @@ other side keeps working.
 After a core reset alone, the operand source must restart at beat 0 of a job
 before you write START again, as the interface document states.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b46de97. Its last changes came from the placed and
+clock-tree runs of both levels: the tile registers the drain index, the result
+FIFO counts from a registered pop, and no clock-gate enable comes from an input
+port. A later RTL change needs a reason from a report, a review finding or a
+failing test, and its run record names that reason.
+
 Floorplan and clocking
 ----------------------
 
