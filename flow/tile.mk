@@ -15,10 +15,18 @@ TILE_ORFS = OMP_NUM_THREADS=$(TILE_THREADS) taskset -c $(TILE_CPUS) $(MAKE) --no
 	DONT_USE_CELLS='$(TILE_DONT_USE)' WORK_HOME=$(TILE_WORK)
 TILE_OPENROAD = taskset -c $(TILE_CPUS) openroad -no_init -exit -threads $(TILE_THREADS)
 
+# The ECO of the routed tile is a flow variant of its own
+TILE_ECO := $(TILE_WORK)/results/asap7/dpa_tile/eco
+TILE_ECO_THREADS := 3
+TILE_ECO_CPUS := 6-8
+TILE_ECO_ORFS = OMP_NUM_THREADS=$(TILE_ECO_THREADS) taskset -c $(TILE_ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk NUM_CORES=$(TILE_ECO_THREADS) \
+	DONT_USE_CELLS='$(TILE_DONT_USE)' WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco
+
 TILE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpa_tile.json"))["files"]))')
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-check \
-	tile-early tile-design tile-signoff tile-picture tile-columns tile-cells tile-timing FORCE
+	tile-early tile-design tile-signoff tile-picture tile-columns tile-cells tile-timing tile-eco FORCE
 .SECONDARY:
 
 FORCE:
@@ -29,6 +37,7 @@ tile-place: $(TILE_WORK)/dpa_tile_placed.odb tile-check
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
+tile-eco: $(TILE_ECO)/6_final.gds
 tile-abstract: $(TILE_WORK)/abstract/dpa_tile.lef
 
 # Hash the inputs of each stage
@@ -49,6 +58,7 @@ $(eval $(call tile_inputs,place,flow/tile/slice_place.tcl flow/tile/scan_stitch.
 $(eval $(call tile_inputs,cts,flow/tile/config.mk constraints/dpa_tile.sdc flow/common/cts_wire.tcl flow/common/cts_repair.tcl,$(TILE_DONT_USE)))
 $(eval $(call tile_inputs,route,flow/tile/config.mk,$(TILE_DONT_USE)))
 $(eval $(call tile_inputs,final,flow/tile/config.mk,))
+$(eval $(call tile_inputs,eco,flow/tile/eco.tcl constraints/dpa_tile.sdc,$(TILE_DONT_USE)))
 $(eval $(call tile_inputs,abstract,constraints/dpa_tile.sdc flow/tile/abstract.tcl,))
 
 # Synthesize at the slow corner
@@ -83,13 +93,36 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha2
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_INPUTS)/final.sha256
 	$(TILE_ORFS) do-finish do-gds
 
+# Extract the routed tile as sign-off does
+TILE_BASE_SIGNOFF := $(CURDIR)/build/signoff_tile_base
+
+$(TILE_BASE_SIGNOFF)/parasitics/SS.spef $(TILE_BASE_SIGNOFF)/parasitics/FF.spef &: $(TILE_RESULTS)/6_final.gds
+	taskset -c $(TILE_ECO_CPUS) signoff run signoff/dpa_tile.toml -D variant=base -j $(TILE_ECO_THREADS) \
+		--only parasitics --out $(TILE_BASE_SIGNOFF)
+
+# Repair the last setup misses on the routed tile, then write its final views
+# The ECO reads the parasitics of the base variant, which sign-off extracts in
+# a folder of its own, since the main sign-off run reads the ECO's result.
+$(TILE_ECO)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(TILE_BASE_SIGNOFF)/parasitics/SS.spef \
+		$(TILE_BASE_SIGNOFF)/parasitics/FF.spef $(TILE_INPUTS)/eco.sha256
+	rm -f $(TILE_ECO)/6_1_fill.odb
+	$(TILE_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		TILE_ECO_DB=$(TILE_RESULTS)/6_final.odb \
+		TILE_ECO_SLOW_SPEF=$(TILE_BASE_SIGNOFF)/parasitics/SS.spef \
+		TILE_ECO_FAST_SPEF=$(TILE_BASE_SIGNOFF)/parasitics/FF.spef run
+	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO)/6_final.sdc
+	$(TILE_ECO_ORFS) do-6_report do-gds
+
 # Check constraints, supplies and placement of the placed tile
 tile-check: $(TILE_WORK)/dpa_tile_placed.odb
 	TILE_DB=$< TILE_SDC=constraints/dpa_tile.sdc TILE_REPORT=$(TILE_WORK)/check \
 		$(TILE_OPENROAD) flow/tile/check_flow.tcl
 
 # Write the routed views for the top, one corner per session
-TILE_VIEW_RUN = TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SDC=constraints/dpa_tile.sdc \
+# The views come from the ECO's database where the ECO wrote one.
+TILE_VIEW_DB = $(if $(wildcard $(TILE_ECO)/6_final.odb),$(TILE_ECO)/6_final.odb,$(TILE_RESULTS)/6_final.odb)
+TILE_VIEW_RUN = TILE_DB=$(TILE_VIEW_DB) TILE_SDC=constraints/dpa_tile.sdc \
 	TILE_VIEW=1 TILE_OUT=$(TILE_WORK)/abstract $(TILE_OPENROAD)
 
 $(TILE_WORK)/abstract/dpa_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_INPUTS)/abstract.sha256

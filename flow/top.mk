@@ -46,9 +46,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.odb
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
-# Route globally and in detail, then fill the rows
+# Route globally by the top's own step, then in detail, then fill the rows
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
+		TOP_FLOW_DIR=$(CURDIR)/flow/top M6_REPORT=$(TOP_BUILD)/m6_usage.csv run
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Write the final database, netlist, parasitics and GDS with the tiles' layout
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb

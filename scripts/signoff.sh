@@ -27,14 +27,20 @@ step() {
   fi
 }
 
-# Build the tile, its ECO and its views
+# Build the tile and its timing ECO
+# The tile is signed off on the ECO's result when the ECO wrote one, and on the
+# routed database otherwise.
 step tile_build make tile-final
 step tile_eco make tile-eco
-step tile_views make tile-abstract TILE_VARIANT=eco
-step tile_signoff signoff run signoff/dpa_tile.toml -D variant=eco -j 6 --record
+variant=base
+[ -s build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds ] && variant=eco
+tile_final=build/dpa_tile/results/asap7/dpa_tile/$variant
+echo "signoff: the tile's layout is the $variant variant"
+step tile_views make tile-abstract
+step tile_signoff signoff run signoff/dpa_tile.toml -D variant=$variant -j 6 --record
 
 # Build the top on the tile's views
-step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds'
+step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_final'/6_final.gds'
 step top_bumps make top-bumps
 step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
 
@@ -42,16 +48,16 @@ step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
 step four_state make four-state
 step tile_targets make tile-targets
 step top_targets make top-targets
-step slices make slices SLICE_ODB=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb
-step vt_mix_tile make vt-mix VT_ODB=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb
+step slices make slices SLICE_ODB=$tile_final/6_final.odb
+step vt_mix_tile make vt-mix VT_ODB=$tile_final/6_final.odb
 step vt_mix_top make vt-mix VT_ODB=build/dpa_top/results/asap7/dpa_top/base/6_final.odb
-step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
-step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
-step flat_timing make flat-timing FLAT_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v \
-  FLAT_TILE_SPEF=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
-step clock_skew make clock-skew FLAT_TILE_NETLIST=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v \
-  FLAT_TILE_SPEF=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
-step handoff make handoff TILE_VARIANT=eco
+step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=$tile_final/6_final.v
+step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=$tile_final/6_final.v
+step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
+  FLAT_TILE_SPEF=$tile_final/6_final.spef
+step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
+  FLAT_TILE_SPEF=$tile_final/6_final.spef
+step handoff make handoff TILE_VARIANT=$variant
 
 echo "signoff: $passed passed, $failed failed"
 grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log 2>/dev/null

@@ -2,10 +2,14 @@
 include = "signoff/dpa_tile.limits.toml"
 design = "designs/dpa_tile.json"
 
+# The flow variant of the layout: base as routed, or eco after the timing ECO
+[vars]
+variant = "base"
+
 [files]
 synth = "build/dpa_tile/results/asap7/dpa_tile/base/1_2_yosys.v"
-odb = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.odb"
-gds = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds"
+odb = "build/dpa_tile/results/asap7/dpa_tile/$variant/6_final.odb"
+gds = "build/dpa_tile/results/asap7/dpa_tile/$variant/6_final.gds"
 
 # Modes from one SDC, which reads SIGNOFF_MODE
 [[mode]]
