@@ -55,3 +55,41 @@ chain, stitched by location, hops between registers whose clocks differ by up
 to 490 ps, and 816 are data inputs. A tree that reaches the strips with less
 spread, or a chain order that follows the tree's branches, would save most of
 these buffers. Neither has been tried.
+
+Global route
+------------
+
+The stock global-route step ran its 30 extra iterations at up to two minutes
+each on an overflow that the router counts against half of M6's tracks over
+the tiles (``runs/top_place.rst``). With three iterations it then stopped in
+the incremental route after repair, which ran single-threaded for over 25
+minutes, and with that repair skipped it stopped in the next incremental route
+(GRT-0116). The top now routes once, with the overflow allowed, in a step of its
+own (``flow/top/global_route.tcl``), and goes from the tree's repair straight
+to detailed routing. Its final congestion table::
+
+   M4              996327        352553           35.39%             2 /  0 / 640
+   M6             1992558        707691           35.52%             4 /  0 / 5566
+   Total          8921140       2166160           24.28%            11 /  4 / 6420
+
+Timing on the global routes, without repair after them, read setup -127.1 ps
+and hold -87.8 ps at the slow corner.
+
+M6 over each tile
+~~~~~~~~~~~~~~~~~
+
+The same step counts the nets whose M6 guides cross each tile's vertical
+centre line, against the tile's 1,316 M6 tracks (``build/dpa_top/m6_usage.csv``):
+
+========= ========= ========= ========= =========
+Tile row  Column 0  Column 1  Column 2  Column 3
+========= ========= ========= ========= =========
+0         263       281       119       5
+1         340       350       119       3
+2         377       368       132       3
+3         292       296       111       3
+========= ========= ========= ========= =========
+
+The busiest tile, in row 2, uses 28.6% of its M6 tracks. The plan expected
+about 660 wires over the first tile of a row. Part of the distribution wiring
+runs in the horizontal channels instead.

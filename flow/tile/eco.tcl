@@ -69,11 +69,14 @@ foreach inst $slices {
 remove_fillers
 global_route -start_incremental
 
-# Repair setup to a 10 ps margin
+# Repair setup to a 35 ps margin
 # Only the nets that repair edits are estimated, from their global routes. A
-# full estimate would replace the extracted parasitics of every other net.
+# full estimate would replace the extracted parasitics of every other net. The
+# first ECO repaired to 10 ps and lost 27 ps of it in routing, on the t2_row
+# fanout tree. repair_design cannot run here, since it needs a global route of
+# every net (RSZ-0074), and buffer removal crashed the repair at this margin.
 est::set_parasitics_src global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal -verbose
 foreach inst $slices {
   $inst setDoNotTouch 0
 }
