@@ -128,3 +128,52 @@ New RTL, flow report     -32.3 ps  -368.7 ps          0        0     4,131
 Hold figures of the tree and global route are the flow's, against 15 ps of
 uncertainty and 5 ps of margin. The area of the new RTL is the flow's design
 area, that of the earlier RTL sign-off's cell area.
+
+Registered drain index and sign-off
+-----------------------------------
+
+The tile now registers ``drain_index`` inside itself (commit fc62b3c), so the
+wide pair select starts from a register. The rebuilt tile placed at -4.6 ps
+(func, slow corner, placement parasitics, ``make tile-timing``) and routed with
+no overflow and no router violation. Its full sign-off run wrote
+``runs/signoff.csv``. Every check passes except two::
+
+   OPEN  slack        29 of 30 items passed
+        fail setup/func/SS: -0.023188 ns (at least 0), u_tags.t2_row[0]$_DFF_P_/QN to
+        gen_column[0].u_column.u_accumulator.t3_x_sticky_exponent_q[8]$_SDFF_PP1_/D;
+        29 of 6324 endpoints miss, by 0.2928 ns in all
+   FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 34 pins over; worst gen_column[1].u_column.u_accumulator.t4_x_q[0]$_DFF_P_/SE
+        0.349 ns (at most 0.32)
+
+The drain index miss is gone. The setup miss runs from the row tag
+``t2_row`` through a fanout tree of 124 loads on one BUFx12f into the T3 row
+select of every column, and the slew miss is one BUFx24 of the scan-enable
+tree. Hold passes (+3.8 ps at the fast corner), as do LVS, DRC, routing,
+equivalence, power (15.2 mW from the workload run) and IR drop. The project's
+own checks on the routed tile pass: slices (26 checks), Vt mix (SLVT 13.8%),
+targets, and the scan shift simulation (one chain of 3,123 flip-flops).
+
+Timing ECO
+~~~~~~~~~~
+
+``make tile-eco`` repairs setup on the routed database with the sign-off
+parasitics, locks the unchanged cells, reroutes the touched nets and writes a
+flow variant ``eco``. Three attempts were made:
+
+=========== ================= ======================================================
+Margin      Result            Cause
+=========== ================= ======================================================
+10 ps       setup -17.0 ps,   the router's patches were lost, because the script
+            7 endpoints       extracted before it wrote the database (Min_Area 7,845,
+                              Corner_Spacing 3,392); the order is fixed
+35 ps       stopped           segmentation fault in repair's buffer removal
+35 ps, no   stopped           RSZ-0074: rebuffering found no global route for some
+removal                       nets of the routed database
+=========== ================= ======================================================
+
+The first attempt's timing was read by sign-off's timing check on a scratch
+configuration. The tile stays signed off on the routed database (variant
+``base``). A fix of the fanout tree before routing (a copy of ``t2_row`` for
+each column, kept apart in synthesis) would remove the cause, but it changes
+the frozen RTL and has not been made.
