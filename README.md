@@ -24,10 +24,10 @@ the fixed slices of the scale, align and accumulate registers.
 
 The design is **not signed off**. Both levels are built from this checkout:
 the tile is routed to GDS and has had its full sign-off run, and the top is
-placed, has its clock tree and is being routed. The RTL is frozen (see the
-specification's section on the floorplan, which derives the outline from the
-frozen tile). Every open item is listed in `signoff/pending` or below, with its
-cause.
+placed, has its clock tree and is in detailed routing. The RTL is frozen at
+commit b46de97 (see the specification's section on the RTL freeze, and its
+floorplan section, which derives the outline from the frozen tile). Every open
+item is listed in `signoff/pending` or below, with its cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -39,6 +39,7 @@ cause.
 | top's own cells at synthesis | at most 40,050 | 27,767 | runs/top_place.rst |
 | tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
 | top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
+| M6 use over the busiest tile | reported | 377 of 1,316 tracks (28.6%) | runs/top_route.rst |
 | tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
 | tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
@@ -53,14 +54,17 @@ names its commit.
 Open:
 
 - The routed tile misses setup by 23.2 ps on the fanout of `u_tags.t2_row`
-  and the slew limit on 34 scan-enable pins (0.349 ns against 0.32 ns). A
-  timing ECO on the routed tile is the next step (`signoff/pending`).
+  and the slew limit on 34 scan-enable pins (0.349 ns against 0.32 ns). Three
+  timing ECO attempts (`make tile-eco`) did not close it (runs/tile_route.rst).
 - The top's clock tree clocks the far W2 registers 825 ps after the port and
-  the tile pins 398 ps after it, which cost 4,958 hold buffers
-  (runs/top_route.rst).
-- The top's routing, GDS, full sign-off, flat timing, clock offset across the
-  tile boundary, scan shift simulation and M6 usage at its global route are
-  in progress or not yet run.
+  the tile pins 398 ps after it, which cost 4,958 hold buffers; on its global
+  routes the top reads setup -127 ps and hold -88 ps (runs/top_route.rst).
+- The top's global route overflows by 6,420, mostly on M6 over tile columns 0
+  and 1, where the router counts half of the tracks; detailed routing started
+  from 6,606 violations and was still running at this commit. The top has no
+  GDS yet, so its sign-off run, the flat timing, the clock offset across the
+  tile boundary, the top's scan shift simulation and `make handoff` have not
+  run on it.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
