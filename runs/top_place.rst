@@ -234,3 +234,10 @@ stacks). The tiles themselves halve the router's M6 capacity over them,
 although the tile's abstract has no M6 shape. The top flow therefore allows
 global-route overflow over the tiles, and detailed routing, which uses the
 real tracks, judges whether M6 suffices.
+
+The placed top of commit b46de97 (``runs/top_placed.png``, drawn by
+``scripts/layout_picture.py`` from ``build/dpa_top/placed.odb``) shows the
+16 tiles and the top's own cells in the west, east and south strips and the
+channels.
+
+.. image:: top_placed.png
