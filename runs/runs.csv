@@ -21,3 +21,8 @@ tile_route_3,dpa_tile,routed (sign-off),-23.2,-292.8,3.8,0,0,4112,tile_route.rst
 top_place_3,dpa_top,placement repair (lent scan flip-flops),-249.3,-578.7,10.4,,,,top_place.rst
 top_place_4,dpa_top,placement repair (buffers of the old scan nets removed),-28.3,-41.7,10.4,,,,top_place.rst
 top_route_check_2,dpa_top,global route without clock tree,,,,3733,,,top_place.rst
+top_cts_1,dpa_top,clock tree and repair (hold repair out of buffers),,,-126.7,,,,top_route.rst
+top_place_5,dpa_top,placement repair (ungated W2 and FIFO gates),0.0,0.0,11.1,,,,top_route.rst
+top_cts_2,dpa_top,clock tree and repair,-2.2,,-7.1,,,,top_route.rst
+top_grt_1,dpa_top,global route (no repair after it),-127.1,,-87.8,6420,,,top_route.rst
+top_route_1,dpa_top,routed (sign-off),-111.7,-4185,-61.3,6420,0,120381,top_route.rst

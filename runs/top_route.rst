@@ -93,3 +93,62 @@ Tile row  Column 0  Column 1  Column 2  Column 3
 The busiest tile, in row 2, uses 28.6% of its M6 tracks. The plan expected
 about 660 wires over the first tile of a row. Part of the distribution wiring
 runs in the horizontal channels instead.
+
+Detailed route, GDS and the first full sign-off
+-----------------------------------------------
+
+Detailed routing of commit 9f3c328's flow started from 6,606 violations after
+its first pass and ended with none, in 64 minutes on six threads, with 499,411
+vias. The flow's final report reads a design area of 120,381 um2 (79%) and,
+with the flow's constraints, setup WNS -111.7 ps and TNS -4,485 ps. The merged
+GDS with the 16 tiles is 121 MB (``runs/top_routed.png``).
+
+.. image:: top_routed.png
+
+The first full sign-off run of the routed top (``signoff run
+signoff/dpa_top.toml --record``) was started at 02:58 UTC. The checks that
+had ended when this record was written:
+
+=========== ======= =====================================================
+Check       Result  Figure or cause
+=========== ======= =====================================================
+placement   pass    (its pending row was stale)
+macros      pass    16 tiles on the grid
+grid        pass    power grid connected to the bump sites
+antenna     pass    the kit has no antenna rules
+lvs         pass    metal and vias traced to the cells' and tiles' pins
+parasitics  pass
+corners     pass
+power       pass    each tile counts with its own run's 15.23 mW
+bench       pass    14 of 14
+size        pass
+design      pass
+slack       open    setup -111.7 ps (112 endpoints, W2 row 3 to tile 15's
+                    b_data), hold -49.2 ps at SS and -61.3 ps at TT on scan
+                    hops between W2 registers
+electrical  open    slew over the limit on 1,543 pins at SS, worst 0.645 ns
+                    at W0's clock-gate enable
+equiv       open    scan_out[0..15] and the tiles' scan_in pins have the lent
+                    flip-flops as drivers; now listed under [[inserted]]
+structure   open    apb_paddr[1:0] and apb_penable are unread; now allowed
+crossings   open    rst_n and presetn match no crossing entry
+=========== ======= =====================================================
+
+The remaining checks (drc, routing, ir, rtl, gatesim, clocks, sdc,
+constrained, exceptions) had not reported yet.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` reads both final netlists and SPEF files, the tile's once
+for each copy. Its first session, func mode at the slow corner::
+
+   flat_timing: FAIL  4146 drivers without parasitics
+   flat_timing: FAIL  setup WNS -104.5 ps, TNS -6937.0 ps
+   flat_timing: FAIL  hold WNS -69.2 ps, TNS -2379.8 ps
+   flat_timing: FAIL  gen_tile[2].u_tile: hold inside 31.4 ps, from its pins -2.7 ps, 3123 registers
+
+Hold inside every tile stays positive (31.4 ps at the worst), but hold into
+tile 2 from its pins misses by 2.7 ps, and 4,146 drivers had no parasitics,
+which has not been traced yet. The fast corner and the shift mode were still
+running.

@@ -67,9 +67,15 @@ reason = "in shift the first stages of the reset synchronizers take the chain th
 # Scan flip-flops and the chains of the top's own registers
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+ports = ["scan_in[*]", "scan_out[*]"]
 stage = "layout"
-reason = "scan flip-flops are swapped in before placement and chains 16 to 19 are stitched after global placement"
+reason = "scan flip-flops are swapped in before placement and every chain is stitched after global placement; chains 0 to 15 then start and end at a flip-flop of the top near the ports, so scan_out[0] to scan_out[15] and the tiles' scan_in pins take other drivers than in the synthesized netlist"
+
+# APB inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte offset is not decoded, and every selected cycle with pready low is a setup cycle, so penable is not looked at (doc/interface.rst)"
 
 # Outline, from the measured tile at RTL freeze (doc/specification.rst)
 [[goal]]
