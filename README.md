@@ -14,17 +14,18 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the review
 findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed tile](runs/tile_routed.png)
+![routed top](runs/top_routed.png)
 
-The picture shows the routed tile (M2 to M5), with its four column bands
-stacked from south to north. `runs/tile_placed.png` shows the placed tile with
-the fixed slices of the scale, align and accumulate registers.
+The picture shows the routed top with its 16 tiles (commit 9275ff9).
+`runs/tile_routed.png` shows the routed tile with its four column bands, and
+`runs/tile_placed.png` the placed tile with the fixed slices of the scale,
+align and accumulate registers.
 
 ## Status
 
 The design is **not signed off**. Both levels are built from this checkout:
-the tile is routed to GDS and has had its full sign-off run, and the top is
-placed, has its clock tree and is in detailed routing. The RTL is frozen at
+both are routed to GDS and have had a full sign-off run (the top's first
+run was still judging DRC, routing and IR drop at this commit). The RTL is frozen at
 commit b46de97 (see the specification's section on the RTL freeze, and its
 floorplan section, which derives the outline from the frozen tile). Every open
 item is listed in `signoff/pending` or below, with its cause.
@@ -40,6 +41,9 @@ item is listed in `signoff/pending` or below, with its cause.
 | tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
 | top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
 | M6 use over the busiest tile | reported | 377 of 1,316 tracks (28.6%) | runs/top_route.rst |
+| top routed, sign-off setup / hold | 0 ps | -111.7 ps / -61.3 ps (open) | runs/top_route.rst |
+| top routed, router violations | 0 | 0 | runs/top_route.rst |
+| top flat timing, func at SS | setup and hold met | -104.5 ps / -69.2 ps (open) | runs/top_route.rst |
 | tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
 | tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
@@ -48,7 +52,8 @@ item is listed in `signoff/pending` or below, with its cause.
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
 The tile figures come from commit fc62b3c (its sign-off run wrote
-runs/signoff.csv), the top's from commit b46de97. Each record under `runs/`
+runs/signoff.csv), the top's placed figures from commit b46de97 and its
+routed ones from the flow of commit 9f3c328. Each record under `runs/`
 names its commit.
 
 Open:
@@ -59,12 +64,14 @@ Open:
 - The top's clock tree clocks the far W2 registers 825 ps after the port and
   the tile pins 398 ps after it, which cost 4,958 hold buffers; on its global
   routes the top reads setup -127 ps and hold -88 ps (runs/top_route.rst).
-- The top's global route overflows by 6,420, mostly on M6 over tile columns 0
-  and 1, where the router counts half of the tracks; detailed routing started
-  from 6,606 violations and was still running at this commit. The top has no
-  GDS yet, so its sign-off run, the flat timing, the clock offset across the
-  tile boundary, the top's scan shift simulation and `make handoff` have not
-  run on it.
+- The routed top misses setup by 111.7 ps and hold by 61.3 ps, and the slew
+  limit on 1,543 pins, mostly from that clock tree and from skipping repair
+  after global routing (the router's incremental steps stop on the overflow
+  over the tiles, which it counts against half of M6's tracks there).
+- The top's sign-off run had not judged DRC, routing, IR drop, gate-level
+  simulation and the constraint checks at this commit; the flat timing had run
+  one of its four sessions, and the top's scan shift simulation, the clock
+  offset check and `make handoff` had not finished.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
