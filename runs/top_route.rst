@@ -152,3 +152,23 @@ Hold inside every tile stays positive (31.4 ps at the worst), but hold into
 tile 2 from its pins misses by 2.7 ps, and 4,146 drivers had no parasitics,
 which has not been traced yet. The fast corner and the shift mode were still
 running.
+
+Later results of the same run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routing (no open, short or router marker), gate-level simulation (20 of 20),
+coverage, sdc, constrained and exceptions passed. Three more were open::
+
+   fail drop/VDD: 6.3593 % (at most 2), 44.5 mV at gen_tile[0].u_tile (61.548, 55.08)
+   fail drop/VSS: 13.933 % (at most 2), 97.5 mV at clkbuf_5_11_0_clk_regs (65.88, 291.06)
+   fail registers: 104 of 7138 registers' next states differ from the RTL: u_multiply_high.partial1_q[1][0], ...
+   fail port_skew/func/SS/clk: 0.10845 ns (at most 0.05), gen_row[0].u_distribution.b_data_q[10]$_DFFE_PP_/CLK at 0.7725, mean 0.6641
+
+The drop on both rails is far over the top's 2% share, with VSS twice VDD.
+The register mismatch in the first FP32 multiplier's partial products has not
+been traced; the bench passes on the final netlist. The port skew comes from
+the register tree described above.
+
+The flat timing's further sessions: func at the fast corner met setup
+(+52.2 ps) and missed hold by 118.3 ps (TNS -58.7 ns); shift at the slow
+corner met setup and missed hold by 49.2 ps.
