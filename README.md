@@ -68,10 +68,13 @@ Open:
   limit on 1,543 pins, mostly from that clock tree and from skipping repair
   after global routing (the router's incremental steps stop on the overflow
   over the tiles, which it counts against half of M6's tracks there).
-- The top's sign-off run had not judged DRC, routing, IR drop, gate-level
-  simulation and the constraint checks at this commit; the flat timing had run
-  one of its four sessions, and the top's scan shift simulation, the clock
-  offset check and `make handoff` had not finished.
+- The top's static IR drop is 6.4% on VDD and 13.9% on VSS against its 2%
+  share, port-register skew is 108 ps against 50 ps, and 104 registers of the
+  first FP32 multiplier differ from the RTL in the sign-off's comparison,
+  although the bench passes on the final netlist; none is diagnosed yet.
+- Flat timing misses hold (-118.3 ps at the fast corner in func mode). At this
+  commit the top's DRC, the clock offset check, the top's scan shift simulation
+  and `make handoff` had not finished.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
