@@ -172,3 +172,22 @@ the register tree described above.
 The flat timing's further sessions: func at the fast corner met setup
 (+52.2 ps) and missed hold by 118.3 ps (TNS -58.7 ns); shift at the slow
 corner met setup and missed hold by 49.2 ps.
+
+Shift at the fast corner met setup (+878 ps) and missed hold by 70.8 ps, so all
+four flat sessions fail on hold.
+
+Clock offset across the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-skew`` (flat, slow corner) measures each tile's flip-flops against
+the top registers that feed them::
+
+   clock_skew: note  clk port registers: 793 registers, insertion 615.0 to 694.2 ps, mean 665.0, skew 79.2 ps
+   clock_skew: FAIL  gen_tile[14].u_tile: tile flops minus the top registers that feed them -357.0 to -55.1 ps, mean -173.3, 449 pairs, limit 30 ps
+   clock_skew: FAIL  gen_tile[2].u_tile: tile flops minus the top registers that feed them -219.8 to 33.2 ps, mean -64.9, 449 pairs, limit 30 ps
+
+The tiles' flip-flops are clocked 65 to 173 ps on average before the W2
+registers that feed them, against a limit of 30 ps, which matches the hold
+misses into the tiles. The tree builder's delay line at the root of the
+register tree, and the register tree's depth, are the causes to work on: the
+tile pins need about 150 ps more insertion, or the W2 registers less.

@@ -44,6 +44,7 @@ item is listed in `signoff/pending` or below, with its cause.
 | top routed, sign-off setup / hold | 0 ps | -111.7 ps / -61.3 ps (open) | runs/top_route.rst |
 | top routed, router violations | 0 | 0 | runs/top_route.rst |
 | top flat timing, func at SS | setup and hold met | -104.5 ps / -69.2 ps (open) | runs/top_route.rst |
+| tile flops against the W2 registers feeding them | within 30 ps | -357 to +33 ps (open) | runs/top_route.rst |
 | tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
 | tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
@@ -72,9 +73,11 @@ Open:
   share, port-register skew is 108 ps against 50 ps, and 104 registers of the
   first FP32 multiplier differ from the RTL in the sign-off's comparison,
   although the bench passes on the final netlist; none is diagnosed yet.
-- Flat timing misses hold (-118.3 ps at the fast corner in func mode). At this
-  commit the top's DRC, the clock offset check, the top's scan shift simulation
-  and `make handoff` had not finished.
+- Flat timing misses hold in all four sessions (-118.3 ps at the fast corner
+  in func mode), and the tiles' flip-flops are clocked 65 to 173 ps on average
+  before the W2 registers that feed them, against 30 ps (`make clock-skew`).
+  At this commit the top's DRC, the top's scan shift simulation and
+  `make handoff` had not finished.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
