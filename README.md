@@ -76,7 +76,7 @@ Open:
 - Flat timing misses hold in all four sessions (-118.3 ps at the fast corner
   in func mode), and the tiles' flip-flops are clocked 65 to 173 ps on average
   before the W2 registers that feed them, against 30 ps (`make clock-skew`).
-  At this commit the top's DRC, the top's scan shift simulation and
+  The top's DRC passed on the deck's sampled windows. At this commit the top's scan shift simulation and
   `make handoff` had not finished.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
