@@ -569,8 +569,32 @@ clk pins and the top's own registers, and it must place the tiles' flip-flops
 within 30 ps of the W2 registers that feed them. The W2 to T0 paths are short,
 and a tile clock that arrives late turns each of them into a hold repair. The
 project's skew check (``make clock-skew``, ``scripts/clock_skew.tcl``) measures
-that offset at the tile boundary in the flat design and fails above 30 ps. It
-needs the routed top and has not yet run on it.
+that offset at the tile boundary in the flat design and fails above 30 ps.
+
+The top's tree is built in three parts, by ``flow/top/clock_trunk.tcl`` ahead
+of the tree builder and ``flow/top/clock_balance.tcl`` after it.
+
+The tile pins get an H-tree of their own, driven from the clk port's net. A
+leaf buffer sits 4 um below each pin, in a channel or the south strip. The
+leaves are split in halves, across the rows first, with one buffer at the
+centre of each half, so that on the 4 by 4 grid every buffer lands in a
+channel and every pin sees the same wire lengths.
+
+The top's registers are sorted into groups by where they sit: the west, east,
+south and north strips, the channels between the tiles, each clock gate of the
+west strip with its registers, and the result FIFO's gates. Each group gets a
+root buffer at its centre. The roots hang on one net, driven from a buffer
+next to the clk port, and the tree builder builds a tree over the roots and
+one under each root.
+
+Once the trees are built, each group's mean clock arrival is measured at the
+slow corner, and BUFx2 stages are added ahead of the early groups' roots until
+every group lies within about one stage (19 ps) of the latest. A tile counts
+with its flip-flops, at the tile pin's arrival plus 270 ps. That figure is the
+mean clock arrival at the routed tile's 3,123 flip-flops at the slow corner
+with the late derate, read from the tile's own parasitics, and it is set as
+``TILE_CLOCK_INSERTION`` in ``flow/top/config.mk``. A new tile layout needs
+it measured again.
 
 Hold inside a tile is expected to read 4 to 6 ps worse in flat timing than in
 the tile alone, so the tile's own constraints use a hold uncertainty of 15 ps,

@@ -84,10 +84,12 @@ export SKIP_REPORT_METRICS = 0
 # The tree builder counts the tile's clock insertion delay from its Liberty view, and repair then
 # runs against port budgets taken from the built tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_wire.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
+export TILE_CLOCK_INSERTION = 270
+export CTS_SETUP_SLACK_MARGIN = 20
 
 # Routing
 # The global router counts only about half of the M6 tracks over a hardened tile as free (M6
