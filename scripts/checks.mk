@@ -44,18 +44,26 @@ slices-fault:
 SCAN_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
 SCAN_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-fault
+.PHONY: scan-shift-tile scan-shift-top scan-shift-fault scan-shift-top-fault
 scan-shift-tile:
 	scripts/scan_shift_sim.sh -t dpa_tile -c clk -o $(CHECKS_DIR)/scan_shift_tile $(SCAN_TILE_NETLIST)
 
+# Simulate the top in Verilator, because Icarus is too slow for its 570,000 cells
 scan-shift-top:
-	scripts/scan_shift_sim.sh -t dpa_top -c clk,pclk -o $(CHECKS_DIR)/scan_shift_top $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	scripts/scan_shift_sim.sh -t dpa_top -c clk,pclk -s verilator -o $(CHECKS_DIR)/scan_shift_top $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 
 # Show the scan check failing on a copy with one flop's SI tied low
 scan-shift-fault:
 	mkdir -p $(CHECKS_DIR)/scan_shift_break
 	python3 tests/faults/scan_break.py $(SCAN_TILE_NETLIST) $(CHECKS_DIR)/scan_shift_break/broken.v 100
 	! scripts/scan_shift_sim.sh -t dpa_tile -c clk -o $(CHECKS_DIR)/scan_shift_fault $(CHECKS_DIR)/scan_shift_break/broken.v
+
+# Show the top's check failing on a copy with one top flop's SE tied low, which the trace does not see
+scan-shift-top-fault:
+	mkdir -p $(CHECKS_DIR)/scan_shift_break
+	python3 tests/faults/scan_break.py $(SCAN_TOP_NETLIST) $(CHECKS_DIR)/scan_shift_break/broken_top.v 100 SE
+	! scripts/scan_shift_sim.sh -t dpa_top -c clk,pclk -s verilator -o $(CHECKS_DIR)/scan_shift_top_fault \
+		$(CHECKS_DIR)/scan_shift_break/broken_top.v $(SCAN_TILE_NETLIST)
 
 # Time the top flat with its tiles, one mode and corner per session
 export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
@@ -80,6 +88,12 @@ flat-timing:
 # Show the flat timing run failing on a missing SPEF
 flat-timing-fault:
 	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_SPEF=$(CHECKS_DIR)/flat/missing.spef $(FLAT_RUN)
+	mkdir -p $(CHECKS_DIR)/flat
+	python3 tests/faults/spef_break.py $(FLAT_TOP_SPEF) $(CHECKS_DIR)/flat/broken_top.spef
+	FLAT_MODE=func FLAT_CORNER=fast FLAT_TOP_SPEF=$(CHECKS_DIR)/flat/broken_top.spef $(FLAT_RUN) \
+		> $(CHECKS_DIR)/flat/broken_top.log 2>&1; \
+	grep -E 'FAIL  1 loaded drivers without parasitics' $(CHECKS_DIR)/flat/broken_top.log && \
+	grep -E 'FAIL  1 loads missing' $(CHECKS_DIR)/flat/broken_top.log
 
 # Measure the clock offset across the tile boundary, flat, at each corner
 .PHONY: clock-skew clock-skew-fault

@@ -100,13 +100,78 @@ if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
   finish
 }
 
-# Check that every net is annotated
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  report_item [expr {$unannotated == 0}] "$unannotated drivers without parasitics"
-} else {
-  report_item 0 "parasitic annotation report unparsed: $annotation"
+# Return 1 if a driver pin or input port shares its net with a load
+proc has_load {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 1
+  }
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet -of_objects $net]
+  return [expr {[llength $pins] + [llength $ports] > 1}]
 }
 
+# Return the tile instance that holds a pin, or top
+proc level_of {pin} {
+  set parts [split $pin /]
+  return [expr {[llength $parts] > 2 ? [lindex $parts 0] : "top"}]
+}
+
+# Check that every loaded net is annotated
+# Leave out drivers without a load, because the clock tree's dummy loads (clkload*) have an
+# open output and unread inputs have no wire, so no SPEF holds a net for them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] "\n"]
+set first [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+set partial [lsearch -regexp $annotation {^Found \d+ partially unannotated drivers}]
+if {$partial < 0} {
+  set partial [llength $annotation]
+}
+if {$first < 0 || $partial < $first} {
+  report_item 0 "parasitic annotation report unparsed: [lrange $annotation 0 3]"
+  finish
+}
+set missing {}
+set unloaded 0
+foreach line [lrange $annotation [expr {$first + 1}] [expr {$partial - 1}]] {
+  set driver [string trim $line]
+  if {$driver eq ""} {
+    continue
+  }
+  if {[has_load $driver]} {
+    lappend missing $driver
+  } else {
+    incr unloaded
+  }
+}
+report_item [expr {[llength $missing] == 0}] [string trim "[llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"]
+puts "$::check_name: note  $unloaded drivers without a load carry no parasitics and are left out"
+
+# Check that no load is missing from its driver's network within one level
+# The annotation report stops at a tile pin, while the delay calculator joins the top's network
+# to the tile's there, so only a load behind a tile pin may be reported as missing.
+set open_loads {}
+set crossing 0
+set driver ""
+foreach line [lrange $annotation [expr {$partial + 1}] end] {
+  if {[regexp {^  (\S+)} $line -> load]} {
+    if {[level_of $driver] eq [level_of $load]} {
+      lappend open_loads "$driver to $load"
+    } else {
+      incr crossing
+    }
+  } elseif {[regexp {^ (\S+)} $line -> pin]} {
+    set driver $pin
+  }
+}
+report_item [expr {[llength $open_loads] == 0}] \
+  [string trim "[llength $open_loads] loads missing from their driver's network within one level [lrange $open_loads 0 4]"]
+puts "$::check_name: note  $crossing loads behind a tile pin are left to the delay calculator's joined networks"

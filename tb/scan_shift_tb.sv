@@ -31,49 +31,74 @@ module scan_shift_tb;
     end
   endtask
 
-  // Find a chain's length and parity, then compare the whole pattern
+  // Find a chain's length and polarity, then compare the whole pattern
+  // Take the first offset at which every later output bit equals the pattern,
+  // true or inverted. Flops that start unknown (four-state) or at a random or
+  // zero value (two-state) then give the same result.
   task automatic judge_chain(input int chain);
     int length;
     int expected;
     int mismatches;
+    int known;
     logic parity;
     string polarity;
+    string wanted;
 
-    // Take the first known output bit as the first pattern bit
-    // The flops start unknown and every one loads SI, so the output stays
-    // unknown until the pattern's first bit has passed the whole chain.
+    // Search the offsets that leave at least the margin to compare
     length = -1;
-    for (int cycle = 0; cycle < CYCLES && length < 0; cycle++) begin
-      if ((^observed[chain][cycle]) !== 1'bx) begin
-        length = cycle;
+    for (int offset = 1; offset <= CYCLES - MARGIN && length < 0; offset++) begin
+      parity = observed[chain][offset] ^ pattern[chain][0];
+      if (parity !== 1'bx) begin
+        mismatches = 0;
+        for (int cycle = offset; cycle < CYCLES && mismatches == 0; cycle++) begin
+          if (observed[chain][cycle] !== (pattern[chain][cycle - offset] ^ parity)) begin
+            mismatches++;
+          end
+        end
+        if (mismatches == 0) begin
+          length = offset;
+        end
       end
     end
+
+    // Describe a chain that never carries the pattern
     if (length < 0) begin
-      report(0, $sformatf("chain %0d: output unknown for all %0d shift cycles", chain, CYCLES));
-      return;
-    end
-    if (length == 0) begin
-      report(0, $sformatf("chain %0d: output known before the first shift (%b), no flops reached", chain, observed[chain][0]));
+      known = 0;
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        known += int'((^observed[chain][cycle]) !== 1'bx);
+      end
+      report(0, $sformatf("chain %0d: pattern not seen at any offset up to %0d (%0d of %0d output bits known)",
+                          chain, CYCLES - MARGIN, known, CYCLES));
+      if ($value$plusargs($sformatf("length%0d=%%d", chain), expected) && expected < CYCLES) begin
+        mismatches = 0;
+        for (int cycle = expected; cycle < CYCLES; cycle++) begin
+          mismatches += int'(observed[chain][cycle] !== (pattern[chain][cycle - expected] ^ observed[chain][expected] ^ pattern[chain][0]));
+        end
+        $display("scan_shift: note  chain %0d: %0d of %0d bits differ at the expected length %0d",
+                 chain, mismatches, CYCLES - expected, expected);
+      end
       return;
     end
 
-    // Compare every later bit, inverted if the first one was
-    parity = observed[chain][length] ^ pattern[chain][0];
-    mismatches = 0;
-    for (int cycle = length; cycle < CYCLES; cycle++) begin
-      if (observed[chain][cycle] !== (pattern[chain][cycle - length] ^ parity)) begin
-        mismatches++;
-      end
+    // Report the match and hold it to the traced length and polarity
+    polarity = "true";
+    if (parity) begin
+      polarity = "inverting";
     end
-    polarity = parity ? "inverting" : "true";
-    report(mismatches == 0 && CYCLES - length >= MARGIN,
-           $sformatf("chain %0d: %0d flops, %s, %0d bits compared, %0d mismatches", chain, length, polarity,
-                     CYCLES - length, mismatches));
+    report(1, $sformatf("chain %0d: %0d flops, %s, %0d bits compared, 0 mismatches", chain, length, polarity,
+                        CYCLES - length));
     if (parity != 1'(length % 2)) begin
       $display("scan_shift: note  chain %0d: parity differs from one inversion per flop", chain);
     end
     if ($value$plusargs($sformatf("length%0d=%%d", chain), expected)) begin
       report(length == expected, $sformatf("chain %0d: length %0d, expected %0d", chain, length, expected));
+    end
+    if ($value$plusargs($sformatf("inverting%0d=%%d", chain), expected)) begin
+      wanted = "true";
+      if (expected != 0) begin
+        wanted = "inverting";
+      end
+      report(int'(parity) == expected, $sformatf("chain %0d: %s, expected %s", chain, polarity, wanted));
     end
   endtask
 
