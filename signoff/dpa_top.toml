@@ -57,13 +57,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each pin reaches only the first stage of its two-flop reset synchronizer"
 
-# Raw resets in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the first stages of the reset synchronizers take the chain through their scan muxes, so the reset pins reach no register"
-
 # Scan flip-flops and the chains of the top's own registers
 [[inserted]]
 hold = { scan_en = 0 }
