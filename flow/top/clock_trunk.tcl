@@ -47,7 +47,6 @@ set array_ymid [expr {($array_ymin + $array_ymax) / 2}]
 # FIFO's gates on the east side form one group.
 set clock_net [$block findNet clk]
 set groups [dict create]
-set ::clock_groups [dict create]
 set tile_pins {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -75,25 +74,6 @@ foreach iterm [$clock_net getITerms] {
     set group channels
   }
   dict lappend groups $group $iterm
-}
-
-# Name the flip-flop clock pins of a group
-# A clock gate stands for the registers on its gated clock.
-proc group_sinks {iterms} {
-  set names {}
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend names [$load getName]
-        }
-      }
-    } else {
-      lappend names [$iterm getName]
-    }
-  }
-  return $names
 }
 
 # Find the centre of a list of pins
@@ -126,7 +106,6 @@ foreach group [lsort [dict keys $groups]] {
     $iterm connect $net
   }
   lappend clock_nets [$net getName]
-  dict set ::clock_groups $group [group_sinks $iterms]
   puts [format "Clock group %-12s %5d sinks, root at (%.1f, %.1f)" $group [llength $iterms] \
     [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
 }
@@ -186,7 +165,6 @@ build_tile_tree $tile_root $leaves clock_tile
 foreach net $::tile_tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
-dict set ::clock_groups tiles [group_sinks $tile_pins]
 puts "Clock group tiles: H-tree to [llength $tile_pins] pins from ([expr {double($root_x) / $microns}],\
   [expr {double($root_y) / $microns}])"
 global_connect

@@ -90,6 +90,7 @@ export REPAIR_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
 export TILE_CLOCK_INSERTION = 270
 export CTS_SETUP_SLACK_MARGIN = 20
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Routing
 # The global router counts only about half of the M6 tracks over a hardened tile as free (M6
@@ -99,6 +100,7 @@ export CTS_SETUP_SLACK_MARGIN = 20
 # iterations cannot remove that overflow and took two minutes each, so there are three.
 export MIN_CLK_ROUTING_LAYER = M4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
+export TOP_GRT_REPAIR = 1
 
 # Final database and GDS with the tile's layout
 TILE_GDS ?= $(PROJECT_DIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds

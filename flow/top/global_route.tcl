@@ -2,7 +2,8 @@
 
 # The stock global-route step ends in incremental routes that stop on the overflow over the
 # tiles (GRT-0116), which the router counts against half of M6's tracks there. This step routes
-# once with the overflow allowed and hands the guides to detailed routing.
+# with the overflow allowed, repairs on the global routes, and reroutes the changed nets
+# incrementally, with the overflow allowed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
@@ -16,6 +17,38 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Balance the clock groups again on the global routes
+# The routed trunk wires are longer than the placement's estimate, and by a
+# different amount for each group.
+source $::env(TOP_FLOW_DIR)/clock_groups.tcl
+set ::clock_groups [find_clock_groups]
+global_route -start_incremental
+balance_groups route 1 {
+  detailed_placement
+}
+global_route -end_incremental -allow_congestion
+global_connect
+estimate_parasitics -global_routing
+report_groups
+
+# Repair slew, setup and hold on the global routes
+# Long clock wires scale less than the cells from the slow corner to the fast one, so the
+# groups balanced at the slow corner part again at the fast corner once the wires are routed.
+if {$::env(TOP_GRT_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_design_helper
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Report M6 over each tile
 source $::env(TOP_FLOW_DIR)/m6_usage.tcl

@@ -1,0 +1,154 @@
+# Clock group measurement and balance
+
+# Find the clock sinks below a root buffer
+# The walk passes buffers, inverters and clock gates, and stops at register
+# clock pins and the tiles' clk pins.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks [$iterm getName]
+      continue
+    }
+    # The tree builder's dummy loads drive nothing
+    if {$output ne "NULL"} {
+      lappend sinks {*}[clock_sinks $output]
+    }
+  }
+  return $sinks
+}
+
+# Connect clones that the tree builder left without an input
+# A clone of a group's root was seen with its input unconnected, which left
+# its register unclocked. It takes its original's input net.
+proc connect_clock_clones {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(clock_.+)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set original [$block findInst $original_name]
+    if {[$input getNet] eq "NULL" && $original ne "NULL"} {
+      $input connect [[$original findITerm A] getNet]
+      puts "Clock groups: connected the input of [$inst getName] to that of $original_name"
+    }
+  }
+}
+
+# Collect the groups from their root buffers
+# The tree builder's repair clones a root that drives far-apart loads, and a
+# clone serves part of its original's group, so it gets the same delays.
+proc find_clock_groups {} {
+  set groups [dict create]
+  array unset ::group_roots
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(clone_[0-9]+_)?clock_root_(.+)$} [$inst getName] -> clone group] || $group eq "groups"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    dict lappend groups $group {*}[clock_sinks $output]
+    lappend ::group_roots($group) [$inst getName]
+  }
+  return $groups
+}
+
+# Measure the mean clock arrival of a group at the slow corner
+# The tiles' flip-flops are clocked TILE_CLOCK_INSERTION after the tiles'
+# clk pins, and a tile counts with its flip-flops.
+proc group_arrival {group} {
+  set sum 0.0
+  set count 0
+  set earliest 1e9
+  set latest -1e9
+  set unclocked {}
+  foreach name [dict get $::clock_groups $group] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked $name
+      continue
+    }
+    if {$group eq "tiles"} {
+      set arrival [expr {$arrival + $::env(TILE_CLOCK_INSERTION)}]
+    }
+    set sum [expr {$sum + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    incr count
+  }
+  if {[llength $unclocked] > 0} {
+    puts "Clock group $group: [llength $unclocked] sinks without a clock arrival, first [lindex $unclocked 0]"
+  }
+  set ::group_range($group) [format "%6.1f to %6.1f" $earliest $latest]
+  return [expr {$sum / $count}]
+}
+
+proc report_groups {} {
+  set arrivals [dict create]
+  foreach group [dict keys $::clock_groups] {
+    dict set arrivals $group [group_arrival $group]
+    puts [format "Clock group %-14s mean arrival %6.1f ps, %s ps" $group [dict get $arrivals $group] \
+      $::group_range($group)]
+  }
+  return $arrivals
+}
+
+# Delay the early groups at their roots
+# The latest group sets the target. Each round adds a buffer ahead of a
+# group's root for each buffer delay that the group still lies before it,
+# runs the given update of placement and parasitics, and measures again.
+proc balance_groups {stage rounds update} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set stage_delay 19.0
+  set arrivals [report_groups]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "Clock groups: target arrival %.1f ps" $target]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    foreach group [dict keys $arrivals] {
+      set stages [expr {int(($target - [dict get $arrivals $group]) / $stage_delay + 0.3)}]
+      if {$stages <= 0} {
+        continue
+      }
+      foreach root_name $::group_roots($group) {
+        set root [$block findInst $root_name]
+        lassign [$root getLocation] x y
+        for {set index 0} {$index < $stages} {incr index} {
+          set name clock_delay_${root_name}_${stage}${round}_$index
+          set input [$root findITerm A]
+          set net [$input getNet]
+          set buffer [odb::dbInst_create $block $delay_master $name]
+          set delayed [odb::dbNet_create $block clk_$name]
+          $delayed setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $delayed
+          $input disconnect
+          $input connect $delayed
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr added
+        }
+      }
+      puts "Clock group $group: $stages delay buffers"
+    }
+    if {$added == 0} {
+      break
+    }
+    uplevel #0 $update
+    set arrivals [report_groups]
+    set target [tcl::mathfunc::max $target {*}[dict values $arrivals]]
+  }
+}
