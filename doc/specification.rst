@@ -615,10 +615,14 @@ Power grid
 The tile uses M1 and M2 rails and M5 straps of 0.12 um every 5.4 um, which are
 its supply pins (``flow/tile/pdn.tcl``). It has no M4 straps, because M4 straps
 across the rows left rails that the grid generator could not join to M5
-(``runs/tile_place.rst``). Over every second pair of the tiles' M5 stripes the
-top adds a pair of M7 straps, joined to the stripes by short M6 landings, and
-it uses no M6 straps there. Over its strips it uses M5 to M7 straps. The chip's grid runs on M8 and M9, and the
-static drop is fed from bump sites on M9 rather than from the whole top layer.
+(``runs/tile_place.rst``). Over each pair of the tiles' M5 stripes the top
+adds a pair of 0.288 um M7 straps, each over the stripe of its own rail, and
+joins them to the stripes by V5 and V6 stacks of two cuts every 1.08 um, whose
+M6 landings are one track high. It uses no M6 straps over a tile. Over its
+strips it uses M5 straps every 5.4 um for each rail and M6 and M7 straps. The
+chip's grid runs on M8 (2 um every 10.8 um) and M9 (2 um every 21.6 um), the
+widest that the kit's rules allow, and the static drop is fed from bump sites
+on M9 rather than from the whole top layer.
 
 The static drop of 3% on each rail is divided between the levels, because their
 drops add. A tile may drop 1% inside itself, and the top may drop 2% from the
@@ -650,9 +654,17 @@ each pad, to ``signoff/dpa_top.bumps.toml``, which the top's sign-off reads as
 its power sources. At 50 um the drop
 would already take 80% of the top's share, while the power density of about
 2 W/mm2 is a first estimate. At 40 um the power can be about twice that
-estimate before the top's share is used up. The pitch is an estimate until the
-power and the drop are measured on the routed top, and the M8 and M9 strap
-widths are sized from that measurement.
+estimate before the top's share is used up.
+
+The first routed top dropped 6.4% on VDD and 13.9% on VSS at sign-off. The
+VSS figure came from the top rail of the rows under each tile row, which the
+tile grid's halo of a full row left without a via to M5, and the VDD figure
+from too few and too narrow paths from the tiles' stripes to M7 and from M7 to
+M9. The grid described above halves the halo, straps every stripe pair and
+widens M8 and M9. A diagnostic drop analysis of the project's own, with the
+sign-off run's powers and bump sites on the routed top with its grid rebuilt,
+read 1.6% on each rail. The grid has not yet been through the flow, so the
+sign-off figure is still open.
 
 Sizes and margins
 -----------------

@@ -22,14 +22,18 @@ foreach inst [$block getInsts] {
 
 # Core grid
 # M1 and M2 rails, M5 to M7 straps over the strips, and the chip's M8 and M9 grid over everything.
+# The rails are only 0.018 um wide, so the M5 straps of each rail stand 5.4 um apart. At 10.8 um
+# the rails at the east edge of the west strip ran 6 um to the nearest strap. M8 and M9 are at the
+# kit's maximum width of 2 um. The bump sites sit on every second M9 strap of their rail, so M9
+# keeps its pitch of 21.6 um for each rail and M8 is doubled instead.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 21.6 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -55,25 +59,24 @@ set power_centres [stripe_centres $tile_master VDD]
 set ground_centres [stripe_centres $tile_master VSS]
 set stripe_pitch [expr {[lindex $power_centres 1] - [lindex $power_centres 0]}]
 
-# Tile grid: M7 straps straight above the tile's M5 stripes
-# Every second stripe pair gets a strap pair: VSS above one pair's VSS stripe and VDD above the
-# next pair's VDD stripe, so that the two straps keep clear of each other. Their vias to M5 have
-# short M6 landings, and M6 carries no strap over a tile.
-set strap_width 0.544
-set ground_centre [expr {[lindex $ground_centres 0] / double($microns)}]
-set power_centre [expr {[lindex $power_centres 1] / double($microns)}]
-set strap_pitch [expr {2 * $stripe_pitch / double($microns)}]
+# Tile grid: a pair of M7 straps above each pair of the tile's M5 stripes
+# Each strap covers the stripe of its own rail, and the pair is centred on the stripe pair, so
+# that every stripe of the tile gets its own strap. pdn_post.tcl adds the vias to M5, with short
+# M6 landings, and M6 carries no strap over a tile.
+set strap_width 0.288
+set strap_spacing 0.072
+set pair_centre [expr {([lindex $power_centres 0] + [lindex $ground_centres 0]) / 2.0 / $microns}]
 # pdngen takes the offset of a macro grid strap at its centre line
-set strap_offset $ground_centre
-set strap_spacing [expr {$power_centre - $ground_centre - $strap_width}]
-if {$strap_spacing <= 0 || 2 * ($strap_spacing + $strap_width) > $strap_pitch} {
-  error "the tile's stripes leave no room for M7 straps"
-}
-puts [format "Tile stripes every %.3f um; M7 straps every %.3f um from %.3f um" \
-  [expr {$stripe_pitch / double($microns)}] $strap_pitch $strap_offset]
+set strap_offset [expr {$pair_centre - ($strap_width + $strap_spacing) / 2}]
+set strap_pitch [expr {$stripe_pitch / double($microns)}]
+puts [format "Tile stripes every %.3f um; M7 strap pairs every %.3f um from %.3f um" \
+  $strap_pitch $strap_pitch $strap_offset]
+
+# The halo above and below a tile is half a row. The rows stop 0.54 um from a tile, and with an
+# equal halo pdngen left the rail at their edge without a via to M5.
 define_pdn_grid -name tile -macro -cells dpa_tile -voltage_domains CORE \
-  -halo {0.864 0.54 0.864 0.54} -grid_over_boundary
+  -halo {0.864 0.27 0.864 0.27} -grid_over_boundary
 add_pdn_stripe -grid tile -layer M7 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -starts_with GROUND
+  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid tile -layers {M5 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
