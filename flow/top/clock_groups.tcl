@@ -125,6 +125,8 @@ proc balance_groups {stage rounds update} {
       }
       foreach root_name $::group_roots($group) {
         set root [$block findInst $root_name]
+        set kept [$root isDoNotTouch]
+        $root setDoNotTouch 0
         lassign [$root getLocation] x y
         for {set index 0} {$index < $stages} {incr index} {
           set name clock_delay_${root_name}_${stage}${round}_$index
@@ -141,6 +143,7 @@ proc balance_groups {stage rounds update} {
           $buffer setPlacementStatus PLACED
           incr added
         }
+        $root setDoNotTouch $kept
       }
       puts "Clock group $group: $stages delay buffers"
     }
