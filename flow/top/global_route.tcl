@@ -22,15 +22,19 @@ report_worst_slack -min
 # The routed trunk wires are longer than the placement's estimate, and by a
 # different amount for each group.
 source $::env(TOP_FLOW_DIR)/clock_groups.tcl
+# The delays go in one round, and the design is then routed again in full, since the estimator
+# refused repair after an incremental route here (EST-0104).
 set ::clock_groups [find_clock_groups]
-global_route -start_incremental
 balance_groups route 1 {
   detailed_placement
+  estimate_parasitics -placement
 }
-global_route -end_incremental -allow_congestion
 global_connect
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balanced.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_groups
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair slew, setup and hold on the global routes
 # Long clock wires scale less than the cells from the slow corner to the fast one, so the
