@@ -589,12 +589,13 @@ one under each root.
 
 Once the trees are built, each group's mean clock arrival is measured at the
 slow corner, and BUFx2 stages are added ahead of the early groups' roots until
-every group lies within about one stage (19 ps) of the latest. The same
-balance runs again on the global routes (``flow/top/global_route.tcl``),
-because the routed trunk wires differ from the placement's estimate by a
-different amount for each group. The tree builder's repair may clone a root
-that drives far-apart loads, and a clone gets the same stages as its original
-(``flow/top/clock_groups.tcl``). A tile counts
+every group lies within about one stage (19 ps) of the latest. The tree
+builder's repair may clone a root that drives far-apart loads, and a clone
+gets the same stages as its original (``flow/top/clock_groups.tcl``). The
+routed trunk wires differ from the placement's estimate by a different amount
+for each group, and long wires scale less than cells from the slow corner to
+the fast one, so the groups part a little on the global routes. Repair on the
+global routes (``flow/top/global_route.tcl``) takes up what remains. A tile counts
 with its flip-flops, at the tile pin's arrival plus 270 ps. That figure is the
 mean clock arrival at the routed tile's 3,123 flip-flops at the slow corner
 with the late derate, read from the tile's own parasitics, and it is set as

@@ -18,30 +18,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Balance the clock groups again on the global routes
-# The routed trunk wires are longer than the placement's estimate, and by a
-# different amount for each group.
-source $::env(TOP_FLOW_DIR)/clock_groups.tcl
-# The delays go in one round, and the design is then routed again in full, since the estimator
-# refused repair after an incremental route here (EST-0104).
-set ::clock_groups [find_clock_groups]
-balance_groups route 1 {
-  detailed_placement
-  estimate_parasitics -placement
-}
-global_connect
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balanced.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-report_groups
-report_worst_slack -max
-report_worst_slack -min
-
 # Repair slew, setup and hold on the global routes
-# Long clock wires scale less than the cells from the slow corner to the fast one, so the
-# groups balanced at the slow corner part again at the fast corner once the wires are routed.
+# The routed trunk wires differ from the placement's estimate by a different amount for each
+# clock group, and long wires scale less than cells from the slow corner to the fast one, so
+# the groups balanced after the tree part a little on the global routes.
 if {$::env(TOP_GRT_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  estimate_parasitics -global_routing
   repair_design_helper
   repair_timing_helper
   global_route -start_incremental
