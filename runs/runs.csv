@@ -26,3 +26,8 @@ top_place_5,dpa_top,placement repair (ungated W2 and FIFO gates),0.0,0.0,11.1,,,
 top_cts_2,dpa_top,clock tree and repair,-2.2,,-7.1,,,,top_route.rst
 top_grt_1,dpa_top,global route (no repair after it),-127.1,,-87.8,6420,,,top_route.rst
 top_route_1,dpa_top,routed (sign-off),-111.7,-4185,-61.3,6420,0,120381,top_route.rst
+top_cts_3,dpa_top,grouped clock trees and repair (9820 hold buffers; one clone left unclocked),-13.2,,-15.3,,,119495,top_route.rst
+top_grt_2,dpa_top,global route (no repair after it),-114.3,,-95.4,5572,,,top_route.rst
+top_cts_4,dpa_top,grouped clock trees, cloned roots given their groups' delays, HB delay cells for hold,-13.4,,-42.2,,,,top_route.rst
+top_grt_3,dpa_top,global route before repair,-48.1,,-35.3,6129,,,top_route.rst
+top_grt_4,dpa_top,global route after repair on the global routes,-24.4,,-35.3,6129,,,top_route.rst

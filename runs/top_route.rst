@@ -203,3 +203,120 @@ judged)::
 Every check listed as failed there failed only because its pending row, written
 before the top was routed, was stale; those rows are removed. The run wrote the
 top's figures to ``runs/signoff.csv``.
+
+Third tree: groups and balance
+------------------------------
+
+The third tree (commit 63b038c) is built in groups
+(``flow/top/clock_trunk.tcl``, ``flow/top/clock_balance.tcl``, and the
+specification's clock tree section). The tile pins get a symmetric H-tree of
+their own, and the registers one tree for each strip, the channels, each clock
+gate of the west strip and the result FIFO's gates. After the trees, BUFx2
+stages ahead of the early roots brought every group's mean arrival at the slow
+corner to within one stage of the latest, a tile counting at its pin plus
+270 ps::
+
+   Clock group channels     mean arrival  658.0 ps,  603.7 to  697.6 ps
+   Clock group east         mean arrival  666.8 ps,  660.6 to  674.7 ps
+   Clock group gate_0       mean arrival  655.6 ps,  635.5 to  677.7 ps
+   Clock group north        mean arrival  662.7 ps,  662.3 to  662.8 ps
+   Clock group west         mean arrival  660.9 ps,  642.1 to  689.0 ps
+   Clock group tiles        mean arrival  655.1 ps,  654.7 to  655.5 ps
+
+The 16 tile pins lie within 1 ps of each other, against 150 ps on the
+builder's own macro tree. Repair after the tree then left setup at -13.2 ps
+and hold at -15.3 ps on the placement's estimates, with 9,820 hold buffers.
+Most of the hold repairs sit on paths without logic at the fast corner:
+scan hops (3,532 endpoints), W0 to the two operand entries (1,265) and the
+operand inputs (648), where the scan flip-flop's hold time alone is 53 ps.
+
+On the global routes the same database read setup -114.3 ps and hold
+-95.4 ps. The routed trunk to some groups is longer than its estimate, and
+the groups balanced by BUFx2 stages (north, 15 stages) and those reached over
+long wires (channels) part at the fast corner, because wire delay scales less
+than cell delay between the corners::
+
+   hold, fast corner: gen_row[3] b_data_q[479] (north, clock 357 ps) to
+   b_data_q[425] SI (channels, clock 580 ps), slack -95.4 ps
+
+The tree builder had also cloned the trunk's root and the channels' root, so
+that part of a group hung outside the delays added ahead of its root.
+
+The second attempt (commit 14337d6 and the fixes after it, up to fa2ae16)
+finds each group from its root and its clones by walking the tree, connects a
+clone without an input to its original's net, lets hold repair use the kit's
+HB delay cells, and repairs on the global routes. After the tree, hold repair
+needed 119 delay cells instead of 9,820 buffers. On the global routes, before
+repair, setup read -48.1 ps and hold -35.3 ps, against -114.3 ps and -95.4 ps
+in the first attempt::
+
+   Clock group channels       mean arrival  762.7 ps,  698.5 to  822.9 ps
+   Clock group tiles          mean arrival  724.5 ps,  716.3 to  738.2 ps
+   Clock group north          mean arrival  722.5 ps,  722.3 to  722.8 ps
+   Clock group west           mean arrival  766.4 ps,  748.4 to  802.1 ps
+
+A second balance on the global routes, with a full reroute after it, brought
+the group means to within 25 ps of each other but read setup -68.3 ps and hold
+-46.6 ps on the new routes, and repair after it stopped with EST-0104, so it
+was dropped again (commit fa2ae16).
+
+Repair on the global routes then fixed 1,714 slew violations (629 cells
+resized, 57 buffers) and brought setup to -24.4 ps. Hold repair stopped at
+-35.3 ps with 927 endpoints (TNS -9.2 ns) and inserted only 2 cells. The
+worst endpoints are the operand inputs into W0 (``op_data[130]`` to
+``w0_data_q[130]``). Read on the placement's estimates at the fast corner, the
+W0 register is clocked 177 ps after the register that the input budget counts
+from, because one leaf of W0's gated tree takes 87 ps, while setup on the same
+path keeps 144 ps at the slow corner. Why repair stopped there has not been
+traced. M6 over the busiest tile is 376 of 1,316 tracks (28.6%), as before.
+
+Detailed routing ended with 0 violations (443,453 vias). The sign-off run of
+this layout (``signoff run signoff/dpa_top.toml --record``) read::
+
+   fail setup/func/SS: -0.037629 ns, u_sequencer.chunk_q[1] to gen_row[3] b_data_q[472]/D; 20 endpoints
+   fail hold/func/FF: -0.057749 ns, op_data[130] to u_operand_capture.w0_data_q[130]/D; 662 endpoints
+   fail slew/func/SS: 1044 pins over; worst clone_1_clock_root_channels/A 0.7861 ns
+   fail port_skew/func/FF/clk: 0.056717 ns (at most 0.05)
+   fail drop/VDD: 6.3376 %, fail drop/VSS: 5.8493 %
+   SIGNOFF FAIL dpa_top (not signed off): 20 passed; failed: structure, crossings; open: equiv, rtl, ir, slack, clocks, electrical, levels
+
+Structure and crossings failed only on their now stale pending rows, which are
+removed. Flat timing (``make flat-timing``) read setup -37.6 ps and hold
+-61.1 ps in func mode at the slow corner, hold -97.0 ps at the fast corner,
+and hold about -21 ps in shift mode. The clock offset check (``make
+clock-skew``) still fails: each tile's flip-flops are clocked 52 to 78 ps on
+average before the W2 registers that feed them at the fast corner, and the
+worst pair is 264 ps apart at the slow corner. The scan shift simulation
+passed on this layout (20 chains, 17 checks).
+
+
+Scan shift and flat parasitics
+------------------------------
+
+The top's scan shift simulation (``make scan-shift-top``) had bounded its
+length by every scan flop in both netlists (10,292 cycles) and did not finish
+in Icarus. The wrapper generator now traces each chain from its scan_out back
+to its scan_in, the bench checks the traced length and polarity, and the top
+runs in Verilator with cell models that Yosys writes from the kit's Liberty.
+On the routed top of commit 9f3c328's flow it passed in 784 s on one core
+(5.2 GB), 626 s of it in Verilator's conversion::
+
+   scan_shift: 20 chains, 3189 shift cycles (longest chain 3125 flops, margin 64)
+   scan_shift: pass  chain 0: 3125 flops, inverting, 64 bits compared, 0 mismatches
+   scan_shift: pass  chain 16: 2609 flops, inverting, 580 bits compared, 0 mismatches
+   scan_shift: pass  chain 19: 157 flops, inverting, 3032 bits compared, 0 mismatches
+   scan_shift: PASS
+
+Chains 0 to 15 are the tiles' 3,123 flip-flops with a lent top flip-flop at
+each end. ``make scan-shift-top-fault`` ties the scan enable of one top
+flip-flop low, which the trace cannot see, and the simulation then fails
+chain 18 (``pattern not seen at any offset up to 3125``).
+
+The flat timing's 4,146 drivers without parasitics were the clock trees'
+dummy loads (607 in the top, 221 in each tile), whose outputs drive nothing,
+and the three unread inputs. The check now fails only on a driver that has a
+load, and on a load missing from its driver's network within one level. On
+the same netlists both items pass, and ``make flat-timing-fault`` drops a net
+and a load from the top's SPEF and sees both fail. The 7,392 loads behind a
+tile pin are left to the delay calculator, which joins the top's and the
+tile's networks there.

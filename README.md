@@ -16,19 +16,18 @@ findings with the tests that cover them are in
 
 ![routed top](runs/top_routed.png)
 
-The picture shows the routed top with its 16 tiles (commit 9275ff9).
+The picture shows the routed top with its 16 tiles (flow of commit fa2ae16).
 `runs/tile_routed.png` shows the routed tile with its four column bands, and
 `runs/tile_placed.png` the placed tile with the fixed slices of the scale,
 align and accumulate registers.
 
 ## Status
 
-The design is **not signed off**. Both levels are built from this checkout:
-both are routed to GDS and have had a full sign-off run (the top's first
-run was still judging DRC, routing and IR drop at this commit). The RTL is frozen at
-commit b46de97 (see the specification's section on the RTL freeze, and its
-floorplan section, which derives the outline from the frozen tile). Every open
-item is listed in `signoff/pending` or below, with its cause.
+The design is **not signed off**. Both levels are routed to GDS from this
+checkout. The top's figures below come from its routed layout with grouped
+clock trees (flow of commit fa2ae16) and its sign-off run on it; the tile's
+from commit fc62b3c. The RTL is frozen at commit b46de97. Every open item is
+listed in `signoff/pending` or below, with its cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -41,10 +40,10 @@ item is listed in `signoff/pending` or below, with its cause.
 | tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
 | top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
 | M6 use over the busiest tile | reported | 377 of 1,316 tracks (28.6%) | runs/top_route.rst |
-| top routed, sign-off setup / hold | 0 ps | -111.7 ps / -61.3 ps (open) | runs/top_route.rst |
+| top routed, sign-off setup / hold | 0 ps | -37.6 ps / -57.7 ps at FF (open) | runs/top_route.rst |
 | top routed, router violations | 0 | 0 | runs/top_route.rst |
-| top flat timing, func at SS | setup and hold met | -104.5 ps / -69.2 ps (open) | runs/top_route.rst |
-| tile flops against the W2 registers feeding them | within 30 ps | -357 to +33 ps (open) | runs/top_route.rst |
+| top flat timing, func at SS | setup and hold met | -37.6 ps / -61.1 ps (open) | runs/top_route.rst |
+| tile flops against the W2 registers feeding them | within 30 ps | means -52 to -78 ps at FF, worst pair 264 ps (open) | runs/top_route.rst |
 | tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
 | tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
@@ -59,25 +58,25 @@ names its commit.
 
 Open:
 
-- The routed tile misses setup by 23.2 ps on the fanout of `u_tags.t2_row`
-  and the slew limit on 34 scan-enable pins (0.349 ns against 0.32 ns). Three
-  timing ECO attempts (`make tile-eco`) did not close it (runs/tile_route.rst).
-- The top's clock tree clocks the far W2 registers 825 ps after the port and
-  the tile pins 398 ps after it, which cost 4,958 hold buffers; on its global
-  routes the top reads setup -127 ps and hold -88 ps (runs/top_route.rst).
-- The routed top misses setup by 111.7 ps and hold by 61.3 ps, and the slew
-  limit on 1,543 pins, mostly from that clock tree and from skipping repair
-  after global routing (the router's incremental steps stop on the overflow
-  over the tiles, which it counts against half of M6's tracks there).
-- The top's static IR drop is 6.4% on VDD and 13.9% on VSS against its 2%
-  share, port-register skew is 108 ps against 50 ps, and 104 registers of the
-  first FP32 multiplier differ from the RTL in the sign-off's comparison,
-  although the bench passes on the final netlist; none is diagnosed yet.
-- Flat timing misses hold in all four sessions (-118.3 ps at the fast corner
-  in func mode), and the tiles' flip-flops are clocked 65 to 173 ps on average
-  before the W2 registers that feed them, against 30 ps (`make clock-skew`).
-  The top's DRC passed on the deck's sampled windows. At this commit the top's scan shift simulation and
-  `make handoff` had not finished.
+- The top's clock tree is now built in groups: a symmetric H-tree to the tile
+  pins (spread under 1 ps) and one tree per register group, balanced to
+  within about 19 ps of mean arrival after the tree. On the routed layout the
+  groups part again, mostly at the fast corner, so setup misses by 37.6 ps,
+  hold by 57.7 ps at FF (operand inputs into W0), and the flat clock offset
+  check still fails. A clone of the channels root made by the tree builder
+  leaves 1,044 slew misses and 63 clock slew misses behind it.
+- IR drop reads 6.3% on VDD and 5.9% on VSS. A new grid (commit 5afddc4)
+  reads 1.6% on each rail in the project's own diagnostic analysis, but has
+  not been through the flow or sign-off.
+- The register comparison's 104 differing multiplier registers are a naming
+  mismatch from merged memory words; the project's own miter proves them
+  equal, and the next synthesis must keep the entries apart.
+- The tile misses setup by 23.2 ps and scan-enable slew. Branch
+  `tile-row-copies` registers the row tag once per column: setup -1.1 ps,
+  slew met, 25 sign-off checks pass. It is not merged, since the top must be
+  rebuilt on the new tile.
+- `make signoff` and `make handoff` have not run end to end. The top's scan
+  shift simulation passes on the routed top (20 chains, Verilator).
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
