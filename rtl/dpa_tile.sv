@@ -31,7 +31,7 @@ module dpa_tile
   logic [TILE_B_BITS-1:0] t0_b;
   logic [6:1]             valid;
   logic                   t2_first;
-  logic [2:0]             t2_row;
+  logic [2:0]             t2_row [COLUMNS];
   logic [2:0]             t6_row;
   logic [32*ACC_ROWS-1:0] row_words [COLUMNS];
   logic [31:0]            accumulator_word [ACC_ROWS*COLUMNS];
@@ -75,7 +75,7 @@ module dpa_tile
       .scan_en     (scan_en),
       .stage_valid ({valid, t0_valid}),
       .t2_first    (t2_first),
-      .t2_row      (t2_row),
+      .t2_row      (t2_row[column]),
       .t6_row      (t6_row),
       .a_block     (t0_a),
       .b_block     (t0_b[BLOCK_BITS*column+:BLOCK_BITS]),

@@ -1,6 +1,8 @@
 // Beat tag pipeline
 
-module dpa_tile_tags (
+module dpa_tile_tags
+  import dpa_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -9,7 +11,7 @@ module dpa_tile_tags (
   input  logic [2:0] t0_row,
   output logic [6:1] valid,
   output logic       t2_first,
-  output logic [2:0] t2_row,
+  output logic [2:0] t2_row [COLUMNS],
   output logic [2:0] t6_row
 );
 
@@ -19,7 +21,6 @@ module dpa_tile_tags (
   logic       t1_first_q;
   logic       t2_first_q;
   logic [2:0] t1_row_q;
-  logic [2:0] t2_row_q;
   logic [2:0] t3_row_q;
   logic [2:0] t4_row_q;
   logic [2:0] t5_row_q;
@@ -54,11 +55,25 @@ module dpa_tile_tags (
 
   always_ff @(posedge stage_clk[2]) begin
     t2_first_q <= t1_first_q;
-    t2_row_q <= t1_row_q;
+  end
+
+  // Register the T2 row once for each column
+  // Each copy drives the row select of one column, so that the placer puts it
+  // beside that column. The keep attribute stops synthesis from merging the
+  // equal registers back into one.
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    logic [2:0] t2_row_q;
+
+    (* keep *)
+    always_ff @(posedge stage_clk[2]) begin
+      t2_row_q <= t1_row_q;
+    end
+
+    assign t2_row[column] = t2_row_q;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    t3_row_q <= t2_row_q;
+    t3_row_q <= t2_row[0];
   end
 
   always_ff @(posedge stage_clk[4]) begin
@@ -75,7 +90,6 @@ module dpa_tile_tags (
 
   assign valid = valid_q;
   assign t2_first = t2_first_q;
-  assign t2_row = t2_row_q;
   assign t6_row = t6_row_q;
 
 endmodule

@@ -174,6 +174,66 @@ removal                       nets of the routed database
 
 The first attempt's timing was read by sign-off's timing check on a scratch
 configuration. The tile stays signed off on the routed database (variant
-``base``). A fix of the fanout tree before routing (a copy of ``t2_row`` for
-each column, kept apart in synthesis) would remove the cause, but it changes
-the frozen RTL and has not been made.
+``base``).
+
+Row register for each column
+----------------------------
+
+The sign-off miss above is the reason for this change to the frozen RTL::
+
+   fail setup/func/SS: -0.023188 ns (at least 0), u_tags.t2_row[0]$_DFF_P_/QN to
+   gen_column[0].u_column.u_accumulator.t3_x_sticky_exponent_q[8]$_SDFF_PP1_/D
+
+``dpa_tile_tags`` now registers the T2 row once for each column
+(``u_tags.gen_column[c].t2_row_q``), and each column reads its own copy.
+Synthesis merges equal registers, so the copies carry a keep attribute on
+their ``always_ff``. The synthesized netlist holds four distinct sets of three
+flip-flops. T3 takes its row from the copy of column 0.
+
+The same run adds ``SLEW_MARGIN = 20`` to the tile's placement settings, so
+that repair holds slew to 80% of the limit. That covers the scan-enable net
+whose extracted slew read 9% over the estimate. Global-route repair then
+found four nets over the margin and buffered them with eight buffers.
+
+``make tile-final`` rebuilt the tile from synthesis in 76 minutes on six
+threads. Global routing had no overflow (M2 54%, M3 42%, M4 39%, M5 13%), and
+detailed routing went from 11,216 violations to 0 in 56 minutes. Sign-off of
+slack and electrical on the routed tile reads::
+
+   OPEN  slack        29 of 30 items passed
+        fail setup/func/SS: -0.001082 ns (at least 0), u_tags.gen_column[2].t2_row_q[0]$_DFF_P_/QN to
+        gen_column[2].u_column.u_accumulator.t3_x_sticky_exponent_q[7]$_SDFF_PP1_/D;
+        2 of 6342 endpoints miss, by 0.001732 ns in all
+   slew/func/SS: 0 pins over; worst _52285_/A 0.3038 ns (at most 0.32)
+   slew/func/FF: 0 pins over; worst u_input.b_shadow_q[175]$_DFF_P_/SE 0.3047 ns (at most 0.32)
+
+======================== ================ ================
+Figure                   One row register Copy per column
+======================== ================ ================
+Cells at synthesis       28,730           28,565
+Flip-flops               3,123            3,132
+Cell area at synthesis   3,513.2 um2      3,514.0 um2
+Setup WNS, func SS       -23.2 ps         -1.1 ps
+Setup TNS, func SS       -293 ps          -1.7 ps
+Failing endpoints        29               2
+Hold WNS, func FF        +3.8 ps          +6.0 ps
+Worst slew               0.349 ns         0.305 ns
+Routed cells             not recorded     31,631
+Routed area              4,112 um2        4,089 um2
+======================== ================ ================
+
+The first column is the sign-off of commit fc62b3c and the synthesis of its
+RTL in the same flow. The routed area of the copy is the flow's design area.
+The synthesis count falls although nine flip-flops were added, because the
+mapping of the rest of the tile changes between runs.
+
+The last 1.1 ps remain on the same path kind. Each copy still drives about
+90 mux inputs through a BUFx10 and a BUFx6f, and its clock comes from the tag
+pipeline's stage gate, 63 ps later than the clock of the T3 registers that it
+feeds. The placer also left the copies near the tag pipeline at the middle of
+the tile (y = 33 to 43 um) rather than in their bands, since they have no
+placement constraint. Placing each copy at its band in the slice plan, or
+clocking it from a gate inside its column, are the candidate fixes; neither
+has been run. The slice check (26 checks) and the Vt mix (SLVT 16.7%) pass on
+the routed tile. The rest of sign-off (layout, decks, power, mutants,
+gate-level simulation) was not run on this database.

@@ -46,6 +46,11 @@ export TILE_SLICE_PLAN = $(WORK_HOME)/slice_plan.csv
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# Repair slew to 80% of the limit
+# A long net of many loads, such as a branch of the scan enable tree, reads up
+# to 9% slower with extracted wires than with the estimate that repair uses.
+export SLEW_MARGIN = 20
+
 # Scan chain stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 

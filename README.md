@@ -59,9 +59,10 @@ names its commit.
 
 Open:
 
-- The routed tile misses setup by 23.2 ps on the fanout of `u_tags.t2_row`
-  and the slew limit on 34 scan-enable pins (0.349 ns against 0.32 ns). Three
-  timing ECO attempts (`make tile-eco`) did not close it (runs/tile_route.rst).
+- The routed tile misses setup by 1.1 ps on two endpoints, from a column's
+  copy of the T2 row register into its row select. The copy for each column
+  brought the miss down from 23.2 ps, and a slew margin in placement repair
+  cleared the scan-enable slew (runs/tile_route.rst).
 - The top's clock tree clocks the far W2 registers 825 ps after the port and
   the tile pins 398 ps after it, which cost 4,958 hold buffers; on its global
   routes the top reads setup -127 ps and hold -88 ps (runs/top_route.rst).
