@@ -237,3 +237,12 @@ clocking it from a gate inside its column, are the candidate fixes; neither
 has been run. The slice check (26 checks) and the Vt mix (SLVT 16.7%) pass on
 the routed tile. The rest of sign-off (layout, decks, power, mutants,
 gate-level simulation) was not run on this database.
+
+A full sign-off run of this tile (``signoff run signoff/dpa_tile.toml``,
+without ``--record``) passed 25 checks, with setup still open at -1.1 ps::
+
+   figures: synth_cells=28565 cell_area_um2=4057.6 power_mw=15.264 setup_slack_ns=-0.001082 hold_slack_ns=0.005995
+   SIGNOFF FAIL dpa_tile (not signed off): 25 passed; failed: record; open: slack
+
+The record check failed only because runs/signoff.csv still holds the old
+tile's setup figure (-23.2 ps); a run with ``--record`` rewrites it.
