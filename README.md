@@ -71,10 +71,11 @@ Open:
 - The register comparison's 104 differing multiplier registers are a naming
   mismatch from merged memory words; the project's own miter proves them
   equal, and the next synthesis must keep the entries apart.
-- The tile misses setup by 23.2 ps and scan-enable slew. Branch
-  `tile-row-copies` registers the row tag once per column: setup -1.1 ps,
-  slew met, 25 sign-off checks pass. It is not merged, since the top must be
-  rebuilt on the new tile.
+- The routed tile misses setup by 1.1 ps on two endpoints, from a column's
+  copy of the T2 row register into its row select. The copy for each column
+  brought the miss down from 23.2 ps, and a slew margin in placement repair
+  cleared the scan-enable slew (runs/tile_route.rst, a build before the merge
+  with the top's grouped clock trees).
 - `make signoff` and `make handoff` have not run end to end. The top's scan
   shift simulation passes on the routed top (20 chains, Verilator).
 - Three top mutants survive that no port can show (an infinite accumulator,
