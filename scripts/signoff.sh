@@ -4,7 +4,9 @@
 # Builds the tile to GDS with its timing ECO, writes its views, builds the top
 # to GDS on them, runs the sign-off command on both levels, then the project's
 # own checks. A failing step is reported and the later steps still run where
-# their inputs exist. The script fails if any step fails.
+# their inputs exist. The script fails if any step fails. Each level's sign-off
+# run goes on in the background beside the next steps, which read only its
+# inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/signoff_logs
@@ -27,6 +29,27 @@ step() {
   fi
 }
 
+# Run one step in the background; finish_step waits for it and reports it
+declare -A step_pid
+start_step() {
+  local name=$1
+  shift
+  echo "signoff: start $name (background)"
+  ( "$@" ) > "$log_dir/$name.log" 2>&1 &
+  step_pid[$name]=$!
+}
+finish_step() {
+  local name=$1
+  if wait "${step_pid[$name]}"; then
+    echo "signoff: pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "signoff: FAIL  $name (log: $log_dir/$name.log)"
+    tail -5 "$log_dir/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 # Build the tile and its timing ECO
 # The tile is signed off on the ECO's result when the ECO wrote one, and on the
 # routed database otherwise.
@@ -37,12 +60,12 @@ variant=base
 tile_final=build/dpa_tile/results/asap7/dpa_tile/$variant
 echo "signoff: the tile's layout is the $variant variant"
 step tile_views make tile-abstract
-step tile_signoff signoff run signoff/dpa_tile.toml -D variant=$variant -j 6 --record
+start_step tile_signoff signoff run signoff/dpa_tile.toml -D variant=$variant -j 6 --record
 
 # Build the top on the tile's views
 step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_final'/6_final.gds'
 step top_bumps make top-bumps
-step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
+start_step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
 
 # Run the project's own checks
 step four_state make four-state
@@ -58,6 +81,8 @@ step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
 step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
 step handoff make handoff TILE_VARIANT=$variant
+finish_step tile_signoff
+finish_step top_signoff
 
 echo "signoff: $passed passed, $failed failed"
 grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log 2>/dev/null
