@@ -24,7 +24,7 @@ top-abstract: $(TOP_FINAL)/6_final.odb
 	for corner in slow fast typical; do \
 		TOP_CORNER=$$corner TOP_DB=$< TOP_SDC=constraints/dpa_top_func.sdc TOP_VIEW=1 SIGNOFF_MODE=func \
 			TILE_ABSTRACT=$(CURDIR)/build/dpa_tile/abstract TOP_OUT=$(HANDOFF)/dpa_top \
-			taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6 flow/top/abstract.tcl || exit 1; \
+			taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/abstract.tcl || exit 1; \
 	done
 
 # Collect the top's GDS with the tiles, netlist, parasitics and constraints of both modes

@@ -2,14 +2,16 @@
 
 TOP_BUILD ?= $(CURDIR)/build/dpa_top
 TOP_CPUS ?= 9-14
+# Threads of the top's flow; results repeat exactly only at the same count
+TOP_THREADS ?= 6
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dpa_top/base
 TILE_GDS ?= $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
 
-# Run one ORFS target on the top, on six pinned cores
+# Run one ORFS target on the top, on its pinned cores
 # DONT_USE_CELLS goes on the command line because the platform's setting overrides the design's.
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=6 \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_GDS=$(TILE_GDS) $(TOP_ORFS_ARGS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-clean
@@ -66,7 +68,7 @@ top-clean:
 
 # Report placed timing at the slow corner in both modes
 TOP_TIMING = TOP_DB=$(TOP_BUILD)/placed.odb TILE_ABSTRACT=$(CURDIR)/build/dpa_tile/abstract FLOW_HOME=$(FLOW_HOME) \
-	taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6
+	taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: top-timing
 top-timing: top-place
@@ -77,7 +79,7 @@ top-timing: top-place
 .PHONY: top-route-check
 top-route-check: top-place
 	TOP_DB=$(TOP_BUILD)/placed.odb TOP_BUILD=$(TOP_BUILD) TOP_FLOW_DIR=$(CURDIR)/flow/top \
-		M6_REPORT=$(TOP_BUILD)/m6_usage.csv taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6 \
+		M6_REPORT=$(TOP_BUILD)/m6_usage.csv taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) \
 		flow/top/route_check.tcl | tee $(TOP_BUILD)/route_check.log
 
 # Write the bump sites that feed the static drop at sign-off
