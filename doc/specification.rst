@@ -441,6 +441,17 @@ FIFO counts from a registered pop, and no clock-gate enable comes from an input
 port. A later RTL change needs a reason from a report, a review finding or a
 failing test, and its run record names that reason.
 
+Changes after the freeze:
+
+- The tile registers the T2 row tag once for each column (``dpa_tile_tags``),
+  since the routed tile's timing report put its worst setup paths on the one
+  row register's fanout tree into the four columns' T3 row selects (-23.2 ps).
+- The FP32 multiplier keeps its twelve partial products in a packed array,
+  since the sign-off register comparison reported 104 registers as differing:
+  synthesis had merged the entries of the unpacked array into three wide
+  memory words, whose register names did not pair with the RTL's. The logic is
+  unchanged.
+
 Floorplan and clocking
 ----------------------
 

@@ -27,7 +27,7 @@ module dpa_fp32_multiply (
   logic        infinite1_q;
   logic        zero1_q;
   logic [10:0] exponent1_q;
-  logic [15:0] partial1_q [12];
+  logic [11:0][15:0] partial1_q;  // packed: synthesis infers no memory, and each bit keeps its RTL name
 
   logic        valid2_q;
   logic        sign2_q;

@@ -59,10 +59,10 @@ reason = "each pin reaches only the first stage of its two-flop reset synchroniz
 
 # Scan flip-flops and the chains of the top's own registers
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gen_tile[*].u_tile/scan_in" = 0 }
 ports = ["scan_in[*]", "scan_out[*]"]
 stage = "layout"
-reason = "scan flip-flops are swapped in before placement and every chain is stitched after global placement; chains 0 to 15 then start and end at a flip-flop of the top near the ports, so scan_out[0] to scan_out[15] and the tiles' scan_in pins take other drivers than in the synthesized netlist"
+reason = "scan flip-flops are swapped in before placement and every chain is stitched after global placement; chains 0 to 15 then start and end at a flip-flop of the top near the ports, so scan_out[0] to scan_out[15] and the tiles' scan_in pins take other drivers than in the synthesized netlist; a tile reads scan_in only while its scan_en pin, which the top's scan_en port drives, is high, so with scan_en held low the tiles' scan_in pins are held too"
 
 # APB inputs that the register file does not read
 [[allow]]
