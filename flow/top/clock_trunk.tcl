@@ -54,7 +54,11 @@ foreach iterm [$clock_net getITerms] {
   }
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  lassign [$inst getLocation] x y
+  # Judge a register by its centre, since one whose origin lies just inside
+  # the array's edge sits in the strip beside it, not in a channel
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$master eq "dpa_tile"} {
     lappend tile_pins $iterm
     continue
