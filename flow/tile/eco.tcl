@@ -69,14 +69,16 @@ foreach inst $slices {
 remove_fillers
 global_route -start_incremental
 
-# Repair setup to a 35 ps margin
+# Repair setup to a 20 ps margin by sizing and pin swaps only
 # Only the nets that repair edits are estimated, from their global routes. A
 # full estimate would replace the extracted parasitics of every other net. The
 # first ECO repaired to 10 ps and lost 27 ps of it in routing, on the t2_row
 # fanout tree. repair_design cannot run here, since it needs a global route of
-# every net (RSZ-0074), and buffer removal crashed the repair at this margin.
+# every net (RSZ-0074); buffering and cloning stopped on the same error, on a
+# new net without a global route, and buffer removal crashed the repair.
 est::set_parasitics_src global_routing
-repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning -verbose
 foreach inst $slices {
   $inst setDoNotTouch 0
 }
