@@ -1,4 +1,11 @@
 # Tile timing ECO
+#
+# Repairs the last setup misses of the routed tile by swapping cells to a
+# faster threshold voltage. The kit's three Vt flavours of a cell share one
+# layout of pins, so a swap keeps every wire: the ECO moves no cell and routes
+# no net. Earlier ECOs that sized and buffered had to route the edited nets
+# again, and the router's repair of them did not converge (528 violations
+# after three passes of ten minutes each).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -34,166 +41,110 @@ proc report_slack {stage} {
   return $slack
 }
 
-# Record each cell's master and place, and each net's pins
-proc snapshot {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets {}
+# Count the signal nets with two or more pins that have no wires
+proc unrouted_nets {block} {
+  set count 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    dict set nets [$net getName] [lsort $pins]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      incr count
+    }
   }
-  return [list $cells $nets]
+  return $count
 }
 
 puts "Timing of the routed tile"
 set hold_before [report_slack routed]
 report_checks -path_delay max -corner slow -format end -group_path_count 10
-
-lassign [snapshot $block] cells_before nets_before
-
-# Keep the slice registers out of sizing
-# They are FIRM on their planned sites, where a larger cell would overlap.
-set slices [lmap inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM"} continue
-  set inst
-}]
-foreach inst $slices {
-  $inst setDoNotTouch 1
+if {[unrouted_nets $block] > 0} {
+  error "the routed tile has [unrouted_nets $block] signal nets without wires"
 }
 
-# Open an incremental global route without the fillers
-remove_fillers
+# Record each cell's master
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Set the global router up
+# A cell swap calls the global router, which crashes unless it has routes
+# (addDirtyNet), and which drops the wires of the swapped cell's nets.
 global_route -start_incremental
+global_route -end_incremental
 
-# Repair setup to a 20 ps margin by sizing and pin swaps only
-# Only the nets that repair edits are estimated, from their global routes. A
-# full estimate would replace the extracted parasitics of every other net. The
-# first ECO repaired to 10 ps and lost 27 ps of it in routing, on the t2_row
-# fanout tree. repair_design cannot run here, since it needs a global route of
-# every net (RSZ-0074); buffering and cloning stopped on the same error, on a
-# new net without a global route, and buffer removal crashed the repair.
-est::set_parasitics_src global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_buffering \
-  -skip_gate_cloning -verbose
-foreach inst $slices {
-  $inst setDoNotTouch 0
+# Take the detailed wires off their nets while cells are swapped
+set wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  dict set wires [$net getName] $wire
 }
-set hold_after [report_slack repaired]
+puts "Detached the wires of [dict size $wires] nets"
+
+# Swap cells to a faster Vt, to a 15 ps margin
+# The extracted parasitics stay valid, since no wire changes.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_timing -setup -setup_margin 15 -repair_tns 100 -sequence vt_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Put the wires back
+dict for {name wire} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name is gone after the swaps"
+  }
+  set stale [$net getWire]
+  if {$stale ne "NULL"} {
+    odb::dbWire_destroy $stale
+  }
+  $wire attach $net
+}
+if {[unrouted_nets $block] > 0} {
+  error "[unrouted_nets $block] signal nets have no wires after the swaps"
+}
+
+# Stop unless every change is a swap between Vt flavours of one cell
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "the ECO added cell $name"
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  if {[regsub $pattern $before {}] ne [regsub $pattern $after {}]} {
+    error "the ECO changed $name from $before to $after, which is more than a Vt swap"
+  }
+  puts "Vt swap: $name $before -> $after"
+  incr swaps
+}
+if {[dict size $masters] != [llength [$block getInsts]]} {
+  error "the ECO removed cells"
+}
+puts "Cells swapped to another Vt: $swaps"
 
 # Stop on a new hold miss, since hold is not repaired here
+set hold_after [report_slack swapped]
 foreach corner {slow fast} {
   set floor [expr {min([dict get $hold_before $corner], 0.0)}]
   if {[dict get $hold_after $corner] < $floor} {
-    error "setup repair made hold worse at the $corner corner"
+    error "the swaps made hold worse at the $corner corner"
   }
 }
 
-# Legalize the new and resized cells around the others
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "Legalizing around [llength $locked] unchanged cells"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Remove the wires of every net whose pins changed or moved
-# Repair already drops the wires of the nets that it edits. This also covers
-# the nets of cells that legalization moved.
-lassign [snapshot $block] cells_after nets_after
-set changed_cells {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    dict set changed_cells $name 1
-  }
-}
-set changed_nets 0
-dict for {name pins} $nets_after {
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  foreach pin $pins {
-    if {[dict exists $changed_cells [lindex $pin 0]]} {
-      set changed 1
-    }
-  }
-  if {!$changed} continue
-  incr changed_nets
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Changed cells: [dict size $changed_cells], nets to route again: $changed_nets"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Route in detail
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# Pins on untouched nets can lose their access points in an ECO route
-# (DRT-1231). Remove the wires of the nets named in that error and route
-# again, at most twice.
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set blocked {}
-  foreach line [split $route_log \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [split $line] {
-      set word [string trim $word {(),.:'"}]
-      if {$word eq ""} continue
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [set iterm [$block findITerm $word]] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend blocked [$net getName]
-      }
-    }
-  }
-  if {[llength $blocked] == 0 || $attempt == 3} {
-    error $message
-  }
-  puts "Routing again without the wires of: [join $blocked { }]"
-  incr attempt
-}
-set violations [drt::detailed_route_num_drvs]
-puts "Routing violations after the ECO: $violations"
-
-# Fill the rows and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Write the database before extraction, which drops the router's patches
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-} else {
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Time the extracted result
 define_process_corner -ext_model_index 0 X
@@ -203,7 +154,3 @@ read_spef -corner slow $::env(OBJECTS_DIR)/6_eco.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/6_eco.spef
 report_slack extracted
 report_checks -path_delay max -corner slow -format end -group_path_count 10
-
-if {$violations > 0} {
-  error "detailed routing left $violations violations"
-}
