@@ -246,3 +246,43 @@ without ``--record``) passed 25 checks, with setup still open at -1.1 ps::
 
 The record check failed only because runs/signoff.csv still holds the old
 tile's setup figure (-23.2 ps); a run with ``--record`` rewrites it.
+
+Vt-swap ECO
+-----------
+
+Two ECOs that sized and buffered the routed tile did not finish. One with
+sizing and pin swaps alone (15 ps margin) repaired the estimate to +20.3 ps
+with 79 changed cells, but the router, asked to route the 216 nets whose
+wires repair had dropped, still had 528 violations after three passes of
+about ten minutes each on three threads, and was stopped.
+
+The ECO of commit 4845439 (``flow/tile/eco.tcl``) swaps cells to a faster Vt
+only. The kit's three Vt flavours of a cell share one layout of pins, so the
+script takes every detailed wire off its net, lets ``repair_timing -sequence
+vt_swap`` work on the sign-off parasitics, puts the wires back and stops
+unless every change is a swap between flavours of one cell, no net lost its
+wires and hold is no worse. It ran in four minutes on the routed tile of the
+base variant (the same database as the end-to-end run of commit d30b290)::
+
+   eco routed slow: setup WNS -1.1 ps TNS -1.7 ps, hold WNS 21.2 ps TNS 0.0 ps
+   Detached the wires of 31855 nets
+   Cells swapped to another Vt: 63
+   eco extracted slow: setup WNS 16.3 ps TNS 0.0 ps, hold WNS 21.2 ps TNS 0.0 ps
+   eco extracted fast: setup WNS 210.2 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
+
+On the ECO's result (``-D variant=eco``): the slice check passes (26 checks)
+and the Vt mix is SLVT 16.9% of 31,631 cells. A full sign-off run with
+``--record`` passed every check and failed only on the pending row of the
+tile's setup, which no longer failed::
+
+   FAIL  slack        30 of 31 items passed, 538 s
+           fail pending/*: nothing fails under the pending row dpa_tile:slack: remove the row
+   figures: synth_cells=28565 cell_area_um2=4057.6 power_mw=15.275 setup_slack_ns=0.016298 hold_slack_ns=0.005995
+
+With that row removed, a full sign-off run of the same database, without
+``--record``, so that the record check compared the figures::
+
+   PASS  slack        30 of 30 items passed, 394 s
+   PASS  record       14 of 14 items passed, 0 s
+   figures: synth_cells=28565 cell_area_um2=4057.6 power_mw=15.275 setup_slack_ns=0.016298 hold_slack_ns=0.005995
+   SIGNOFF PASS dpa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

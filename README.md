@@ -23,11 +23,14 @@ align and accumulate registers.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from this
-checkout. The top's figures below come from its routed layout with grouped
-clock trees (flow of commit fa2ae16) and its sign-off run on it; the tile's
-from commit fc62b3c. The RTL is frozen at commit b46de97. Every open item is
-listed in `signoff/pending` or below, with its cause.
+The tile is **signed off**: `signoff run signoff/dpa_tile.toml -D variant=eco`
+ends in SIGNOFF PASS (27 checks passed, 7 not applicable) on the routed tile
+with its Vt-swap ECO, at commit 4845439 with the tile's pending row removed
+(runs/tile_route.rst). The top is **not signed off**. Its routed figures below
+come from its layout with grouped clock trees (flow of commit fa2ae16) and the
+sign-off run on it. The RTL was frozen at commit b46de97; two later changes,
+each with the report that called for it, are listed in the specification.
+Every open item is listed in `signoff/pending` or below, with its cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -44,40 +47,44 @@ listed in `signoff/pending` or below, with its cause.
 | top routed, router violations | 0 | 0 | runs/top_route.rst |
 | top flat timing, func at SS | setup and hold met | -37.6 ps / -61.1 ps (open) | runs/top_route.rst |
 | tile flops against the W2 registers feeding them | within 30 ps | means -52 to -78 ps at FF, worst pair 264 ps (open) | runs/top_route.rst |
-| tile routed, sign-off setup at SS | 0 ps | -23.2 ps (open) | runs/signoff.csv |
-| tile routed, sign-off hold | 0 ps | +3.8 ps | runs/signoff.csv |
-| tile power at full rate | reported | 15.2 mW | runs/signoff.csv |
-| SLVT share of cells | at most 28% | 13.8% (routed tile) | `make vt-mix` |
+| tile routed, sign-off setup at SS | 0 ps | +16.3 ps after the Vt-swap ECO (-1.1 ps before) | runs/signoff.csv |
+| tile routed, sign-off hold | 0 ps | +6.0 ps | runs/signoff.csv |
+| tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
+| SLVT share of cells | at most 28% | 16.9% (routed tile with its ECO) | `make vt-mix` |
 | top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | doc/specification.rst |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
-The tile figures come from commit fc62b3c (its sign-off run wrote
-runs/signoff.csv), the top's placed figures from commit b46de97 and its
-routed ones from the flow of commit 9f3c328. Each record under `runs/`
-names its commit.
+The tile's routed figures come from its sign-off run at commit 4845439 (which
+wrote the tile's rows of runs/signoff.csv), its placed ones from commit
+fc62b3c, the top's placed figures from commit b46de97 and its routed ones from
+the flow of commit fa2ae16. Each record under `runs/` names its commit.
 
 Open:
 
-- The top's clock tree is now built in groups: a symmetric H-tree to the tile
+- The top's clock tree is built in groups: a symmetric H-tree to the tile
   pins (spread under 1 ps) and one tree per register group, balanced to
-  within about 19 ps of mean arrival after the tree. On the routed layout the
-  groups part again, mostly at the fast corner, so setup misses by 37.6 ps,
-  hold by 57.7 ps at FF (operand inputs into W0), and the flat clock offset
-  check still fails. A clone of the channels root made by the tree builder
-  leaves 1,044 slew misses and 63 clock slew misses behind it.
-- IR drop reads 6.3% on VDD and 5.9% on VSS. A new grid (commit 5afddc4)
-  reads 1.6% on each rail in the project's own diagnostic analysis, but has
-  not been through the flow or sign-off.
-- The register comparison's 104 differing multiplier registers are a naming
-  mismatch from merged memory words; the project's own miter proves them
-  equal, and the next synthesis must keep the entries apart.
-- The routed tile misses setup by 1.1 ps on two endpoints, from a column's
-  copy of the T2 row register into its row select. The copy for each column
-  brought the miss down from 23.2 ps, and a slew margin in placement repair
-  cleared the scan-enable slew (runs/tile_route.rst, a build before the merge
-  with the top's grouped clock trees).
-- `make signoff` and `make handoff` have not run end to end. The top's scan
-  shift simulation passes on the routed top (20 chains, Verilator).
+  within about 19 ps of mean arrival after the tree. On the routed layout of
+  commit fa2ae16 the groups part again, mostly at the fast corner, so setup
+  misses by 37.6 ps, hold by 57.7 ps at FF (operand inputs into W0, whose
+  gated tree is clocked late), and the flat clock offset check fails. A
+  clone of a group root, which the flow's clock-inverter repair makes ahead of
+  the tree builder, leaves slew misses behind it: grouping the sinks by their
+  centres removed the clone of the channels root, but a later placement
+  showed one of the south root.
+- IR drop reads 6.3% on VDD and 5.9% on VSS on the layout of commit
+  fa2ae16. The new grid (commit 5afddc4) reads 1.6% on each rail in the
+  project's own diagnostic analysis; its floorplan builds, and its sign-off
+  comes with the end-to-end run below.
+- The register comparison passes on the synthesized top and on the routed
+  top of commit fa2ae16 (`--only rtl` runs), with the multiplier's partial
+  products in a packed array and the tiles' scan_in pins held with scan_en;
+  a full run on a new top is still to come.
+- The top was built on the tile without its ECO; the next top build takes the
+  ECO's views, and its `levels` check needs the tile's pass on that GDS.
+- `make signoff` runs end to end from a clean checkout of commit d30b290
+  (with `TOP_CPUS=3-14 TOP_THREADS=12`); its tile took the base variant,
+  since the ECO of that commit was stopped (see runs/tile_route.rst). Its top
+  figures are not in this README yet.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
