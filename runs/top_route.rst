@@ -320,3 +320,68 @@ the same netlists both items pass, and ``make flat-timing-fault`` drops a net
 and a load from the top's SPEF and sees both fail. The 7,392 loads behind a
 tile pin are left to the delay calculator, which joins the top's and the
 tile's networks there.
+
+End-to-end run of commit d30b290
+--------------------------------
+
+``make signoff`` ran from a clean clone of commit d30b290 into an empty build
+folder, with ``TOP_CPUS=3-14 TOP_THREADS=12`` (the tile on its default six
+threads). The tile's ECO of that commit (sizing and pin swaps, then routing
+again) was stopped after 25 minutes, since its router did not converge, so
+the script took the tile's base variant; the Vt-swap ECO that replaced it
+came later (runs/tile_route.rst). The tile's run repeated the earlier one
+exactly: 25 checks passed and setup is open at -1.1 ps.
+
+The top carries the changes since the layout of commit fa2ae16: the grid with
+strapped tile stripes and wider M8 and M9, sinks grouped by their centres, the
+multiplier's packed partial products and the tiles' scan_in pins held in the
+register comparison. Its flow: hold repair after the tree stopped at
+-43.7 ps with 3,873 buffers (operand inputs into W0); 526,960 vias; the flow's
+final report read setup -63.0 ps and hold -65.2 ps. M6 use over the busiest
+tile is 373 of 1,316 tracks (28.3%, tile row 2).
+
+Sign-off of the top (``signoff run signoff/dpa_top.toml -j 6 --record``).
+Passed: lock, placement, size, design, structure, parasitics, corners, grid,
+power, lvs, macros, crossings, bench, coverage, gatesim, mutants, exceptions,
+constrained, sdc, routing. The register comparison (rtl), the netlist
+comparison (equiv) and static IR drop failed only on their pending rows,
+which no longer failed, and are removed. Open::
+
+   fail setup/func/SS: -0.067363 ns, scan_in[9] to gen_row[0].u_distribution.b_data_q[25]$_DFFE_PP_/SI; 29 of 20985 endpoints miss
+   fail hold/func/SS: -0.027554 ns, op_data[4] to u_operand_capture.w0_data_q[4]$_DFF_P_/D; 543 of 20978 endpoints miss
+   fail hold/func/TT: -0.04548 ns, op_data[64] to u_operand_capture.w0_data_q[64]$_DFF_P_/D; 616 of 20978 endpoints miss
+   fail hold/func/FF: -0.059463 ns, op_data[10] to u_operand_capture.w0_data_q[10]$_DFF_P_/D; 675 of 20978 endpoints miss
+   fail slew/func/SS: 876 pins over; worst _31397_/Y 0.5065 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst place22352/Y 96.43 fF (at most 92.16)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[17], scan_out[18], scan_out[19]
+   fail slew/func/TT (clocks): 131.11 ps (at most 60), gen_row[1].u_distribution.b_load[2]$_SDFF_PN0_/CLK; 25 of 7105 pins over
+   fail port_skew/func/FF/clk: 0.052002 ns (at most 0.05), u_operand_capture.entry1_q[4]$_DFF_P_/CLK; 1 of 765 port registers over
+
+The project's own checks in that run: four-state, both target checks, the
+slice check, the Vt mix (tile 16.7%, top 16.6% SLVT), the scan shift
+simulations of both levels (the top's 17 checks) and the hand-off views
+passed. Flat timing failed in all four sessions::
+
+   func slow:  setup WNS -78.1 ps, TNS -670.7 ps;  hold WNS -18.0 ps
+   func fast:  setup WNS +92.8 ps;                 hold WNS -58.6 ps
+   shift slow: setup WNS +751.0 ps;                hold WNS -2.6 ps
+   shift fast: setup WNS +881.1 ps;                hold WNS -9.2 ps
+
+The clock offset check (``make clock-skew``) failed: tile flops lie -198 to
++91 ps from the W2 registers that feed them, worst 198.0 ps at SS and
+138.9 ps at FF, against 30 ps. The tree builder's clone of a group root is
+still there (now the south root); it is made before the tree builder reads
+its nets, and a run without ``-repair_clock_nets`` still made it (and lost
+the trunk's buffering, so that option stays).
+
+The run's DRC passed (0 violations) and static IR drop is 1.64% on VDD and
+1.61% on VSS against 2%, so the new grid holds both limits. The verdict::
+
+   figures: bench_job_cycles=2331 synth_cells=32959 cell_area_um2=6059.8 power_mw=272.43 setup_slack_ns=-0.067363 hold_slack_ns=-0.059463 ir_drop_pct=1.64 drc_violations=0
+   SIGNOFF FAIL dpa_top (not signed off): 22 passed; failed: equiv, rtl, ir; open: slack, clocks, electrical, levels
+
+``make signoff`` itself ended with 14 steps passed and 4 failed: the stopped
+tile ECO, flat timing, the clock offset check and the top's sign-off run.
+runs/top_routed.png is this run's layout (``flow/tile/picture.py`` on the
+top's GDS). The top's rows of runs/signoff.csv come from this run; the tile's
+from the ECO variant's run of commit 4845439.

@@ -16,7 +16,7 @@ findings with the tests that cover them are in
 
 ![routed top](runs/top_routed.png)
 
-The picture shows the routed top with its 16 tiles (flow of commit fa2ae16).
+The picture shows the routed top with its 16 tiles (end-to-end run of commit d30b290).
 `runs/tile_routed.png` shows the routed tile with its four column bands, and
 `runs/tile_placed.png` the placed tile with the fixed slices of the scale,
 align and accumulate registers.
@@ -27,8 +27,8 @@ The tile is **signed off**: `signoff run signoff/dpa_tile.toml -D variant=eco`
 ends in SIGNOFF PASS (27 checks passed, 7 not applicable) on the routed tile
 with its Vt-swap ECO, at commit 4845439 with the tile's pending row removed
 (runs/tile_route.rst). The top is **not signed off**. Its routed figures below
-come from its layout with grouped clock trees (flow of commit fa2ae16) and the
-sign-off run on it. The RTL was frozen at commit b46de97; two later changes,
+come from the end-to-end `make signoff` run of commit d30b290 from a clean
+clone (runs/top_route.rst): 22 checks pass, including DRC, LVS and IR drop. The RTL was frozen at commit b46de97; two later changes,
 each with the report that called for it, are listed in the specification.
 Every open item is listed in `signoff/pending` or below, with its cause.
 
@@ -42,11 +42,12 @@ Every open item is listed in `signoff/pending` or below, with its cause.
 | top's own cells at synthesis | at most 40,050 | 27,767 | runs/top_place.rst |
 | tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
 | top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
-| M6 use over the busiest tile | reported | 377 of 1,316 tracks (28.6%) | runs/top_route.rst |
-| top routed, sign-off setup / hold | 0 ps | -37.6 ps / -57.7 ps at FF (open) | runs/top_route.rst |
-| top routed, router violations | 0 | 0 | runs/top_route.rst |
-| top flat timing, func at SS | setup and hold met | -37.6 ps / -61.1 ps (open) | runs/top_route.rst |
-| tile flops against the W2 registers feeding them | within 30 ps | means -52 to -78 ps at FF, worst pair 264 ps (open) | runs/top_route.rst |
+| M6 use over the busiest tile | reported | 373 of 1,316 tracks (28.3%) | runs/top_route.rst |
+| top routed, sign-off setup / hold | 0 ps | -67.4 ps / -59.5 ps at FF (open) | runs/top_route.rst |
+| top routed, router violations / DRC | 0 | 0 / 0 | runs/top_route.rst |
+| top static IR drop, VDD / VSS | at most 2% | 1.64% / 1.61% | runs/top_route.rst |
+| top flat timing, func at SS | setup and hold met | -78.1 ps / -18.0 ps; FF hold -58.6 ps (open) | runs/top_route.rst |
+| tile flops against the W2 registers feeding them | within 30 ps | -198 to +91 ps, worst 198.0 ps at SS (open) | runs/top_route.rst |
 | tile routed, sign-off setup at SS | 0 ps | +16.3 ps after the Vt-swap ECO (-1.1 ps before) | runs/signoff.csv |
 | tile routed, sign-off hold | 0 ps | +6.0 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
@@ -57,34 +58,26 @@ Every open item is listed in `signoff/pending` or below, with its cause.
 The tile's routed figures come from its sign-off run at commit 4845439 (which
 wrote the tile's rows of runs/signoff.csv), its placed ones from commit
 fc62b3c, the top's placed figures from commit b46de97 and its routed ones from
-the flow of commit fa2ae16. Each record under `runs/` names its commit.
+the end-to-end run of commit d30b290. Each record under `runs/` names its
+commit.
 
 Open:
 
-- The top's clock tree is built in groups: a symmetric H-tree to the tile
-  pins (spread under 1 ps) and one tree per register group, balanced to
-  within about 19 ps of mean arrival after the tree. On the routed layout of
-  commit fa2ae16 the groups part again, mostly at the fast corner, so setup
-  misses by 37.6 ps, hold by 57.7 ps at FF (operand inputs into W0, whose
-  gated tree is clocked late), and the flat clock offset check fails. A
-  clone of a group root, which the flow's clock-inverter repair makes ahead of
-  the tree builder, leaves slew misses behind it: grouping the sinks by their
-  centres removed the clone of the channels root, but a later placement
-  showed one of the south root.
-- IR drop reads 6.3% on VDD and 5.9% on VSS on the layout of commit
-  fa2ae16. The new grid (commit 5afddc4) reads 1.6% on each rail in the
-  project's own diagnostic analysis; its floorplan builds, and its sign-off
-  comes with the end-to-end run below.
-- The register comparison passes on the synthesized top and on the routed
-  top of commit fa2ae16 (`--only rtl` runs), with the multiplier's partial
-  products in a packed array and the tiles' scan_in pins held with scan_en;
-  a full run on a new top is still to come.
-- The top was built on the tile without its ECO; the next top build takes the
-  ECO's views, and its `levels` check needs the tile's pass on that GDS.
-- `make signoff` runs end to end from a clean checkout of commit d30b290
-  (with `TOP_CPUS=3-14 TOP_THREADS=12`); its tile took the base variant,
-  since the ECO of that commit was stopped (see runs/tile_route.rst). Its top
-  figures are not in this README yet.
+- The top misses setup by 67.4 ps (scan_in into a W2 register's scan input,
+  timed in func mode) and hold by 59.5 ps at FF (operand inputs into W0,
+  whose gated tree is clocked late at the fast corner; hold repair after the
+  tree stopped at -43.7 ps). Flat timing and the clock offset check (worst
+  198 ps against 30 ps) fail. The grouped clock tree balances group means at
+  SS only.
+- Slew misses on 876 pins at SS, one capacitance miss, clock slew of 131 ps
+  on 25 channel registers, port-register skew 52.0 ps against 50 ps, and three
+  scan_out ports without a buffer. A group root is still cloned ahead of the
+  tree builder (the south root in this run), cause not found.
+- The top was built on the tile's base variant, so its `levels` check is
+  open; the next build takes the ECO's views and GDS. `make signoff` of
+  commit d30b290 stopped that commit's tile ECO by hand (it did not
+  converge); the Vt-swap ECO of commit 4845439 replaces it and has not yet
+  run inside `make signoff`.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
@@ -104,14 +97,16 @@ Open:
 `make signoff` builds both levels to GDS, runs the sign-off command on each
 and the project's own checks (scan shift, four-state, flat timing, clock
 offset, slices, Vt mix, targets), and writes the hand-off views
-(`make handoff`). It takes hours and runs outside CI.
+(`make handoff`). It runs outside CI: from a clean clone of commit d30b290,
+`TOP_CPUS=3-14 TOP_THREADS=12 make signoff` took 4 h 40 min (the tile on its
+default six threads; results repeat exactly only at the same thread counts).
 
 This is what `.ci/run` calls. It checks the reference model and the committed
 test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It took 18 minutes on 15 cores at the last landing. The top's early check reads views of
+synthesized netlist. It took under 20 minutes on 15 cores in a clean clone of commit d30b290. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
