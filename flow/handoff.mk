@@ -1,7 +1,7 @@
 # Hand-off views of both levels
 
 HANDOFF := $(CURDIR)/build/handoff
-TILE_VARIANT ?= base
+TILE_VARIANT ?= eco
 TILE_FINAL := $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/$(TILE_VARIANT)
 TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/base
 

@@ -119,13 +119,11 @@ tile-check: $(TILE_WORK)/dpa_tile_placed.odb
 	TILE_DB=$< TILE_SDC=constraints/dpa_tile.sdc TILE_REPORT=$(TILE_WORK)/check \
 		$(TILE_OPENROAD) flow/tile/check_flow.tcl
 
-# Write the routed views for the top, one corner per session
-# The views come from the ECO's database where the ECO wrote one.
-TILE_VIEW_DB = $(if $(wildcard $(TILE_ECO)/6_final.odb),$(TILE_ECO)/6_final.odb,$(TILE_RESULTS)/6_final.odb)
-TILE_VIEW_RUN = TILE_DB=$(TILE_VIEW_DB) TILE_SDC=constraints/dpa_tile.sdc \
+# Write the signed-off tile's views for the top, one corner per session
+TILE_VIEW_RUN = TILE_DB=$(TILE_ECO)/6_final.odb TILE_SDC=constraints/dpa_tile.sdc \
 	TILE_VIEW=1 TILE_OUT=$(TILE_WORK)/abstract $(TILE_OPENROAD)
 
-$(TILE_WORK)/abstract/dpa_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_INPUTS)/abstract.sha256
+$(TILE_WORK)/abstract/dpa_tile.lef: $(TILE_ECO)/6_final.gds $(TILE_INPUTS)/abstract.sha256
 	mkdir -p $(TILE_WORK)/abstract
 	TILE_CORNER=slow $(TILE_VIEW_RUN) flow/tile/abstract.tcl
 	TILE_CORNER=fast $(TILE_VIEW_RUN) flow/tile/abstract.tcl

@@ -1,12 +1,12 @@
 # dpa_top flow targets
 
 TOP_BUILD ?= $(CURDIR)/build/dpa_top
-TOP_CPUS ?= 9-14
+TOP_CPUS ?= 3-14
 # Threads of the top's flow; results repeat exactly only at the same count
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dpa_top/base
-TILE_GDS ?= $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
+TILE_GDS ?= $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds
 
 # Run one ORFS target on the top, on its pinned cores
 # DONT_USE_CELLS goes on the command line because the platform's setting overrides the design's.

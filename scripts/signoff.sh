@@ -51,16 +51,12 @@ finish_step() {
 }
 
 # Build the tile and its timing ECO
-# The tile is signed off on the ECO's result when the ECO wrote one, and on the
-# routed database otherwise.
+# The ECO's result is the signed-off tile, and the top is built on its views.
 step tile_build make tile-final
 step tile_eco make tile-eco
-variant=base
-[ -s build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds ] && variant=eco
-tile_final=build/dpa_tile/results/asap7/dpa_tile/$variant
-echo "signoff: the tile's layout is the $variant variant"
+tile_final=build/dpa_tile/results/asap7/dpa_tile/eco
 step tile_views make tile-abstract
-start_step tile_signoff signoff run signoff/dpa_tile.toml -D variant=$variant -j 6 --record
+start_step tile_signoff taskset -c 0-2 signoff run signoff/dpa_tile.toml -j 3 --record
 
 # Build the top on the tile's views
 step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_final'/6_final.gds'
@@ -80,7 +76,7 @@ step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
 step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
-step handoff make handoff TILE_VARIANT=$variant
+step handoff make handoff
 finish_step tile_signoff
 finish_step top_signoff
 

@@ -2,9 +2,9 @@
 include = "signoff/dpa_tile.limits.toml"
 design = "designs/dpa_tile.json"
 
-# The flow variant of the layout: base as routed, or eco after the timing ECO
+# The flow variant of the layout: eco after the timing ECO, or base as routed
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/dpa_tile/results/asap7/dpa_tile/base/1_2_yosys.v"

@@ -86,6 +86,19 @@ load_ff = 10
 figure = "bench_job_cycles"
 max = 2360
 
+# outline, fixed at RTL freeze: 405.12 x 382.12 um from the measured tile at 54% starting utilization,
+# channels of at most 12 um and the top's strips
+[[goal]]
+figure = "die_area_um2"
+max = 154805
+
+# near-square: width to height from 1:1 to 1.25:1
+[[goal]]
+figure = "die_ratio"
+value = "die_width_um / die_height_um"
+min = 1.0
+max = 1.25
+
 # top layers: signals to M7, the chip's grid on M8 and M9
 [routing]
 top_layer = "M7"

@@ -25,7 +25,7 @@ sdc = ["constraints/dpa_top_shift.sdc"]
 [[macro]]
 name = "dpa_tile"
 lef = "$tile_views/dpa_tile.lef"
-gds = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds"
+gds = "build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds"
 lib = { slow = "$tile_views/dpa_tile_slow.lib", typical = "$tile_views/dpa_tile_typical.lib", fast = "$tile_views/dpa_tile_fast.lib" }
 
 # Power from the sustained workload
@@ -70,13 +70,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte offset is not decoded, and every selected cycle with pready low is a setup cycle, so penable is not looked at (doc/interface.rst)"
 
-# Outline, from the measured tile at RTL freeze (doc/specification.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 154805
-
-[[goal]]
-figure = "die_ratio"
-value = "die_width_um / die_height_um"
-min = 1.0
-max = 1.25
