@@ -74,6 +74,7 @@ foreach tile $tiles {
   set top_offsets {}
   set neighbour_offsets {}
   set captures {}
+  set gates {}
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
     if {[get_full_name $pin] in [list $tile_name/clk $tile_name/scan_en]} {
       continue
@@ -81,6 +82,11 @@ foreach tile $tiles {
     set capture_cells [get_fanout -from $pin -endpoints_only -flat -only_cells]
     set launch_cells [get_fanin -to $pin -startpoints_only -flat -only_cells]
     foreach capture $capture_cells {
+      # Leave out the tile's clock gates, which sit high in its tree
+      if {[llength [get_pins -quiet [get_full_name $capture]/GCLK]] > 0} {
+        lappend gates [get_full_name $capture]
+        continue
+      }
       set capture_time [arrival $capture]
       if {$capture_time eq ""} {
         continue
@@ -112,6 +118,9 @@ foreach tile $tiles {
     "%s: tile flops minus the top registers that feed them %.1f to %.1f ps, mean %.1f, %d pairs, limit %.0f ps" \
     $tile_name $low $high $mean [llength $top_offsets] $offset_limit]
   report_spread "$tile_name input registers" [lsort -unique $captures]
+  if {[llength $gates] > 0} {
+    puts "clock_skew: note  $tile_name: [llength [lsort -unique $gates]] clock gates fed from its pins are left out"
+  }
   if {[llength $neighbour_offsets] > 0} {
     lassign [spread $neighbour_offsets] low mean high
     puts [format "clock_skew: note  %s: drain_in offset from the west tile %.1f to %.1f ps, %d pairs" \

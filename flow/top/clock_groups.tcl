@@ -11,6 +11,10 @@ proc clock_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    # The register groups' spokes leave the tiles' H-tree
+    if {[string match clock_spoke_* [$inst getName]]} {
+      continue
+    }
     if {[string match ICG* $master]} {
       set output [[$inst findITerm GCLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
@@ -106,20 +110,26 @@ proc report_groups {} {
 }
 
 # Delay the early groups at their roots
-# The latest group sets the target. Each round adds a buffer ahead of a
-# group's root for each buffer delay that the group still lies before it,
-# runs the given update of placement and parasitics, and measures again.
+# The tiles' flip-flops set the target, since every group hangs below the
+# tiles' H-tree and a delay there would move them all. Each round adds a
+# buffer ahead of a group's root for each buffer delay that the group still
+# lies before the target, runs the given update of placement and parasitics,
+# and measures again. The stages use the tree's own buffer, so that they
+# scale from corner to corner as the tiles' trees do.
 proc balance_groups {stage rounds update} {
   set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set stage_delay 19.0
+  set delay_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set stage_delay 23.5
   set arrivals [report_groups]
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set target [dict get $arrivals tiles]
   puts [format "Clock groups: target arrival %.1f ps" $target]
   for {set round 0} {$round < $rounds} {incr round} {
     set added 0
     foreach group [dict keys $arrivals] {
-      set stages [expr {int(($target - [dict get $arrivals $group]) / $stage_delay + 0.3)}]
+      if {$group eq "tiles"} {
+        continue
+      }
+      set stages [expr {int(($target - [dict get $arrivals $group]) / $stage_delay + 0.5)}]
       if {$stages <= 0} {
         continue
       }
@@ -152,6 +162,12 @@ proc balance_groups {stage rounds update} {
     }
     uplevel #0 $update
     set arrivals [report_groups]
-    set target [tcl::mathfunc::max $target {*}[dict values $arrivals]]
+    set target [dict get $arrivals tiles]
+  }
+  foreach group [dict keys $arrivals] {
+    if {[dict get $arrivals $group] > $target + $stage_delay} {
+      puts [format "Clock group %s: %.1f ps after the tiles' flip-flops, which no delay can mend" \
+        $group [expr {[dict get $arrivals $group] - $target}]]
+    }
   }
 }

@@ -20,6 +20,41 @@ proc clock_buffer {name input x y} {
   return $net
 }
 
+# Lay a chain of clock buffers along an L-shaped path
+# Buffers stand every 50 um at most, so that no wire of the trunk is long
+# enough for its delay to be mostly wire. With isolate set, the first buffer
+# stands at the start, so that the path adds only one buffer's input to the
+# net that it leaves. The chain's output net is returned.
+set ::trunk_nets {}
+proc buffered_path {input x0 y0 x1 y1 vertical_first isolate name} {
+  set step [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$vertical_first} {
+    set corner_x $x0
+    set corner_y $y1
+  } else {
+    set corner_x $x1
+    set corner_y $y0
+  }
+  set first_leg [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
+  set length [expr {$first_leg + abs($x1 - $corner_x) + abs($y1 - $corner_y)}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  for {set stage [expr {$isolate ? 0 : 1}]} {$stage < $stages} {incr stage} {
+    set along [expr {double($length) * $stage / $stages}]
+    if {$along <= $first_leg} {
+      set fraction [expr {$first_leg > 0 ? $along / $first_leg : 0.0}]
+      set x [expr {$x0 + ($corner_x - $x0) * $fraction}]
+      set y [expr {$y0 + ($corner_y - $y0) * $fraction}]
+    } else {
+      set fraction [expr {($along - $first_leg) / ($length - $first_leg)}]
+      set x [expr {$corner_x + ($x1 - $corner_x) * $fraction}]
+      set y [expr {$corner_y + ($y1 - $corner_y) * $fraction}]
+    }
+    set input [clock_buffer ${name}_$stage $input $x $y]
+    lappend ::trunk_nets $input
+  }
+  return $input
+}
+
 # Find the tile array
 set tiles {}
 set array_xmin 1e12
@@ -40,11 +75,59 @@ foreach inst [$block getInsts] {
 set array_xmid [expr {($array_xmin + $array_xmax) / 2}]
 set array_ymid [expr {($array_ymin + $array_ymax) / 2}]
 
+# Find the tile rows
+set ::row_centres [lsort -unique -integer [lmap tile $tiles {
+  set box [$tile getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}]]
+
+proc nearest_row {y} {
+  set best 0
+  set index 0
+  foreach centre $::row_centres {
+    if {abs($y - $centre) < abs($y - [lindex $::row_centres $best])} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+# Move each clock gate to the centre of its registers
+# The placer leaves a gate next to the logic of its enable, and W0's gate,
+# whose 648 registers run along the whole west edge, stood at the strip's
+# south end, where its tree took 350 ps. From the centre the gated tree is
+# half as long. Detailed placement after the tree legalizes the gates.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  }
+}
+
 # Sort the register sinks of clk into groups
 # Registers go to the strip they sit in, and those in the channels between
-# the tiles to a group of their own. Each clock gate on the west side is
-# a group, since the gated branches there differ in size, and the result
-# FIFO's gates on the east side form one group.
+# the tiles to a group of their own. The west strip, which holds the
+# distribution registers of each tile row, is split by tile row. Each clock
+# gate on the west side is a group, since the gated branches there differ in
+# size, and the result FIFO's gates on the east side form one group.
 set clock_net [$block findNet clk]
 set groups [dict create]
 set tile_pins {}
@@ -67,7 +150,7 @@ foreach iterm [$clock_net getITerms] {
   } elseif {[string match ICG* $master]} {
     set group gates_east
   } elseif {$x < $array_xmin} {
-    set group west
+    set group west_[nearest_row $y]
   } elseif {$x > $array_xmax} {
     set group east
   } elseif {$y < $array_ymin} {
@@ -93,27 +176,6 @@ proc pin_centre {iterms} {
   return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
 }
 
-# Drive each register group from a root buffer at its centre
-# The group roots hang on a net of their own, driven from next to the clk
-# port, and the tree builder builds a tree over them and one under each. The
-# tiles' tree, which has the tiles' own insertion to make up for, takes the
-# port's net alone.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set groups_net [clock_buffer clock_root_groups $clock_net [$port_box xMin] [expr {[$port_box yMax] + $microns}]]
-set clock_nets [list [$groups_net getName]]
-foreach group [lsort [dict keys $groups]] {
-  set iterms [dict get $groups $group]
-  lassign [pin_centre $iterms] x y
-  set net [clock_buffer clock_root_$group $groups_net $x $y]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend clock_nets [$net getName]
-  puts [format "Clock group %-12s %5d sinks, root at (%.1f, %.1f)" $group [llength $iterms] \
-    [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-}
-
 # Build an H-tree to the tile pins
 # Each tile pin gets a leaf buffer just below it, in the channel or the south
 # strip. The leaves are split in halves, across the rows first, down to
@@ -125,10 +187,16 @@ proc distinct_count {values} {
   return [llength [lsort -unique $values]]
 }
 
-proc build_tile_tree {input leaves name} {
+proc path_stages {x0 y0 x1 y1} {
+  set step [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $step)))}]
+}
+
+proc build_tile_tree {input input_x input_y input_depth leaves name} {
   if {[llength $leaves] == 1} {
     lassign [lindex $leaves 0] x y iterm
-    set tile_net [clock_buffer $name $input $x $y]
+    set branch [buffered_path $input $input_x $input_y $x $y 0 0 ${name}_wire]
+    set tile_net [clock_buffer $name $branch $x $y]
     $iterm disconnect
     $iterm connect $tile_net
     lappend ::tile_tree_nets $tile_net
@@ -144,11 +212,18 @@ proc build_tile_tree {input leaves name} {
     set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 0}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
     if {[llength $part] == 1} {
-      build_tile_tree $input $part ${name}_$index
+      build_tile_tree $input $input_x $input_y $input_depth $part ${name}_$index
     } else {
-      set net [clock_buffer ${name}_$index $input $x $y]
+      set branch [buffered_path $input $input_x $input_y $x $y 0 0 ${name}_${index}_wire]
+      set net [clock_buffer ${name}_$index $branch $x $y]
+      set depth [expr {$input_depth + [path_stages $input_x $input_y $x $y]}]
+      lappend ::tree_nodes [list $x $y $net $depth]
       lappend ::tile_tree_nets $net
-      build_tile_tree $net $part ${name}_$index
+      # Keep each tile row's node for the register groups
+      if {[distinct_count [lmap leaf $part {lindex $leaf 1}]] == 1} {
+        lappend ::row_nodes [list $x $y $net]
+      }
+      build_tile_tree $net $x $y $depth $part ${name}_$index
     }
     incr index
   }
@@ -163,14 +238,91 @@ foreach iterm $tile_pins {
 set root_x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 0}]] / [llength $leaves]}]
 set root_y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
 set ::tile_tree_nets {}
-set tile_root [clock_buffer clock_root_tiles $clock_net $root_x $root_y]
+set ::row_nodes {}
+
+# Buffer the trunk from the clk port to the H-tree's root
+# It runs along the south strip and up the middle channel.
+# Every register of the top and every tile shares this trunk.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + $microns}]
+set trunk [buffered_path $clock_net $port_x $port_y $root_x $root_y 0 1 clock_trunk]
+set tile_root [clock_buffer clock_root_tiles $trunk $root_x $root_y]
 lappend ::tile_tree_nets $tile_root
-build_tile_tree $tile_root $leaves clock_tile
-foreach net $::tile_tree_nets {
-  set_dont_touch [get_nets [$net getName]]
-}
+set ::tree_nodes [list [list $root_x $root_y $tile_root 0]]
+build_tile_tree $tile_root $root_x $root_y 0 $leaves clock_tile
 puts "Clock group tiles: H-tree to [llength $tile_pins] pins from ([expr {double($root_x) / $microns}],\
-  [expr {double($root_y) / $microns}])"
+  [expr {double($root_y) / $microns}]), [llength $::row_nodes] row nodes"
+
+# Hang each register group on the nearest row node of the H-tree
+# A group shares the tree down to the node with the tile row beside it, so
+# the pair of a distribution register and the tile flip-flop that it feeds
+# differs only below that node. The spoke from the node to the group's root
+# is buffered like the trunk, so that it scales from corner to corner as the
+# tile pins' branches do. The horizontal leg runs in the node's channel first
+# for groups beside the array, and the vertical leg in the node's channel
+# first for groups above or below it.
+set tile_box [[lindex $tiles 0] getBBox]
+set tile_half_height [expr {([$tile_box yMax] - [$tile_box yMin]) / 2}]
+set clock_nets {}
+foreach group [lsort [dict keys $groups]] {
+  set iterms [dict get $groups $group]
+  lassign [pin_centre $iterms] x y
+
+  # Choose the node
+  # A row's distribution registers hang on that row's node. Other groups take
+  # the nearest row node, except a gated group of 256 registers or more, whose
+  # gate and tree add about three stages. It takes the node that reaches its
+  # root through the fewest buffers, and the deeper node on a tie.
+  set gated_count 0
+  foreach iterm $iterms {
+    set gate_output [[$iterm getInst] findITerm GCLK]
+    if {$gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
+      incr gated_count [expr {[llength [[$gate_output getNet] getITerms]] - 1}]
+    }
+  }
+  set node {}
+  set gated [expr {$gated_count >= 256}]
+  foreach candidate [expr {$gated ? $::tree_nodes : $::row_nodes}] {
+    lassign $candidate node_x node_y node_net node_depth
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+    if {$gated} {
+      set cost [expr {$node_depth + [path_stages $node_x $node_y $x $y] - 0.01 * $node_depth}]
+    } else {
+      set cost $distance
+    }
+    set node_row [nearest_row [expr {$node_y + $tile_half_height}]]
+    if {[regexp {^west_(\d+)$} $group -> row] && $row != $node_row} {
+      continue
+    }
+    if {$node eq "" || $cost < $best_cost} {
+      set node $candidate
+      set best_cost $cost
+      set best $distance
+    }
+  }
+  lassign $node node_x node_y node_net
+  set vertical_first [expr {$y < $array_ymin || $y > $array_ymax}]
+  set input [buffered_path $node_net $node_x $node_y $x $y $vertical_first 1 clock_spoke_$group]
+  set net [clock_buffer clock_root_$group $input $x $y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend clock_nets [$net getName]
+  puts [format "Clock group %-12s %5d sinks, root at (%.1f, %.1f), spoke of %.0f um from [$node_net getName]" \
+    $group [llength $iterms] [expr {double($x) / $microns}] [expr {double($y) / $microns}] \
+    [expr {double($best) / $microns}]]
+}
+# Keep the tree builder's repair off the trunk and the H-tree
+# The spokes stay free, because the tree builder clones a group's root whose
+# registers lie far apart and hangs the clone on the root's input net, which
+# it cannot do on a net kept from change (ODB-0373).
+foreach net [concat $::tile_tree_nets $::trunk_nets] {
+  if {![string match clock_spoke_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 global_connect
 
 # List the gated nets and pclk

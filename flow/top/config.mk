@@ -76,7 +76,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT = 100
 
 # Timing repair
+# The B data nets cross a tile row over the tiles, where no buffer can stand, and their
+# drivers' slew read up to 0.51 ns on the extracted layout against 0.32 ns, where the estimates
+# had passed them. Repair therefore aims well inside the limits.
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
 
@@ -88,7 +93,7 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
-export TILE_CLOCK_INSERTION = 270
+export TILE_CLOCK_INSERTION = 261
 export CTS_SETUP_SLACK_MARGIN = 20
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
@@ -103,6 +108,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export TOP_GRT_REPAIR = 1
 
 # Final database and GDS with the tile's layout
-TILE_GDS ?= $(PROJECT_DIR)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

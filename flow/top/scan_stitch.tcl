@@ -250,9 +250,19 @@ proc drive_scan_output {port_name net} {
     $input disconnect
     $input connect $net
   } else {
+    # Add the port buffer that the tie left out
     set tie_net $port_net
+    set buffer_name scan_out_buffer_[regsub -all {\W+} $port_name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+    set output_net [odb::dbNet_create $block ${buffer_name}_out]
     $port disconnect
-    $port connect $net
+    $port connect $output_net
+    [$buffer findITerm Y] connect $output_net
+    [$buffer findITerm A] connect $net
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [$core yMin])}]
+    $buffer setPlacementStatus PLACED
   }
 
   # Remove the tie cell that is left without a load
