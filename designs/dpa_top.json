@@ -69,7 +69,9 @@
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",
       "+test=both_reset +seed=1",
-      "+test=start_sweep +seed=1"
+      "+test=start_sweep +seed=1",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_exchange +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

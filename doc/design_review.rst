@@ -190,3 +190,211 @@ interface document now states the rule for each.
        read data and error.
      - ``+test=apb_reset``, with the first access in the first pclk cycle
        after presetn, or already selected during the reset
+
+Reset cases
+-----------
+
+These cases hold each reset to the interface document's rules. Every bench
+run named here checks its results bit-exact against the expected files, and a
+reset at its minimum length holds the pin low for exactly 8 edges of its
+clock. The START exchange is the request and acknowledge of a START across
+``clk`` and ``pclk``, which takes up to 9 ``pclk`` cycles. The sweeps place
+the fall of the reset pin relative to the edge that ends the setup cycle of
+the START.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Expected outcome
+     - Covered by
+   * - rst_n alone in mid-traffic, at a random cycle or during an operand or
+       a result stall, with a running, a waiting and a pending job.
+     - op_ready and res_valid are low from the first cycle of the internal
+       reset. The jobs are dropped, PENDING clears and ABORTED is set. The
+       next job runs from beat 0.
+     - ``+test=core_reset``, with no APB access in flight at the fall
+   * - rst_n alone while operands stream, while results drain, and while
+       both happen at once, with random APB accesses back to back across the
+       fall.
+     - As above. Every access in flight completes in two cycles with the
+       register values written before it, and JOBS never decreases.
+     - ``+test=reset_traffic``
+   * - presetn alone with jobs in flight.
+     - The registers take their reset values, and the core finishes its jobs
+       and returns their results.
+     - ``+test=apb_reset``, with no access in flight at the fall
+   * - presetn alone falling inside a random APB access, while operands
+       stream or results drain.
+     - The access in progress completes. If it is held by the reset, it
+       completes in the third cycle after presetn rises with the reset
+       values. The jobs finish.
+     - ``+test=reset_traffic``, and ``+test=start_sweep`` for the K, SCALE
+       and START accesses with the core idle
+   * - An APB access in the first pclk cycle after presetn rises, or one
+       already selected during the reset.
+     - The access completes in the third cycle after the rise, with the read
+       data and error of that access.
+     - ``+test=apb_reset`` and ``+test=both_reset``
+   * - The earliest START after presetn alone, with K read or written in the
+       first pclk cycle after the rise.
+     - K reads 0 and the write is taken. The START is taken and its job runs
+       after the jobs in flight.
+     - ``+test=reset_traffic``, and ``+test=reset_exchange`` right after
+       presetn across the START exchange
+   * - A START in the first pclk cycle after rst_n rises, then one START
+       after another until one is taken.
+     - A START is refused while CORE_RESET is set. A START taken before the
+       pclk side can see the core reset is cancelled and never runs. The
+       first START taken comes no earlier than 32 clk cycles after rst_n
+       rises, and no later than the synchronizer allows. op_ready stays low
+       until then.
+     - ``+test=reset_traffic`` and ``+test=reset_exchange``.
+       ``+test=core_reset`` tries one START while CORE_RESET reads high.
+   * - Beat 0 of the next job offered with op_valid high from the first clk
+       cycle after rst_n rises, or from the first cycle after the internal
+       reset ends.
+     - The beat is not transferred before op_ready rises for the next START,
+       and the job runs bit-exact.
+     - ``+test=reset_traffic`` and ``+test=reset_exchange``, each with both
+       starting cycles. ``+test=core_reset`` offers the beat from within the
+       reset.
+   * - Both resets at their minimum length from power-up, rst_n released
+       first.
+     - The first access after presetn reads the reset values, STATUS reads 0
+       once CORE_RESET clears, and the first job runs bit-exact.
+     - ``+test=reset_exchange``. The sign-off's gate-level runs start it from
+       random and all-ones register values.
+   * - Each reset alone, and both together, at its minimum length at a random
+       point of traffic.
+     - As for each reset alone, and for both together STATUS holds nothing
+       but ABORTED once CORE_RESET clears.
+     - Every other iteration of ``+test=core_reset``, ``+test=apb_reset``,
+       ``+test=reset_traffic`` and ``+test=both_reset``
+   * - rst_n alone at its minimum length, falling in each clk cycle from
+       12 ns before the START's setup edge to 40 ns after it.
+     - The START's job never runs. ABORTED is set exactly when that START
+       was taken. The next job runs bit-exact.
+     - ``+test=reset_exchange``, which fails (see below).
+       ``+test=core_reset`` sweeps from 2 ns before to 28 ns after in steps
+       of 1.75 ns and passes.
+   * - presetn alone at its minimum length, falling twice in each pclk cycle
+       from 12 ns before the START's setup edge to 40 ns after it, then the
+       earliest START.
+     - The START either runs with exactly its descriptor or is lost. A START
+       held through the reset is refused, because K reads 0. The next START
+       is taken and runs.
+     - ``+test=reset_exchange``, and ``+test=start_sweep`` from 11.8 ns
+       before to 28.2 ns after in steps of 1.25 ns
+   * - Both resets at their minimum length, presetn falling in each pclk
+       cycle from 12 ns before the START's setup edge to 44 ns after it, and
+       rst_n from 4 ns before to 20 ns after presetn.
+     - The START's job never runs, and the next job runs bit-exact.
+     - ``+test=reset_exchange``
+
+``+test=reset_exchange`` failed on the RTL of the freeze. When rst_n fell about
+4.5 to 7 ns before the setup edge of a START, that START was taken at the pclk
+side before the CORE_RESET level arrived there. Its request rose in the last
+cycles of the internal core reset and reached the clk side only after that
+reset had ended. The core took it and started the job, although the pclk side
+cancelled the START (PENDING cleared and ABORTED set). op_ready rose 4 to 6 ns
+after rst_n rose, while every START since the reset had been refused, and the
+job then took the next job's beats as its own. With ``+seed=1`` two of the 52
+rst_n points failed, and with ``+seed=3`` one point of the sweep of both
+resets failed as well. The clk side now arms only once its resetting level has
+ended (the specification's changes after the freeze), and all 12 bench runs
+pass (``signoff run --only bench``, 16 of 16 items). The routed top of commit
+dc94e21's flow was built before this change.
+
+Read from the RTL and not seen at the ports: the APB register file raises the
+request one pclk edge after the START write, where the specification says the
+same edge. The extra cycle is inside the crossing's synchronizer delay.
+
+Review of the clock tree change
+-------------------------------
+
+The top's clock tree was redesigned after the first routed runs (the
+specification's clock tree section). The change was reviewed once against the
+requirements and the plan alone, by working the cases of corner tracking, OCV
+on the uncommon path, hold into the tiles and port-register skew through the
+section's figures. Corner tracking held: the tiles' flip-flops scale from
+664 ps at SS to 402 ps at FF (0.605) and the ungated groups from 658 to
+681 ps to 400 to 414 ps (0.608). Hold into the tiles at FF held, because the
+W2 register's clock-to-output covers the 7 ps by which W2 leads the tile mean
+plus about 11 ps of OCV. The faults found are below. The routed run that
+covers each is the top run of commit dc94e21 (``runs/top_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tile's own input registers lie 244 to 298 ps after its clk pin at
+       SS (B shadow registers on the gated branch first, valid and tag
+       registers last), and W2 is balanced to the tile's mean of 261 ps. A
+       perfectly balanced W2 register still sees 403 + 298 - 664 = 37 ps to
+       the tag registers, and with the balance window and the spread of the
+       tile pins up to 59 ps at SS and 33 ps at FF, against the 30 ps bound.
+     - high
+     - None in the top. The tile's input registers must form one skew group
+       of 15 ps or less in the tile's own tree, with its mean stated, and W2
+       is then balanced to that mean. This changes the signed-off tile and is
+       open.
+     - ``make clock-skew`` on the routed top. Open in ``signoff/pending``
+       (key clock_offset).
+   * - C2
+     - Groups must lie within half a stage (11.75 ps) of the tiles'
+       flip-flops, and a late group cannot be mended by delay. The tree step
+       reads groups up to 679 ps against 667 ps.
+     - medium
+     - Accepted for this layout, since the worst group is 12.1 ps late. A
+       BUFx12 on every tile leaf branch would move the target by a stage and
+       let every group be padded to it, for about 1 ps more OCV.
+     - The balance report of ``flow/top/clock_balance.tcl`` in the tree
+       step's log.
+   * - C3
+     - Hold on op_data into W0 counts from the mean arrival of the top's
+       registers with a minimum input delay of 0. W0 lies up to 16 ps after
+       that mean at SS, and OCV on its path below the shared node is about
+       31 ps, so each input needs about 55 ps of data delay at SS and 37 ps
+       at FF, against 25 to 30 ps of driving cell and wire.
+     - medium
+     - Hold repair adds a delay cell on each input, which the 320 ps data
+       budget leaves room for. The port budget table does not yet state it.
+     - The top's sign-off hold on input paths at FF and SS.
+   * - C4
+     - The 320 ps operand budget is counted to W0's flip-flops, but op_valid
+       ends at the gates' enable, whose clock pin is about three stages
+       (70 ps) earlier. With about 28 ps of OCV, about 220 ps are left to
+       fan op_valid out along the 350 um west edge.
+     - medium
+     - Not yet derived in the port budget section. The gates' placement and
+       the op_valid buffer tree follow the sign-off's gating checks.
+     - The top's sign-off setup at SS on the gates' enable pins.
+   * - C5
+     - W0, the operand entries and W1 hang on separate spokes, so their paths
+       share only the H-tree's root. OCV on the uncommon part is about
+       32 ps of hold at SS and 19 ps at FF, and up to 52 and 31 ps between
+       groups that part at the root, so about 1,300 of these paths need hold
+       delay, as do scan hops between groups.
+     - medium
+     - Open. Hanging W0, both entries and W1 on one spoke that ends beside
+       their gates would leave only the gated trees uncommon (about 7 ps of
+       OCV). Chains would join groups only at planned points with a delay
+       cell.
+     - The top's sign-off hold in func and shift at FF, and the hold buffer
+       count of the tree step.
+   * - C6
+     - The section gave 370 ps for the W2 side below the row node, which
+       would put W2 55 to 74 ps late, and left out the FF figures of the W0
+       and entry groups.
+     - low
+     - Corrected to about 310 ps (18 ps of OCV at SS, 10 ps at FF), and the
+       FF figures are given.
+     - The specification's clock tree section.

@@ -420,8 +420,8 @@ other side keeps working.
        sets ABORTED if a start was pending or the core was busy. It refuses
        START while CORE_RESET is set.
      - Its ack resets low. After the reset it takes no request until it has
-       seen the synchronized req low once, so a request from before the reset
-       is never taken.
+       seen the synchronized req low once after its resetting level ended, so
+       a request from before or during the reset is never taken.
    * - presetn alone
      - Its registers reset and req falls. The descriptor registers have no
        reset and keep the last accepted START's values.
@@ -451,6 +451,11 @@ Changes after the freeze:
   synthesis had merged the entries of the unpacked array into three wide
   memory words, whose register names did not pair with the RTL's. The logic is
   unchanged.
+- The clk side of the START handshake arms only once its resetting level has
+  ended (``dpa_crossing``), since the bench run ``+test=reset_exchange`` found
+  a START taken at the pclk side in the last cycles of a core reset that the
+  core then ran, although the pclk side had cancelled it. The routed top of
+  commit dc94e21's flow predates this change.
 
 Floorplan and clocking
 ----------------------
@@ -582,36 +587,120 @@ and a tile clock that arrives late turns each of them into a hold repair. The
 project's skew check (``make clock-skew``, ``scripts/clock_skew.tcl``) measures
 that offset at the tile boundary in the flat design and fails above 30 ps.
 
-The top's tree is built in three parts, by ``flow/top/clock_trunk.tcl`` ahead
-of the tree builder and ``flow/top/clock_balance.tcl`` after it.
+The top has one tree, shared by the tiles and by every register of the top,
+so that a launch and a capture across the tile boundary share as much of
+their clock path as possible and differ only in parts built from the same
+cells. ``flow/top/clock_trunk.tcl`` lays the trunk, the H-tree and the spokes
+ahead of the tree builder, which then builds only the tree under each group's
+root and under each clock gate. ``flow/top/clock_balance.tcl`` balances the
+groups after it.
 
-The tile pins get an H-tree of their own, driven from the clk port's net. A
-leaf buffer sits 4 um below each pin, in a channel or the south strip. The
-leaves are split in halves, across the rows first, with one buffer at the
-centre of each half, so that on the 4 by 4 grid every buffer lands in a
-channel and every pin sees the same wire lengths.
+Every buffer that the scripts place is the tree builder's BUFx12, with at
+most 50 um of wire after it, so that a stage's delay is mostly cell delay, as
+in the tile's own tree. A stage then scales from the slow corner to the fast
+one by about the same factor as the tile's insertion (261 ps at SS and 152 ps
+at FF, a factor of 0.58). A long unbuffered wire does not scale at all, which
+is what parted the groups of the earlier tree at the fast corner. The short
+branches also bound what the router can do to a wire. One 94 um branch of the
+earlier H-tree was routed in jogs on M3 and M4 through a crowded channel and
+took 80 ps. The trunk is not routed at double width, because the global
+router then spends a round of its overflow iterations on each such net in
+turn, dropping their rules one at a time, and the top's global route counts
+an overflow over the tiles that no iteration can remove.
 
-The top's registers are sorted into groups by where they sit: the west, east,
-south and north strips, the channels between the tiles, each clock gate of the
-west strip with its registers, and the result FIFO's gates. Each group gets a
-root buffer at its centre. The roots hang on one net, driven from a buffer
-next to the clk port, and the tree builder builds a tree over the roots and
-one under each root.
+The tree has these parts:
 
-Once the trees are built, each group's mean clock arrival is measured at the
-slow corner, and BUFx2 stages are added ahead of the early groups' roots until
-every group lies within about one stage (19 ps) of the latest. The tree
-builder's repair may clone a root that drives far-apart loads, and a clone
-gets the same stages as its original (``flow/top/clock_groups.tcl``). The
-routed trunk wires differ from the placement's estimate by a different amount
-for each group, and long wires scale less than cells from the slow corner to
-the fast one, so the groups part a little on the global routes. Repair on the
-global routes (``flow/top/global_route.tcl``) takes up what remains. A tile counts
-with its flip-flops, at the tile pin's arrival plus 270 ps. That figure is the
-mean clock arrival at the routed tile's 3,123 flip-flops at the slow corner
-with the late derate, read from the tile's own parasitics, and it is set as
-``TILE_CLOCK_INSERTION`` in ``flow/top/config.mk``. A new tile layout needs
-it measured again.
+=================== =========================================================
+Part                Structure
+=================== =========================================================
+Trunk               From the clk port along the south strip and up the middle
+                    vertical channel to the H-tree's root at the array's
+                    centre, three buffers.
+H-tree              Split across the rows first, then across the columns, with
+                    one buffer at the centre of each half and a buffer every
+                    50 um on each branch. The node of each half tile row (two
+                    tiles) lies in the channel below that row. A leaf buffer
+                    sits 4 um below each tile's clk pin. Every tile pin sees
+                    the same buffers and wire lengths.
+Spokes              Each register group's root hangs on an H-tree node by a
+                    spoke with a buffer at the node and every 50 um. The west
+                    strip's registers, which include each tile row's
+                    distribution registers (W2), are split by tile row, and
+                    each part hangs on the west node of its row. Other plain
+                    groups hang on the nearest row node. A gated group of 256
+                    registers or more (W0, the two operand entries, the result
+                    FIFO) hangs on the node that reaches it through the
+                    fewest buffers, because its gate and gated tree add about
+                    three stages.
+Groups              The west strip by tile row, the east, south and north
+                    strips, the channels, each clock gate of the west strip,
+                    and the result FIFO's gates. Each clock gate is moved to
+                    the centre of its registers before the tree is built.
+Balance             Each group's mean arrival is measured at the slow corner
+                    and BUFx12 stages (23.5 ps each) are added ahead of its
+                    root until it lies within half a stage of the tiles'
+                    flip-flops, counted at the tile pin plus 261 ps.
+=================== =========================================================
+
+The tiles' flip-flops set the target, because every group hangs below the
+tiles' H-tree and a delay there would move every register. A group that
+arrives after them is reported and cannot be mended by delay.
+
+``TILE_CLOCK_INSERTION`` in ``flow/top/config.mk`` is the mean clock arrival
+at the signed-off tile's flip-flops at the slow corner with the late derate,
+read from the tile's own parasitics by the sign-off command (261.1 ps, tile
+sign-off of the ECO variant, 152 ps at FF). A new tile layout needs it
+measured again.
+
+Derived figures
+^^^^^^^^^^^^^^^
+
+The figures below are from the tree step of commit dc94e21's flow (the
+top's 4_cts database, read one corner at a time on the placement's wire
+estimates). The routed figures are in ``runs/top_route.rst``.
+
+========================================== ============ ============
+Figure                                     SS           FF
+========================================== ============ ============
+Tile clk pins                              398 to 414   248 to 256
+Tiles' flip-flops (pin plus 261 or 152)    667          404
+Ungated groups, mean                       655 to 679   401 to 416
+W0 and the operand entries, mean           671 to 678   416 to 424
+Result FIFO gates, mean                    669          411
+W0 registers, first to last                658 to 701   405 to 444
+========================================== ============ ============
+
+Four cases follow from this structure.
+
+Corner tracking. A W2 register and the tile flip-flop that it feeds share the
+trunk and the H-tree down to their row's node. Below it, the tile side has a
+leaf branch and the tile's own tree, and the W2 side has a spoke, balance
+stages and the group's tree, all of BUFx12 stages. Their difference at FF is
+then the SS difference scaled by about 0.6, plus what the wires leave out of
+that factor.
+
+OCV on the uncommon path. The sign-off derates are 0.95 and 1.05. Below the
+row node the W2 side has about 310 ps at SS and 180 ps at FF. The tile's own
+tree enters the top's timing through the tile's timing view as part of its
+setup and hold constraints, which are not derated, so the tile side of the
+uncommon path is the leaf branch of about 45 ps (25 ps at FF). The hold
+pessimism on a W2 to tile path is then about 0.05 x (310 + 45) = 18 ps at SS
+and 10 ps at FF, which hold repair must add to those paths. Between two top
+groups that hang on different nodes the uncommon part is longer, up to about
+0.05 x 2 x 450 = 45 ps at SS for two groups that part at the trunk's end,
+which is why scan hops between groups are hold repairs.
+
+Hold into the tiles. The tile's input registers lie at 244 to 298 ps after its
+clk pin at SS (the B shadow registers on the gated branch first, the valid and
+tag registers last), so a W2 register balanced to the tile's mean sees up to
+about 30 ps of offset in either direction before OCV. Hold into the tile is
+checked by the top's sign-off through the tile's timing view and in the flat
+run.
+
+Port-register skew. The port registers are W0 (648), the result output
+registers and a few control registers. Their groups are balanced to the same
+target at SS and track at FF, so their spread is that of the groups' own
+trees, within the 50 ps that sign-off allows around the mean.
 
 Hold inside a tile is expected to read 4 to 6 ps worse in flat timing than in
 the tile alone, so the tile's own constraints use a hold uncertainty of 15 ps,

@@ -108,13 +108,15 @@ module dpa_crossing (
     .data_out (req_sync)
   );
 
-  // Take requests only after req was seen low since the core reset
+  // Take requests only after req was seen low since the resetting level ended
+  // A request raised in the last cycles of the core reset can still arrive after it, before the
+  // pclk side has seen the resetting level and dropped it, so req low counts only from then on.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       armed_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (!req_sync && !resetting_q) begin
         armed_q <= 1'b1;
       end
       ack_q <= accept | (ack_q & req_sync);

@@ -292,6 +292,17 @@ module dpa_top_tb;
   bit core_reset_seen = 1'b0;
   int stall_phase = 0;
 
+  // Follow-up state of the core reset
+  bit check_ready_after_reset = 1'b0;
+  bit ready_low_expected = 1'b0;
+  real first_ready_after_reset = -1.0;
+  bit op_ready_seen = 1'b0;
+  int core_reset_flushes = 0;
+  int core_reset_pulses = 0;
+  int start_taken_flushes = 0;
+  bit start_rule_broken = 1'b0;
+  real access_setup_edge = 0.0;
+
   // Result sink state
   int sink_jobs [$];
   int sink_beat = 0;
@@ -410,6 +421,11 @@ module dpa_top_tb;
     ready_last = 1'b0;
     ready_before = 1'b0;
     held_valid = 1'b0;
+    core_reset_flushes = core_reset_flushes + 1;
+    if (check_ready_after_reset) begin
+      ready_low_expected = 1'b1;
+      first_ready_after_reset = -1.0;
+    end
     foreach (after_reset_jobs[index]) begin
       queue_job(after_reset_jobs[index]);
     end
@@ -430,7 +446,13 @@ module dpa_top_tb;
         flush_core_side();
       end
     end
-    if (op_ready && jobs_started <= jobs_fed && core_reset_low_edges == 0) begin
+    if (op_ready) begin
+      op_ready_seen = 1'b1;
+      if (ready_low_expected && core_reset_low_edges == 0 && first_ready_after_reset < 0) begin
+        first_ready_after_reset = $realtime;
+      end
+    end
+    if (op_ready && jobs_started <= jobs_fed && core_reset_low_edges == 0 && !ready_low_expected) begin
       idle_ready_cycles = idle_ready_cycles + 1;
     end else begin
       idle_ready_cycles = 0;
@@ -577,6 +599,7 @@ module dpa_top_tb;
     apb_paddr = address;
     apb_pwdata = write_data;
     @(posedge pclk);
+    access_setup_edge = $realtime;
     #(DRIVE_DELAY);
     apb_penable = 1'b1;
     waits = 0;
@@ -592,6 +615,8 @@ module dpa_top_tb;
       error = 1'b1;
     end else if (write && address[7:2] == 0 && write_data[0] && !error) begin
       jobs_started = jobs_started + 1;
+      start_taken_flushes = core_reset_flushes;
+      note_start_taken();
     end
     @(posedge pclk);
     #(DRIVE_DELAY);
@@ -767,6 +792,11 @@ module dpa_top_tb;
   task automatic pulse_core_reset(int length);
     #((0.05 + 0.8 * random_fraction()) * clk_period);
     avoid_clock_edges();
+    hold_core_reset(length);
+  endtask
+
+  // Hold rst_n low for a number of clk cycles from now
+  task automatic hold_core_reset(int length);
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_fall_time = $realtime;
@@ -777,7 +807,22 @@ module dpa_top_tb;
     rst_n = 1'b1;
     core_reset_rise_time = $realtime;
     core_reset_active = 1'b0;
+    core_reset_pulses = core_reset_pulses + 1;
   endtask
+
+  // Judge op_ready against a START taken once CORE_RESET may have cleared
+  // A START taken earlier is one that the core reset cancels, so op_ready must stay low until this one.
+  function automatic void note_start_taken();
+    if (!ready_low_expected || core_reset_active || access_setup_edge < core_reset_rise_time + 32.0 * clk_period) begin
+      return;
+    end
+    if (first_ready_after_reset >= 0 && first_ready_after_reset < access_setup_edge) begin
+      report($sformatf("op_ready rose at %0.2f ns after rst_n, before the START of %0.2f ns, the first that the core may take",
+                       first_ready_after_reset - core_reset_rise_time, access_setup_edge - core_reset_rise_time));
+      start_rule_broken = 1'b1;
+    end
+    ready_low_expected = 1'b0;
+  endfunction
 
   // Keep an asynchronous reset edge away from both clock edges
   task automatic avoid_clock_edges();
@@ -1450,6 +1495,654 @@ module dpa_top_tb;
              ran_count, lost_count, refused_count);
   endtask
 
+  // Register model of the random accesses
+  logic [31:0] model_k = 32'h0;
+  logic [31:0] model_scale = SCALE_RESET;
+  logic [15:0] model_jobs_floor = 16'h0;
+  int apb_reset_falls = 0;
+
+  // Hold presetn low for a number of pclk cycles from now
+  task automatic hold_apb_reset(int length);
+    presetn = 1'b0;
+    apb_reset_fall_time = $realtime;
+    apb_reset_falls = apb_reset_falls + 1;
+    $display("%t  presetn low for %0d pclk cycles", $realtime, length);
+    #(length * pclk_period);
+    avoid_clock_edges();
+    presetn = 1'b1;
+    apb_reset_rise_time = $realtime;
+    apb_rise_edge = pclk_edges;
+    apb_reset_pulses = apb_reset_pulses + 1;
+  endtask
+
+  // Give the extra cycles of an access begun after pclk edge start_edge
+  // The internal APB reset samples low up to the second edge after presetn rises, so the
+  // access phase that follows it is taken as the setup cycle.
+  function automatic int waits_after_apb_reset(int unsigned start_edge);
+    int unsigned ready_edge;
+    ready_edge = start_edge + 1;
+    if (apb_reset_pulses != 0 && ready_edge < apb_rise_edge + 3) begin
+      ready_edge = apb_rise_edge + 3;
+    end
+    return int'(ready_edge - start_edge - 1);
+  endfunction
+
+  // Run one random access and check it against the register model
+  // An access that presetn catches completes after the reset, so it is judged against the reset values.
+  task automatic random_access(input int wait_limit, input bit pending_possible);
+    int choice;
+    int falls;
+    int waits;
+    int unsigned start_edge;
+    bit write;
+    bit error;
+    bit caught;
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    choice = random_range(0, 9);
+    value = random_word();
+    write = choice >= 7;
+    case (choice)
+      0: address = ADDR_K;
+      1: address = ADDR_SCALE;
+      2: address = ADDR_ID;
+      3: address = ADDR_JOBS;
+      4: address = ADDR_STATUS;
+      5: address = ADDR_CONTROL;
+      6: address = 8'(4 * random_range(6, 63));
+      7: begin
+        address = ADDR_K;
+        value[4] = 1'b1;
+      end
+      8: address = ADDR_SCALE;
+      default: begin
+        address = ADDR_CONTROL;
+        value[0] = 1'b0;
+      end
+    endcase
+    falls = apb_reset_falls;
+    start_edge = pclk_edges;
+    apb_access(write, address, value, wait_limit, data, error, waits);
+    caught = waits != 0;
+    if (caught) begin
+      if (apb_reset_falls == falls) begin
+        report($sformatf("access to %02h took %0d cycles more than two without presetn", address, waits));
+      end else if (waits != waits_after_apb_reset(start_edge)) begin
+        report($sformatf("access to %02h held by presetn ended %0d cycles late, expected %0d", address, waits,
+                         waits_after_apb_reset(start_edge)));
+      end
+      model_k = 32'h0;
+      model_scale = SCALE_RESET;
+      model_jobs_floor = 16'h0;
+    end
+
+    // Judge the response
+    case (choice)
+      0: if (data !== model_k) report($sformatf("K reads %h, expected %h", data, model_k));
+      1: if (data !== model_scale) report($sformatf("SCALE reads %h, expected %h", data, model_scale));
+      2: if (data !== ID_VALUE) report($sformatf("ID reads %h", data));
+      3: begin
+        if (data[31:16] != 0 || data[15:0] < model_jobs_floor) begin
+          report($sformatf("JOBS reads %h after %h", data, model_jobs_floor));
+        end
+        model_jobs_floor = data[15:0];
+      end
+      4: if (data[31:4] != 0 || (data[1] && !data[0])) report($sformatf("STATUS reads %h", data));
+      5: if (data !== 32'h0) report($sformatf("CONTROL reads %h", data));
+      6: if (data !== 32'h0 || !error) report($sformatf("read of unmapped %02h returned %h, apb_pslverr %0d", address, data, error));
+      7: if (!error) model_k = {16'h0, value[15:4], 4'h0};
+      8: if (!error) model_scale = value;
+      default: ;
+    endcase
+    if (choice <= 5 && error) begin
+      report($sformatf("read of %02h ended with apb_pslverr", address));
+    end
+    if (choice >= 7 && error && (choice == 9 || !pending_possible)) begin
+      report($sformatf("write of %h to %02h refused", value, address));
+    end
+
+    // Expect the reset values once presetn has fallen
+    if (!caught && apb_reset_falls != falls) begin
+      model_k = 32'h0;
+      model_scale = SCALE_RESET;
+      model_jobs_floor = 16'h0;
+    end
+  endtask
+
+  // Write a register until it is taken, while a cancelled START may still hold PENDING
+  task automatic write_until_taken(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1'b1, address, value, 4, unused, error, waits);
+      tries = tries + 1;
+    end while (error && tries < 20);
+    if (error) begin
+      report($sformatf("write of %h to %02h refused %0d times after rst_n", value, address, tries));
+    end
+  endtask
+
+  // Offer the next job's first beat from the first clk cycle after rst_n rises, or after the internal reset ends
+  task automatic restart_source(int job, bit after_internal, int flushes);
+    @(posedge clk);
+    if (after_internal) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY / 2.0);
+    if (core_reset_flushes == flushes) begin
+      report("rst_n rose before the bench saw the core reset take hold");
+    end
+    queue_job(job);
+    $display("%t  first beat of %s offered in the first clk cycle after %s", $realtime, case_name[job],
+             pick(after_internal, "the internal core reset", "rst_n rose"));
+  endtask
+
+  // Reset both sides after a point that broke the START rule, so that the run goes on from a clean state
+  task automatic recover_both_sides();
+    $display("%t  the core took a START that its reset had to cancel: resetting both sides to go on", $realtime);
+    fork
+      pulse_core_reset(16);
+    join_none
+    hold_apb_reset(10);
+    while (core_reset_active) begin
+      pclk_wait(1);
+    end
+    pclk_wait(3);
+    wait_core_reset_clear();
+    apb_write(ADDR_STATUS, STATUS_ABORTED);
+    read_check(ADDR_STATUS, 32'h0, "STATUS after resetting both sides");
+    start_rule_broken = 1'b0;
+  endtask
+
+  // Try START from the first pclk cycle after rst_n rises until the core takes one
+  // A START taken before the pclk side can see the core reset is cancelled by it, so only a
+  // START taken in the window where CORE_RESET must read high breaks the rule.
+  task automatic start_after_core_reset(input int job, output bit early_cancelled);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    int attempts;
+    bit taken;
+    real visible_from;
+    real allowed_from;
+    real due_by;
+    real edge_time;
+    visible_from = core_reset_fall_time + 4.0 * clk_period + 3.0 * pclk_period;
+    allowed_from = core_reset_rise_time + 32.0 * clk_period;
+    due_by = core_reset_rise_time + 34.0 * clk_period + 5.0 * pclk_period;
+    early_cancelled = 1'b0;
+    if (due_by < $realtime - DRIVE_DELAY + pclk_period) begin
+      due_by = $realtime - DRIVE_DELAY + pclk_period;
+    end
+
+    // START in the first pclk cycle after the pin rises
+    apb_access(1'b1, ADDR_CONTROL, 32'h1, 4, unused, error, waits);
+    edge_time = access_setup_edge;
+    taken = !error && edge_time >= allowed_from;
+    if (!error && !taken) begin
+      jobs_started = jobs_started - 1;
+      early_cancelled = 1'b1;
+      if (edge_time >= visible_from) begin
+        report($sformatf("START %0.2f ns after rst_n rose was taken while CORE_RESET must read high",
+                         edge_time - core_reset_rise_time));
+        start_rule_broken = 1'b1;
+      end
+    end
+    $display("%t  START %0.2f ns after rst_n rose: %s", $realtime, edge_time - core_reset_rise_time,
+             pick(error, "refused", pick(taken, "taken", "taken before CORE_RESET could show, so the reset must cancel it")));
+
+    // Program the job and START until one is taken
+    attempts = 1;
+    if (!taken) begin
+      write_until_taken(ADDR_K, case_k[job]);
+      write_until_taken(ADDR_SCALE, case_scale[job]);
+      if (due_by < $realtime - DRIVE_DELAY + pclk_period) begin
+        due_by = $realtime - DRIVE_DELAY + pclk_period;
+      end
+    end
+    while (!taken && attempts < 40) begin
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 4, unused, error, waits);
+      edge_time = access_setup_edge;
+      attempts = attempts + 1;
+      if (!error && edge_time < allowed_from) begin
+        report($sformatf("START %0.2f ns after rst_n rose was taken while CORE_RESET must read high",
+                         edge_time - core_reset_rise_time));
+        jobs_started = jobs_started - 1;
+        start_rule_broken = 1'b1;
+      end else if (!error) begin
+        taken = 1'b1;
+      end
+    end
+    if (!taken) begin
+      report($sformatf("no START taken in %0d tries after rst_n", attempts));
+    end else if (edge_time > due_by) begin
+      report($sformatf("first START taken %0.2f ns after rst_n rose, expected by %0.2f ns", edge_time - core_reset_rise_time,
+                       due_by - core_reset_rise_time));
+    end
+    $display("%t  START of %s taken %0.2f ns after rst_n rose, attempt %0d", $realtime, case_name[job],
+             edge_time - core_reset_rise_time, attempts);
+  endtask
+
+  // Wait for the traffic of the given kind, pulse rst_n, and restart the source right after it
+  task automatic core_reset_in_traffic(int kind, int length, int job, bit after_internal);
+    bit streaming;
+    bit draining;
+    bit found;
+    int flushes;
+    repeat (random_range(20, 200)) @(posedge clk);
+    #(DRIVE_DELAY);
+    found = 1'b0;
+    for (int tries = 0; tries < 20000 && !found; tries++) begin
+      streaming = source_jobs.size() != 0 && source_beat != 0 && ready_now;
+      draining = sink_jobs.size() != 0 && sink_beat != 0 && res_valid;
+      found = (kind == 0) ? (streaming && draining) : ((kind == 1) ? streaming : draining);
+      if (!found) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+    end
+    if (!found) begin
+      report($sformatf("no cycle with traffic of kind %0d for the core reset", kind));
+    end
+    $display("%t  rst_n falls with %s, beat %0d of the operand job, result %0d, APB accesses running", $realtime,
+             pick(kind == 0, "operands streaming and results draining", pick(kind == 1, "operands streaming", "results draining")),
+             source_beat, sink_beat);
+    source_stall_mode = 1'b0;
+    flushes = core_reset_flushes;
+    pulse_core_reset(length);
+    restart_source(job, after_internal, flushes);
+  endtask
+
+  // Assert each reset alone in mid-traffic with APB accesses in flight, and access each side right after it
+  task automatic test_reset_traffic();
+    int kind;
+    int length;
+    int pulses;
+    int count;
+    int waits;
+    int unsigned start_edge;
+    bit after_internal;
+    bit early;
+    bit found;
+    bit error;
+    logic [31:0] data;
+    check_ready_after_reset = 1'b1;
+    start_up();
+
+    // rst_n alone
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      shift_pclk_phase();
+      kind = iteration % 3;
+      length = (iteration % 2 == 0) ? 8 : random_range(9, 24);
+      after_internal = iteration % 4 >= 2;
+      source_stall_mode = kind == 1;
+      sink_random_percent = (kind == 1) ? 0 : 40;
+      queue_job(CASE_SMALL_B);
+      queue_job(CASE_SMALL_A);
+      queue_job(CASE_SMALL_C);
+      start_job(CASE_SMALL_B);
+      wait_pending_clear();
+      start_job(CASE_SMALL_A);
+      wait_pending_clear();
+      start_job(CASE_SMALL_C);
+      model_k = case_k[CASE_SMALL_C];
+      model_scale = case_scale[CASE_SMALL_C];
+      apb_read(ADDR_JOBS, data);
+      model_jobs_floor = data[15:0];
+      pulses = core_reset_pulses;
+      fork
+        core_reset_in_traffic(kind, length, CASE_SMALL_C, after_internal);
+      join_none
+
+      // Keep accesses running until the pin rises, with none across the rise
+      while (core_reset_pulses == pulses) begin
+        if (core_reset_active && $realtime + 2.0 * pclk_period + 0.3 >= core_reset_fall_time + length * clk_period) begin
+          pclk_wait(1);
+        end else begin
+          random_access(4, 1'b1);
+        end
+      end
+      start_after_core_reset(CASE_SMALL_C, early);
+      if (start_rule_broken) begin
+        recover_both_sides();
+        sink_random_percent = 0;
+        continue;
+      end
+      wait_jobs_done(5000.0);
+      pclk_wait(4);
+      if (core_reset_in_flight) begin
+        read_check(ADDR_STATUS, STATUS_ABORTED, "STATUS after rst_n cancelled work");
+      end else begin
+        apb_read(ADDR_STATUS, data);
+        if ((data & ~STATUS_ABORTED) != 0) begin
+          report($sformatf("STATUS reads %h after rst_n, expected nothing but ABORTED", data));
+        end
+      end
+      apb_write(ADDR_STATUS, STATUS_ABORTED);
+      check_quiet(32'h0);
+      sink_random_percent = 0;
+    end
+
+    // presetn alone
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      shift_pclk_phase();
+      kind = iteration % 3;
+      length = (iteration % 2 == 0) ? 8 : random_range(9, 16);
+      source_stall_mode = kind == 1;
+      sink_random_percent = (kind == 1) ? 0 : 40;
+      queue_job(CASE_SMALL_B);
+      queue_job(CASE_SMALL_A);
+      start_job(CASE_SMALL_B);
+      wait_pending_clear();
+      start_job(CASE_SMALL_A);
+      wait_pending_clear();
+      model_k = case_k[CASE_SMALL_A];
+      model_scale = case_scale[CASE_SMALL_A];
+      apb_read(ADDR_JOBS, data);
+      model_jobs_floor = data[15:0];
+
+      // Run accesses until the traffic is there, then let presetn fall inside the next one
+      count = random_range(1, 12);
+      found = 1'b0;
+      for (int tries = 0; tries < 3000 && !found; tries++) begin
+        found = tries >= count && ((kind != 2 && source_jobs.size() != 0 && source_beat != 0 && ready_now) ||
+                                   (kind != 1 && sink_jobs.size() != 0 && sink_beat != 0 && res_valid));
+        if (!found) begin
+          random_access(4, 1'b0);
+        end
+      end
+      if (!found) begin
+        report($sformatf("no access with traffic of kind %0d for presetn", kind));
+      end
+      $display("%t  presetn falls inside an access, at beat %0d of the operand job and result %0d", $realtime,
+               source_beat, sink_beat);
+      pulses = apb_reset_pulses;
+      fork
+        begin
+          #(0.2 + 7.3 * random_fraction());
+          avoid_clock_edges();
+          hold_apb_reset(length);
+        end
+      join_none
+      random_access(20, 1'b0);
+      while (apb_reset_pulses == pulses) begin
+        pclk_wait(1);
+      end
+
+      // Read or write K in the first free pclk cycle after presetn, then START at once
+      start_edge = pclk_edges;
+      apb_access(iteration % 2 == 1, ADDR_K, case_k[CASE_SMALL_C], 4, data, error, waits);
+      if (waits != waits_after_apb_reset(start_edge)) begin
+        report($sformatf("first access after presetn ended %0d cycles late, expected %0d", waits, waits_after_apb_reset(start_edge)));
+      end
+      if (error) begin
+        report("first access after presetn ended with apb_pslverr");
+      end
+      if (iteration % 2 == 0 && data !== model_k) begin
+        report($sformatf("K reads %h in the first access after presetn, expected %h", data, model_k));
+      end
+      $display("%t  first access %0d pclk cycles after presetn rose %s K", $realtime, int'(start_edge - apb_rise_edge),
+               pick(iteration % 2 == 1, "writes", "reads"));
+      if (iteration % 2 == 0) begin
+        apb_write(ADDR_K, case_k[CASE_SMALL_C]);
+      end
+      apb_write(ADDR_SCALE, case_scale[CASE_SMALL_C]);
+      queue_job(CASE_SMALL_C);
+      apb_write(ADDR_CONTROL, 32'h1);
+      read_check(ADDR_K, case_k[CASE_SMALL_C], "K after presetn");
+      read_check(ADDR_SCALE, case_scale[CASE_SMALL_C], "SCALE after presetn");
+      read_check(ADDR_ID, ID_VALUE, "ID after presetn");
+      wait_jobs_done(5000.0);
+      check_quiet(32'h0);
+      source_stall_mode = 1'b0;
+      sink_random_percent = 0;
+    end
+  endtask
+
+  // Release both resets after exactly their minimum lengths from power-up
+  task automatic start_up_minimum();
+    int unsigned start_edge;
+    int waits;
+    bit error;
+    logic [31:0] data;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #((0.1 + 0.8 * random_fraction()) * clk_period);
+        avoid_clock_edges();
+        rst_n = 1'b1;
+        core_reset_rise_time = $realtime;
+        core_reset_falls.push_back(0.0);
+      end
+      begin
+        repeat (8) @(posedge pclk);
+        #(0.1 + 3.8 * random_fraction());
+        avoid_clock_edges();
+        presetn = 1'b1;
+        apb_reset_rise_time = $realtime;
+        apb_rise_edge = pclk_edges;
+        apb_reset_pulses = apb_reset_pulses + 1;
+      end
+    join
+    $display("%t  rst_n released after 8 clk edges at %0.2f ns, presetn after 8 pclk edges", $realtime, core_reset_rise_time);
+
+    // Read SCALE from the first pclk cycle after presetn rises
+    pclk_wait(1);
+    start_edge = pclk_edges;
+    apb_access(1'b0, ADDR_SCALE, 32'h0, 4, data, error, waits);
+    if (waits != waits_after_apb_reset(start_edge) || error || data !== SCALE_RESET) begin
+      report($sformatf("first read after power-up: SCALE %h, apb_pslverr %0d, %0d cycles late", data, error, waits));
+    end
+    wait_core_reset_clear();
+    read_check(ADDR_STATUS, 32'h0, "STATUS after power-up");
+    read_check(ADDR_K, 32'h0, "K after power-up");
+    read_check(ADDR_JOBS, 32'h0, "JOBS after power-up");
+    read_check(ADDR_ID, ID_VALUE, "ID after power-up");
+    queue_job(CASE_SMALL_B);
+    start_job(CASE_SMALL_B);
+    wait_jobs_done(5000.0);
+    check_quiet(32'h0);
+  endtask
+
+  // Sweep each reset, and both together, at its minimum length over the START exchange
+  task automatic test_reset_exchange();
+    int job;
+    int flushes;
+    int pulses;
+    int waits;
+    int unsigned start_edge;
+    int ran_count;
+    int lost_count;
+    real offset;
+    real core_offset;
+    real start_setup;
+    bit accepted;
+    bit early;
+    bit error;
+    bit ran;
+    logic [31:0] data;
+    logic [31:0] status;
+    check_ready_after_reset = 1'b1;
+    start_up_minimum();
+
+    // rst_n alone, falling in each clk cycle from 12 ns before the START's setup edge to 40 ns after it
+    for (int point = 0; point < 52; point++) begin
+      shift_pclk_phase();
+      job = (point % 2 == 0) ? CASE_SMALL_A : CASE_SMALL_C;
+      offset = -12.0 + real'(point) + 0.1 + 0.8 * random_fraction();
+      queue_job(job);
+      program_job(job);
+      flushes = core_reset_flushes;
+      pulses = core_reset_pulses;
+      fork
+        begin
+          #(4.0 * pclk_period - DRIVE_DELAY + offset);
+          avoid_clock_edges();
+          hold_core_reset(8);
+          restart_source(CASE_SMALL_C, (point / 2) % 2 == 1, flushes);
+        end
+      join_none
+      pclk_wait(3);
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 4, data, error, waits);
+      accepted = !error;
+      if (accepted && start_taken_flushes != flushes) begin
+        jobs_started = jobs_started - 1;
+      end
+      while (core_reset_pulses == pulses) begin
+        pclk_wait(1);
+      end
+      $display("%t  rst_n for 8 cycles at %0.2f ns from the START of %s, which was %s", $realtime,
+               core_reset_fall_time - access_setup_edge, case_name[job], pick(accepted, "taken", "refused"));
+      start_after_core_reset(CASE_SMALL_C, early);
+      if (start_rule_broken) begin
+        recover_both_sides();
+        continue;
+      end
+      wait_jobs_done(5000.0);
+      pclk_wait(4);
+      read_check(ADDR_STATUS, (accepted || early) ? STATUS_ABORTED : 32'h0, "STATUS after rst_n across the START exchange");
+      apb_write(ADDR_STATUS, STATUS_ABORTED);
+      check_quiet(32'h0);
+    end
+
+    // presetn alone, falling in each half pclk cycle of the same span, then the earliest START
+    ran_count = 0;
+    lost_count = 0;
+    for (int point = 0; point < 26; point++) begin
+      shift_pclk_phase();
+      job = (point % 2 == 0) ? CASE_SMALL_A : CASE_SMALL_C;
+      offset = -12.0 + 2.0 * real'(point) + 0.1 + 1.8 * random_fraction();
+      queue_job(job);
+      program_job(job);
+      pulses = apb_reset_pulses;
+      fork
+        begin
+          #(4.0 * pclk_period - DRIVE_DELAY + offset);
+          avoid_clock_edges();
+          hold_apb_reset(8);
+        end
+      join_none
+      pclk_wait(3);
+      op_ready_seen = 1'b0;
+      start_edge = pclk_edges;
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 20, data, error, waits);
+      accepted = !error;
+      start_setup = access_setup_edge;
+      if (waits != 0 && waits != waits_after_apb_reset(start_edge)) begin
+        report($sformatf("START held through presetn ended %0d cycles late, expected %0d", waits, waits_after_apb_reset(start_edge)));
+      end
+      if (waits != 0 && accepted) begin
+        report("START held through presetn was taken although K reads 0 after the reset");
+      end
+      while (apb_reset_pulses == pulses) begin
+        pclk_wait(1);
+      end
+
+      // Write K in the first free pclk cycle after presetn
+      start_edge = pclk_edges;
+      apb_access(1'b1, ADDR_K, case_k[CASE_SMALL_C], 4, data, error, waits);
+      if (waits != waits_after_apb_reset(start_edge) || error) begin
+        report($sformatf("first write after presetn: %0d cycles late, expected %0d, apb_pslverr %0d", waits,
+                         waits_after_apb_reset(start_edge), error));
+      end
+
+      // Decide from the operand port whether the core took the START
+      ran = op_ready_seen || source_beat != 0;
+      $display("%t  presetn at %0.2f ns from the START of %s: START %s, job %s, first access %0d pclk cycles after the rise",
+               $realtime, apb_reset_fall_time - start_setup, case_name[job],
+               pick(accepted, "taken", "refused"), pick(ran, "runs", "lost"), int'(start_edge - apb_rise_edge));
+      if (ran && !accepted) begin
+        report("a job runs after its START was refused");
+      end
+      if (ran) begin
+        ran_count = ran_count + 1;
+      end else begin
+        void'(source_jobs.pop_front());
+        void'(sink_jobs.pop_front());
+        if (accepted) begin
+          jobs_started = jobs_started - 1;
+          lost_count = lost_count + 1;
+        end
+      end
+
+      // START the next job at once
+      apb_write(ADDR_SCALE, case_scale[CASE_SMALL_C]);
+      queue_job(CASE_SMALL_C);
+      apb_write(ADDR_CONTROL, 32'h1);
+      wait_jobs_done(5000.0);
+      read_check(ADDR_K, case_k[CASE_SMALL_C], "K after the START that followed presetn");
+      check_quiet(32'h0);
+    end
+    $display("%t  presetn sweep: %0d jobs ran, %0d taken STARTs lost", $realtime, ran_count, lost_count);
+
+    // Both resets together, presetn in each pclk cycle of the span and rst_n up to 4 ns before or 20 ns after it
+    for (int point = 0; point < 14; point++) begin
+      shift_pclk_phase();
+      job = (point % 2 == 0) ? CASE_SMALL_A : CASE_SMALL_C;
+      offset = -12.0 + 4.0 * real'(point) + 0.1 + 3.8 * random_fraction();
+      core_offset = offset - 4.0 + 24.0 * random_fraction();
+      queue_job(job);
+      program_job(job);
+      flushes = core_reset_flushes;
+      pulses = apb_reset_pulses;
+      fork
+        begin
+          #(5.0 * pclk_period - DRIVE_DELAY + offset);
+          avoid_clock_edges();
+          hold_apb_reset(8);
+        end
+        begin
+          #(5.0 * pclk_period - DRIVE_DELAY + core_offset);
+          avoid_clock_edges();
+          hold_core_reset(8);
+          restart_source(CASE_SMALL_C, (point / 2) % 2 == 1, flushes);
+        end
+      join_none
+      pclk_wait(4);
+      start_edge = pclk_edges;
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 20, data, error, waits);
+      accepted = !error;
+      if (accepted && start_taken_flushes != flushes) begin
+        jobs_started = jobs_started - 1;
+      end
+      if (waits != 0 && (accepted || waits != waits_after_apb_reset(start_edge))) begin
+        report($sformatf("START held through presetn: taken %0d, %0d cycles late, expected %0d", accepted, waits,
+                         waits_after_apb_reset(start_edge)));
+      end
+      while (apb_reset_pulses == pulses || core_reset_active) begin
+        pclk_wait(1);
+      end
+      $display("%t  both resets for their minimum length, presetn at %0.2f ns and rst_n at %0.2f ns from the START of %s (%s)",
+               $realtime, offset, core_offset, case_name[job], pick(accepted, "taken", "refused"));
+
+      // Write K in the first free pclk cycle after presetn, then START until the core takes one
+      start_edge = pclk_edges;
+      apb_access(1'b1, ADDR_K, case_k[CASE_SMALL_C], 4, data, error, waits);
+      if (waits != waits_after_apb_reset(start_edge) || error) begin
+        report($sformatf("first write after presetn: %0d cycles late, expected %0d, apb_pslverr %0d", waits,
+                         waits_after_apb_reset(start_edge), error));
+      end
+      apb_write(ADDR_SCALE, case_scale[CASE_SMALL_C]);
+      start_after_core_reset(CASE_SMALL_C, early);
+      if (start_rule_broken) begin
+        recover_both_sides();
+        continue;
+      end
+      wait_jobs_done(5000.0);
+      pclk_wait(4);
+      apb_read(ADDR_STATUS, status);
+      if ((status & ~STATUS_ABORTED) != 0) begin
+        report($sformatf("STATUS reads %h after both resets, expected nothing but ABORTED", status));
+      end
+      apb_write(ADDR_STATUS, STATUS_ABORTED);
+      check_quiet(32'h0);
+    end
+  endtask
+
   // Select the test, run it under the watchdog and give the verdict
   initial begin : main
     $timeformat(-9, 2, " ns", 12);
@@ -1465,7 +2158,8 @@ module dpa_top_tb;
     end
     $display("%t  test %s, seed %0d", $realtime, test_name, seed);
     load_cases();
-    if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_reset" || test_name == "start_sweep") begin
+    if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_reset" || test_name == "start_sweep" ||
+        test_name == "reset_traffic" || test_name == "reset_exchange") begin
       pclk_phase = 0.2 + 3.6 * random_fraction();
     end
     case (test_name)
@@ -1479,6 +2173,8 @@ module dpa_top_tb;
       "apb_reset": watchdog_ns = 40000.0;
       "both_reset": watchdog_ns = 40000.0;
       "start_sweep": watchdog_ns = 60000.0;
+      "reset_traffic": watchdog_ns = 60000.0;
+      "reset_exchange": watchdog_ns = 100000.0;
       default: report($sformatf("unknown test %s", test_name));
     endcase
     setup_done = 1'b1;
@@ -1493,6 +2189,8 @@ module dpa_top_tb;
       "apb_reset": test_apb_reset();
       "both_reset": test_both_reset();
       "start_sweep": test_start_sweep();
+      "reset_traffic": test_reset_traffic();
+      "reset_exchange": test_reset_exchange();
       default: ;
     endcase
     finish_run();

@@ -22,21 +22,6 @@ balance_groups tree 4 {
 global_connect
 report_clock_skew -setup
 
-# Route the trunk, the H-tree and the delay stages at double width and spacing
-# Their wires then have half the resistance and no neighbour's coupling, and
-# a branch cannot be pushed onto a crowded lower layer, as one H-tree branch
-# was, where its wire took 80 ps for 94 um.
-create_ndr -name clock_trunk -spacing {M3:M7 *2} -width {M3:M7 *2}
-set trunk_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|tile|spoke|delay)_} [$inst getName]]} {
-    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
-    incr trunk_count
-  }
-}
-assign_ndr -ndr clock_trunk -net clk
-puts "Clock trunk: [expr {$trunk_count + 1}] nets at double width and spacing"
-
 # Repair setup and hold, then legalize
 # The trunk's own buffers are kept from repair, so that it leaves the
 # balanced trunk alone. The constraints are read again, since their port
