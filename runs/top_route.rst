@@ -385,3 +385,69 @@ tile ECO, flat timing, the clock offset check and the top's sign-off run.
 runs/top_routed.png is this run's layout (``flow/tile/picture.py`` on the
 top's GDS). The top's rows of runs/signoff.csv come from this run; the tile's
 from the ECO variant's run of commit 4845439.
+
+Shared clock tree (commit dc94e21's flow)
+-----------------------------------------
+
+The grouped tree of the earlier runs was rebuilt as one tree that the tiles
+and the top's registers share (the specification's clock tree section). The
+top was built again from synthesis on the signed-off tile's views (the ECO
+variant, ``TILE_CLOCK_INSERTION`` 261 ps), with 12 threads on cores 3 to 14,
+RTL of the freeze (the crossing change of commit fdad01d came later).
+
+Causes found before the change, on the routed database of commit d30b290
+read one corner at a time with the sign-off parasitics:
+
+- The tree builder never built the trunk over the group roots. Its log reads
+  ``[WARNING CTS-0105] Net "clock_root_groups_clk" already has clock buffer
+  clone_1_clock_root_south. Skipping...``: the builder clones a group's root
+  whose registers lie far apart and hangs the clone on the root's input net
+  before it reads the nets, and then skips that net as already buffered. The
+  groups were therefore fed over one unbuffered net from beside the port. With
+  the spokes laid by the project's script and the net of a spoke kept from
+  change, the same clone stopped the builder with ``[ERROR ODB-0373] Attempt
+  to connect iterm to dont_touch net clock_spoke_south_0_clk``, which shows
+  where it comes from. The spokes are now left free, and the tree builder
+  made no clone in this run.
+- One branch of the H-tree (``clock_tile_0_clk`` to ``clock_tile_0_0``, 94 um)
+  took 80 ps at SS and 76 ps at FF, against 26 ps for the same branch of the
+  next row pair. Its route had 100 segments on M3 and 71 on M4 in the channel
+  between tile rows 0 and 1. The wire's delay did not scale between corners,
+  so the two row pairs' tiles parted by 86 ps.
+- The groups' means spread from 655 to 737 ps at SS and 426 to 504 ps at FF,
+  the tile pins from 398 to 484 ps at SS.
+
+The tree step of this run (``4_1_cts.log``, group means at SS before and
+after the balance, read again at FF on the same database)::
+
+   Clock group tiles          mean arrival  666.8 ps,  658.8 to  675.4 ps
+   Clock group gate_0         mean arrival  631.0 ps,  610.8 to  654.3 ps   (W0, before)
+   Clock group south          mean arrival  560.7 ps,  500.9 to  566.2 ps   (before)
+   Clock groups: target arrival 666.8 ps
+   Clock group gate_0         mean arrival  678.1 ps,  657.9 to  701.4 ps   (after)
+   Clock group south          mean arrival  678.9 ps,  619.4 to  684.4 ps   (after)
+   Clock group west_3         mean arrival  655.2 ps,  652.4 to  660.0 ps   (after)
+
+=============================== ================= =================
+Figure                          d30b290 (routed)  this run (tree)
+=============================== ================= =================
+tile pins, SS                   398 to 484 ps     398 to 414 ps
+group means, SS                 655 to 737 ps     655 to 679 ps
+group means, FF                 426 to 504 ps     401 to 424 ps
+tiles' flip-flops, SS / FF      710 / 454 ps      667 / 404 ps
+hold buffers after the tree     3,873             3,790
+hold WNS after the tree         -43.7 ps          -37.6 ps
+=============================== ================= =================
+
+The first attempt of this run routed the trunk, the H-tree and the balance
+stages at double width and spacing. The global router then disabled the rule
+of one such net in each round of its overflow iterations and started the
+iterations again (``[WARNING GRT-0273] Disabled NDR (to reduce congestion)
+for net: clock_spoke_gate_1_1_clk``, 25 rounds in 18 minutes), so that run was
+stopped and the rule dropped. The short branches bound the wires' delay
+without it.
+
+Two earlier versions of the tree step were run on the same placement: with
+15 ps assumed for a balance stage, the groups overshot by up to 64 ps (a
+BUFx12 stage measured 23.6 ps), and with W0's gate left where the placer put
+it, at the south end of its 648 registers, W0 came 130 ps after the tiles.

@@ -26,7 +26,7 @@ vt-mix-fault:
 	! CHECK_ODB=$(CHECKS_DIR)/vt_mix_slvt.odb openroad -exit -no_init scripts/check_vt_mix.tcl
 
 # Hold the slice registers of the routed tile to the slice plan
-SLICE_ODB ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.odb
+SLICE_ODB ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb
 SLICE_PLAN ?= build/dpa_tile/slice_plan.csv
 
 .PHONY: slices slices-fault
@@ -41,7 +41,7 @@ slices-fault:
 	! CHECK_ODB=$(CHECKS_DIR)/slices/moved.odb CHECK_PLAN=$(SLICE_PLAN) openroad -exit -no_init scripts/check_slices.tcl
 
 # Shift a pattern through every scan chain of the final netlists
-SCAN_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
+SCAN_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 SCAN_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-fault scan-shift-top-fault
@@ -67,9 +67,9 @@ scan-shift-top-fault:
 
 # Time the top flat with its tiles, one mode and corner per session
 export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
-export FLAT_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
+export FLAT_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 export FLAT_TOP_SPEF ?= build/dpa_top/results/asap7/dpa_top/base/6_final.spef
-export FLAT_TILE_SPEF ?= build/dpa_tile/results/asap7/dpa_tile/base/6_final.spef
+export FLAT_TILE_SPEF ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
 FLAT_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-fault
@@ -112,3 +112,25 @@ clock-skew-fault:
 	mkdir -p $(CHECKS_DIR)/flat
 	python3 tests/faults/skew_late_tile.py $(FLAT_TOP_NETLIST) $(CHECKS_DIR)/flat/late_tile.v 5
 	! FLAT_TOP_NETLIST=$(CHECKS_DIR)/flat/late_tile.v FLAT_CORNER=fast sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl
+
+# Run the sustained workload on the routed top with the routed tile in every copy
+WORKLOAD_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+WORKLOAD_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
+WORKLOAD_DIR ?= build/workload_netlist
+
+.PHONY: workload-netlist workload-netlist-fault
+workload-netlist:
+	scripts/workload_netlist.sh -o $(WORKLOAD_DIR) $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_TILE_NETLIST)
+
+# Show the workload run failing on a copy of the cases with one bit of result beat 99 flipped
+# The run reuses the build of workload-netlist while the netlists and the bench are unchanged.
+workload-netlist-fault:
+	rm -rf $(WORKLOAD_DIR)/flipped_cases
+	mkdir -p $(WORKLOAD_DIR)
+	cp -r tests/cases $(WORKLOAD_DIR)/flipped_cases
+	perl -i -pe 's/([0-9a-f])$$/sprintf("%x", hex($$1) ^ 1)/e if /^[0-9a-f]+$$/ && ++$$beats == 100' \
+		$(WORKLOAD_DIR)/flipped_cases/workload_res.hex
+	set -o pipefail; ! scripts/workload_netlist.sh -d $(WORKLOAD_DIR)/flipped_cases -r flipped -o $(WORKLOAD_DIR) \
+		$(WORKLOAD_TOP_NETLIST) $(WORKLOAD_TILE_NETLIST) 2>&1 | tee $(WORKLOAD_DIR)/flipped.log
+	grep -E 'MISMATCH  job 0 \(workload\) result beat 99 ' $(WORKLOAD_DIR)/flipped.log
+	grep -E '^workload_netlist: FAIL  mismatches against the expected results: 1$$' $(WORKLOAD_DIR)/flipped.log

@@ -29,6 +29,7 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 models=$platform/verilog/stdcell
 liberty=$platform/lib/NLDM
 time_limit=${SCAN_SHIFT_TIMEOUT:-7200}
+source "$root/scripts/netlist_models.sh"
 failures=0
 checks=0
 
@@ -67,7 +68,7 @@ done
 ls "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_RVT_TT_*.v > /dev/null 2>&1
 report $? "cell models in $models"
 if [ "$simulator" = verilator ]; then
-  ls "$liberty"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_TT_nldm_*.lib* > /dev/null 2>&1
+  liberty_files "$liberty" > /dev/null
   report $? "Liberty files in $liberty"
 fi
 [ "$failures" -eq 0 ] || finish
@@ -149,24 +150,11 @@ else
 
   # Build the cell models from the kit's Liberty
   start=$SECONDS
-  reads=""
-  for library in "$liberty"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_TT_nldm_*.lib*; do
-    reads="$reads read_liberty -ignore_miss_func $library;"
-  done
-  yosys -q -l "$out_dir/cells.log" -p "$reads write_verilog -noattr $out_dir/cells.v" > /dev/null 2>&1
+  write_cell_models "$liberty" "$out_dir/cells.v" "$out_dir/cells.log" $(sed -n 's/^cells //p' "$out_dir/wrapper.txt")
   report $? "cell models written from Liberty to $out_dir/cells.v"
 
-  # Model the clock gates, which read_liberty leaves out
-  # The enable latch is open while CLK is low, and SE forces the enable.
-  for gate in $(grep '^cells ' "$out_dir/wrapper.txt" | tr ' ' '\n' | grep '^ICG'); do
-    printf '%s\n' "" "module $gate (GCLK, ENA, SE, CLK);" "  output GCLK;" "  input ENA, SE, CLK;" \
-      "  reg enable;" "  always_latch" "    if (!CLK) enable = ENA | SE;" "  assign GCLK = CLK & enable;" \
-      "endmodule" >> "$out_dir/cells.v"
-  done
-
   # Compile
-  verilator --binary --timing -j 1 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module scan_shift_tb -Mdir "$out_dir/verilator" -o scan_shift \
+  verilator --binary "${netlist_verilator_flags[@]}" -j 1 --top-module scan_shift_tb -Mdir "$out_dir/verilator" -o scan_shift \
     -I"$out_dir" "${defines[@]}" \
     "$out_dir/cells.v" "$out_dir/physical_cells.v" "${netlists[@]}" "$root/tb/scan_shift_tb.sv" \
     > "$out_dir/compile.log" 2>&1
