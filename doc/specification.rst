@@ -542,8 +542,9 @@ then T4, T5 and T6. The placement script ``flow/tile/slice_place.tcl`` finds
 these registers by name, places them and fixes them before global placement,
 and it writes the planned sites to ``slice_plan.csv`` under ``build/``. The
 project's slice check (``make slices``, ``scripts/check_slices.tcl``) fails if
-any of them lies more than 2 um from its planned site in the routed tile. Its
-result is not yet recorded in ``runs/``.
+any of them lies more than 2 um from its planned site in the routed tile. It
+passes on the routed tile with its ECO (26 checks, worst 0.000 um, ``make
+slices`` on the ECO variant of commit 4845439).
 
 M6 over a tile row
 ~~~~~~~~~~~~~~~~~~
@@ -574,8 +575,10 @@ takes about 18% of the tracks and leaves about 1,082. The stock adjustment of
 0.25 then leaves about 812. M6 over the tiles is kept for signals. The top's
 straps over the tiles run on M7, joined to the tiles' M5 stripes by short M6
 landings (``flow/top/pdn.tcl`` and ``flow/top/pdn_post.tcl``), and the global
-router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``). The top has not
-yet been routed, so its M6 usage over each tile row is not yet measured.
+router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``). On the global
+routes of commit dc94e21's flow the busiest tile (row 2, column 0) carries
+372 nets across its centre line on M6, 28.3% of its 1,316 tracks
+(``runs/top_route.rst``).
 
 Clock tree
 ~~~~~~~~~~
@@ -764,8 +767,8 @@ from too few and too narrow paths from the tiles' stripes to M7 and from M7 to
 M9. The grid described above halves the halo, straps every stripe pair and
 widens M8 and M9. A diagnostic drop analysis of the project's own, with the
 sign-off run's powers and bump sites on the routed top with its grid rebuilt,
-read 1.6% on each rail. The grid has not yet been through the flow, so the
-sign-off figure is still open.
+read 1.6% on each rail. The sign-off run of the routed top of commit d30b290
+read 1.64% on VDD and 1.61% on VSS (``runs/top_route.rst``).
 
 Sizes and margins
 -----------------

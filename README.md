@@ -94,12 +94,14 @@ Open:
 
     make ci
 
-`make signoff` builds both levels to GDS, runs the sign-off command on each
-and the project's own checks (scan shift, four-state, flat timing, clock
-offset, slices, Vt mix, targets), and writes the hand-off views
-(`make handoff`). It runs outside CI: from a clean clone of commit d30b290,
-`TOP_CPUS=3-14 TOP_THREADS=12 make signoff` took 4 h 40 min (the tile on its
-default six threads; results repeat exactly only at the same thread counts).
+`make signoff` builds both levels to GDS, the tile's timing ECO included,
+runs the sign-off command on each and the project's own checks (scan shift,
+four-state, flat timing, clock offset, slices, Vt mix, targets, the workload
+on the routed netlists), and writes the hand-off views (`make handoff`). It
+runs outside CI. The thread counts are fixed in the Makefile (tile 6 threads
+on cores 0 to 5, its ECO 3, the top 12 on cores 3 to 14), because results
+repeat exactly only at the same counts. From a clean clone of commit d30b290
+it took 4 h 40 min.
 
 This is what `.ci/run` calls. It checks the reference model and the committed
 test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
