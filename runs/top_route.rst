@@ -451,3 +451,83 @@ Two earlier versions of the tree step were run on the same placement: with
 15 ps assumed for a balance stage, the groups overshot by up to 64 ps (a
 BUFx12 stage measured 23.6 ps), and with W0's gate left where the placer put
 it, at the south end of its 648 registers, W0 came 130 ps after the tiles.
+
+Routed top and sign-off of this run
+-----------------------------------
+
+Global route on the new tree (``5_1_grt.log``) read setup -119.2 ps and hold
+-79.2 ps before repair. Repair with the new slew and capacitance margins
+resized 1,938 cells and added 442 buffers, and hold repair added 959 cells and
+stopped at -40.2 ps on the operand inputs into W0 (``RSZ-0064``). The busiest
+tile (row 2, column 0) has 372 of its 1,316 M6 tracks in use (28.3%). Detailed
+routing ended with no violations after 48 minutes on 12 threads (535,977 vias).
+
+Sign-off of the routed top (``signoff run signoff/dpa_top.toml -j 8
+--record``) against the signed-off tile::
+
+   PASS  electrical   13 of 14 items passed   (the 14th: its pending row, now removed)
+   PASS  ir           VDD 1.64 %, VSS 1.62 % (at most 2)
+   fail setup/func/SS: -0.2245 ns, u_core_reset_sync.u_sync.data_out$_DFF_P_/QN to u_drain.scale_loaded_q$_SDFF_PN0_/D; 27 of 20985 endpoints miss
+   fail hold/func/FF: -0.035723 ns, op_data[481] to u_operand_capture.w0_data_q[481]$_DFF_P_/D; 559 of 20978 endpoints miss
+   fail port_skew/func/SS/clk: 0.069293 ns (at most 0.05), u_operand_capture.w0_data_q[481]$_DFF_P_/CLK at 0.7026, mean 0.6333
+   fail slew/func/TT: 161.69 ps (at most 60), gen_row[1].u_distribution.b_load[2]$_SDFF_PN0_/CLK; 25 of 7105 pins over
+   fail registers: 1 of 7138 registers' next states differ from the RTL: u_crossing.armed_q
+   fail final/test=reset_exchange,seed=1: ... op_ready rose at 5.93 ns after rst_n
+
+Hold is met at SS in both modes, and the slew, capacitance and port-buffer
+misses of the last run are gone. The register comparison and the gate-level
+``reset_exchange`` run fail because this layout predates the crossing change
+of commit fdad01d.
+
+The setup miss is the synchronized core reset. It leaves its synchronizer in
+the south strip and reaches the east strip's registers in one cycle through
+1,020 ps of buffers and wire. The south group, which holds the synchronizer,
+was balanced with five stages on the placement's estimates, while the east
+group's 119 um spoke came out faster once routed, so the capture lies 123 ps
+before the launch. The same path read -253 ps at the last run's tree step and
+passed after routing there. A reset register stage near each strip, an RTL
+change, removes the path's dependence on the tree.
+
+The hold misses are the operand inputs into W0 at TT and FF. Their input
+delay counts from the register nearest the registers' mean arrival, and W0's
+gated tree lies about 45 ps after that mean at every corner once routed
+(port-register skew 69.3, 65.0 and 62.4 ps at SS, TT and FF), with OCV on
+nearly all of both clock paths, since they share only the trunk.
+
+Project checks on this layout:
+
+================================ ========== ===========================================
+Check                            Result     Figure
+================================ ========== ===========================================
+workload on the routed netlists  pass       FIGURE job_cycles 2331, 256 beats bit-exact
+scan shift, top                  pass       20 chains, 17 checks
+four-state                       pass       11 checks
+Vt mix, top                      pass       SLVT 7,057 of 43,338 cells, 16.3%
+top targets                      pass       13 checks
+slices, tile                     pass       26 checks, worst 0.000 um
+flat timing, func SS             fail       setup -224.5 ps, hold -10.1 ps
+flat timing, func FF             fail       setup +34.8 ps, hold -54.4 ps (op_data into W0)
+flat timing, shift SS and FF     pass       hold +3.6 ps at FF
+clock offset at the tile edge    fail       worst 121.6 ps at SS, 86.0 ps at FF
+================================ ========== ===========================================
+
+Hold inside every tile in the flat run is 13.0 ps at FF and 28.2 ps at SS,
+against +6.0 ps at FF in the tile's own run, whose hold uncertainty is 15 ps
+against the flat run's 8 ps. Hold into the tiles from their pins is +56 to
++90 ps at FF. The top-targets check first failed on 15 of 23 clock gates,
+because the scan enable's buffer tree now runs more than 32 buffers deep and
+the check's walk stopped there; its walk now allows 256.
+
+=============================== ================= ==================
+Figure                          run of d30b290    this run
+=============================== ================= ==================
+setup WNS, SS                   -67.4 ps          -224.5 ps
+hold WNS, SS / TT / FF          -27.6 / -45.5 /   met / -23.3 /
+                                -59.5 ps          -35.7 ps
+hold endpoints missing, FF      675               559
+slew pins over, SS              876               0
+port-register skew, FF          52.0 ps           62.4 ps
+clock offset, SS / FF           198.0 / 138.9 ps  121.6 / 86.0 ps
+flat shift hold, SS / FF        -2.6 / -9.2 ps    met / +3.6 ps
+IR drop, VDD / VSS              1.64 / 1.61 %     1.64 / 1.62 %
+=============================== ================= ==================

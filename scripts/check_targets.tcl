@@ -22,8 +22,10 @@ proc report_item {ok text} {
 }
 
 # Follow a net back through buffers to its source net
+# The scan enable's buffer tree runs more than 32 buffers deep at the top once
+# repair aims inside the slew limit, so the walk allows 256.
 proc source_net {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
