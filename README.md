@@ -16,68 +16,81 @@ findings with the tests that cover them are in
 
 ![routed top](runs/top_routed.png)
 
-The picture shows the routed top with its 16 tiles (end-to-end run of commit d30b290).
-`runs/tile_routed.png` shows the routed tile with its four column bands, and
-`runs/tile_placed.png` the placed tile with the fixed slices of the scale,
-align and accumulate registers.
+The picture shows the routed top with its 16 tiles (top run of commit
+fdad01d's flow). `runs/tile_routed.png` shows the routed tile with its four
+column bands, and `runs/tile_placed.png` the placed tile with the fixed slices
+of the scale, align and accumulate registers.
 
 ## Status
 
-The tile is **signed off**: `signoff run signoff/dpa_tile.toml -D variant=eco`
-ends in SIGNOFF PASS (27 checks passed, 7 not applicable) on the routed tile
-with its Vt-swap ECO, at commit 4845439 with the tile's pending row removed
-(runs/tile_route.rst). The top is **not signed off**. Its routed figures below
-come from the end-to-end `make signoff` run of commit d30b290 from a clean
-clone (runs/top_route.rst): 22 checks pass, including DRC, LVS and IR drop. The RTL was frozen at commit b46de97; two later changes,
-each with the report that called for it, are listed in the specification.
-Every open item is listed in `signoff/pending` or below, with its cause.
+The tile is **signed off**: `signoff run signoff/dpa_tile.toml` ends in
+SIGNOFF PASS (26 checks passed) on the routed tile with its Vt-swap ECO, the
+layout that the top is built on (runs/tile_route.rst, runs/signoff.csv). The
+top is **not signed off**. Its figures below come from the top built from
+synthesis on the signed-off tile with the flow of commit fdad01d and the RTL
+before that commit's crossing change, in the build folder of this checkout
+(not a clean clone), and from its sign-off run (runs/top_route.rst). DRC, LVS,
+IR drop, routing, the slew and capacitance limits and the scan ports' buffers
+pass, and `levels` reads the tile's PASS run. The run's verdict is SIGNOFF
+FAIL with 23 checks passed: electrical and levels failed only on their pending
+rows, which nothing fails under any more and which are removed, and gatesim
+and rtl fail because the layout predates the crossing change. Setup on the core reset path,
+hold on the operand inputs at TT and FF, port-register skew, one clock slew
+group, the clock offset at the tile boundary and flat timing in func mode are
+open. Every open item is in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| K = 4,096 job, drain included | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
+| K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
+| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top run of fdad01d's flow |
 | top bench, mutants | 85% of 30 and 70% of 20 | 28 of 30 and 19 of 20 | `signoff --only mutants`, in CI |
 | top coverage, lines and branches | at least 90% | 100% and 99.6% | `signoff --only coverage`, in CI |
-| tile coverage, lines and branches | at least 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,730 | runs/signoff.csv |
-| top's own cells at synthesis | at most 40,050 | 27,767 | runs/top_place.rst |
-| tile placed, func setup WNS at SS | at least -50 ps | -4.6 ps | runs/tile_route.rst |
-| top placed, func setup WNS at SS | at least -50 ps | 0.0 ps (met) | runs/top_route.rst |
-| M6 use over the busiest tile | reported | 373 of 1,316 tracks (28.3%) | runs/top_route.rst |
-| top routed, sign-off setup / hold | 0 ps | -67.4 ps / -59.5 ps at FF (open) | runs/top_route.rst |
-| top routed, router violations / DRC | 0 | 0 / 0 | runs/top_route.rst |
-| top static IR drop, VDD / VSS | at most 2% | 1.64% / 1.61% | runs/top_route.rst |
-| top flat timing, func at SS | setup and hold met | -78.1 ps / -18.0 ps; FF hold -58.6 ps (open) | runs/top_route.rst |
-| tile flops against the W2 registers feeding them | within 30 ps | -198 to +91 ps, worst 198.0 ps at SS (open) | runs/top_route.rst |
-| tile routed, sign-off setup at SS | 0 ps | +16.3 ps after the Vt-swap ECO (-1.1 ps before) | runs/signoff.csv |
-| tile routed, sign-off hold | 0 ps | +6.0 ps | runs/signoff.csv |
+| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | runs/signoff.csv |
+| top's own cells at synthesis | at most 40,050 | 32,959 | runs/signoff.csv |
+| cells of all levels, 16 tiles and the top | about 450,000 | 457,885 logic cells at synthesis; 549,434 placed (16 x 31,631 + 43,338) | top and tile sign-off runs |
+| M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_route.rst |
+| top routed, sign-off setup at SS | 0 ps | -224.5 ps (core reset path, open) | runs/signoff.csv |
+| top routed, sign-off hold | 0 ps | met at SS, -23.3 ps at TT, -35.7 ps at FF (open) | runs/signoff.csv |
+| top port-register skew | at most 50 ps | 69.3 ps at SS (open) | runs/top_route.rst |
+| top routed, router violations / DRC | 0 | 0 / 0 (320 of 1,599 windows) | runs/top_route.rst |
+| top static IR drop, VDD / VSS | at most 2% | 1.64% / 1.62% | runs/top_route.rst |
+| top flat timing | setup and hold met | shift passes; func SS -224.5 / -10.1 ps, FF hold -54.4 ps (open) | runs/top_route.rst |
+| tile flops against the W2 registers feeding them | within 30 ps | worst 121.6 ps at SS, 86.0 ps at FF (open) | runs/top_route.rst |
+| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_route.rst |
+| tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
-| SLVT share of cells | at most 28% | 16.9% (routed tile with its ECO) | `make vt-mix` |
-| top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | doc/specification.rst |
+| SLVT share of cells | at most 28% | 16.9% tile, 16.3% top | `make vt-mix` |
+| top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | runs/signoff.csv |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
-The tile's routed figures come from its sign-off run at commit 4845439 (which
-wrote the tile's rows of runs/signoff.csv), its placed ones from commit
-fc62b3c, the top's placed figures from commit b46de97 and its routed ones from
-the end-to-end run of commit d30b290. Each record under `runs/` names its
-commit.
+The tile's routed figures come from its sign-off run of the ECO variant
+(setup and hold as at commit 4845439, repeated in this session's run), its
+placed ones from commit fc62b3c; the top's come from the top run of commit
+fdad01d's flow. Each record under `runs/` names its commit.
 
 Open:
 
-- The top misses setup by 67.4 ps (scan_in into a W2 register's scan input,
-  timed in func mode) and hold by 59.5 ps at FF (operand inputs into W0,
-  whose gated tree is clocked late at the fast corner; hold repair after the
-  tree stopped at -43.7 ps). Flat timing and the clock offset check (worst
-  198 ps against 30 ps) fail. The grouped clock tree balances group means at
-  SS only.
-- Slew misses on 876 pins at SS, one capacitance miss, clock slew of 131 ps
-  on 25 channel registers, port-register skew 52.0 ps against 50 ps, and three
-  scan_out ports without a buffer. A group root is still cloned ahead of the
-  tree builder (the south root in this run), cause not found.
-- The top was built on the tile's base variant, so its `levels` check is
-  open; the next build takes the ECO's views and GDS. `make signoff` of
-  commit d30b290 stopped that commit's tile ECO by hand (it did not
-  converge); the Vt-swap ECO of commit 4845439 replaces it and has not yet
-  run inside `make signoff`.
+- The synchronized core reset reaches the top's registers in one cycle from
+  one synchronizer, through about 1 ns of buffered wire across the die, and
+  misses setup by 224.5 ps into the east strip. It needs a pipelined reset
+  near each strip, which is an RTL change.
+- Hold on the operand inputs into W0 misses by 35.7 ps at FF, and the port
+  registers spread 69 ps around the mean: the groups are balanced on the
+  placement's wire estimates, and once routed W0's gated tree lies later than
+  the rest. W0, the operand entries and W1 share only the trunk, so their
+  paths carry OCV on most of their clock (design review C3 to C5).
+- The clock offset at the tile boundary cannot meet 30 ps while the tile's own
+  input registers spread over 54 ps in its tree (design review C1); it fell
+  from 198 to 121.6 ps with the shared tree.
+- The routed top predates the crossing change of commit fdad01d, so the
+  register comparison (armed_q) and the gate-level run of
+  `+test=reset_exchange` fail on its netlists; the RTL passes all 12 bench
+  runs.
+- No clean `make signoff` of the current commit has run: the tile's ECO stage
+  and the pinned thread counts are in the Makefile, and the last clean run is
+  that of commit d30b290. The top has no ECO stage yet.
+- The global router counts about half of M6's tracks over a tile as used,
+  although the tile's abstract has no M6 shape; the cause is not found.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
