@@ -23,7 +23,7 @@ area of at most 154,805 um2 and a ratio of width to height from 1 to 1.25.
 Item                 Value
 ==================== =========================================================
 die                  405.12 by 382.12 um, 154,804 um2, ratio 1.06
-                     (``runs/signoff.csv``, end-to-end run of commit d30b290)
+                     (``runs/signoff.csv``, top run of commit fdad01d's flow)
 tile                 84.24 by 84.24 um (7,096 um2, ``runs/signoff.csv``)
 strips               west 20 um, east 16 um, south 10 um, north 3 um,
                      core edge 1.08 um
@@ -124,14 +124,13 @@ full-rate workload runs under `Power`_.
 Level        Path                             Share  Measured
 ============ ================================ ====== ===========================
 ``dpa_tile`` tile pins to the tile's cells    1%     passed, figure not recorded
-``dpa_top``  bump sites to the tile pins and  2%     1.64% on VDD, 1.61% on VSS
+``dpa_top``  bump sites to the tile pins and  2%     1.64% on VDD, 1.62% on VSS
              the top's cells
 ============ ================================ ====== ===========================
 
-The tile's drop passed in the sign-off run of its ECO variant (commit
-4845439), whose figure is not recorded in ``runs/``. The top's figures come
-from the end-to-end run of commit d30b290 (``runs/top_route.rst``).
-``runs/signoff.csv`` holds no drop figure.
+The tile's drop passed in the sign-off run of its ECO variant, whose figure is
+not recorded in ``runs/``. The top's figures come from the top run of commit
+fdad01d's flow (``runs/top_route.rst``).
 
 Clocks and timing
 -----------------
@@ -156,19 +155,17 @@ variation of 5% early and late.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The ``clk`` pin feeds two trees. An H-tree of its own drives the 16 tile clock
-pins, and grouped trees drive the top's registers, one for each strip, for the
-channels, for each clock gate of the west strip and for the result FIFO's
-gates. After the trees are built, delay stages bring every group's mean
-arrival at the slow corner to within about 19 ps of the latest. A tile counts
-at its pin's arrival plus the mean arrival at the routed tile's flip-flops,
-which is set as ``TILE_CLOCK_INSERTION`` in ``flow/top/config.mk`` and was
-270 ps in the end-to-end run of commit d30b290.
-
-The last recorded mean arrivals of the clock groups are 722 to 766 ps at
-the slow corner, on the global routes of the layout of commit fa2ae16
-(``runs/top_route.rst``). The insertion of the layout of commit d30b290, from
-which the hand-off views come, is not recorded in ``runs/``. The Liberty views
+The ``clk`` pin feeds one tree, which the tiles and the top's registers share.
+A buffered trunk runs from the pin to an H-tree over the tile array, and each
+group of the top's registers hangs on a node of that H-tree by a buffered
+spoke. Delay stages bring every group's mean arrival at the slow corner to
+within about half a stage (12 ps) of the tiles' flip-flops, counted at the
+tile pin plus 261 ps (``TILE_CLOCK_INSERTION``). The specification's clock
+tree section gives the structure and its figures. On the placement's
+estimates the top's registers lie at about 667 ps at SS and 404 ps at FF. On
+the routed layout the clk port registers lie at 591 to 703 ps at SS (mean
+662 ps) and 362 to 459 ps at FF (mean 423 ps), read in the flat run by
+``make clock-skew``. The Liberty views
 are written with the tree built and the clocks propagated from the clock pins
 (``flow/top/abstract.tcl``), so their arcs include it.
 
@@ -328,8 +325,8 @@ Chain t  Clock   Flip-flops                                   Length
 The lengths come from the scan shift simulation on the routed top of commit
 9f3c328's flow (``runs/top_route.rst``), which shifted 3,189 cycles through
 every chain. A full load of the longest chain takes 3,125 shift cycles, or
-31.25 us at 100 MHz. The same simulation passed again in the end-to-end run
-of commit d30b290, whose record gives no chain lengths.
+31.25 us at 100 MHz. The same simulation passed on the top of commit fdad01d's flow, whose
+longest chain is 3,134 flip-flops (3,198 shift cycles).
 
 Power
 -----
@@ -340,8 +337,8 @@ held high for a job of K = 4,096.
 ============================== =========== ====================================
 Level                          Power       Run
 ============================== =========== ====================================
-``dpa_top`` with its 16 tiles  272.4 mW    top bench ``+test=workload``,
-                                           end-to-end run of commit d30b290
+``dpa_top`` with its 16 tiles  273.7 mW    top bench ``+test=workload``,
+                                           top run of commit fdad01d's flow
 ``dpa_tile``, one copy         15.28 mW    tile bench run workload, ECO
                                            variant, commit 4845439
 ============================== =========== ====================================
@@ -388,31 +385,28 @@ netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
      - The tile's layout, abstract, netlist, parasitics, constraints and
        timing views, which a flat run of the top needs for each copy.
 
-The hand-off views of the end-to-end run of commit d30b290 were built from the
-tile's base variant, and that run's top was routed on it.
+The hand-off views of the top run of commit fdad01d's flow were built on the
+tile's ECO variant, which is signed off.
 
 Open items
 ----------
 
-The top is not signed off. Its last sign-off run, in the end-to-end run of
-commit d30b290, ended in SIGNOFF FAIL with 22 checks passed, among them DRC,
-LVS, routing and the power grid. Every open item stands in ``signoff/pending``
-with its figure, and the README lists them with their causes. The ones that
-you see at the block's boundary are these:
+The top is not signed off. Its last sign-off run, on the top of commit
+fdad01d's flow, ended in SIGNOFF FAIL with 23 checks passed, among them DRC,
+LVS, routing, IR drop, the electrical limits and the power grid. Every open
+item stands in ``signoff/pending`` with its figure, and the README lists them
+with their causes. The ones that you see at the block's boundary are these:
 
-- Setup misses by 67.4 ps at SS in func mode, worst from ``scan_in[9]``.
-- Hold misses by 59.5 ps at FF on the operand inputs into W0, with the
-  minimum input delay of 0.
-- One register on a port path lies 52.0 ps from the mean arrival at FF,
-  over the limit given under `Reading the constraints`_.
-- ``scan_out[17]``, ``scan_out[18]`` and ``scan_out[19]`` are driven by their
-  chains' last flip-flops with no buffer between.
-- Flat timing across the hierarchy fails in all four sessions, and the
-  tiles' flip-flops lie up to 198 ps from the W2 registers that feed them,
-  against 30 ps.
-- The top was built on the tile's base variant. The tile's ECO variant is
-  signed off (commit 4845439), and the top is not yet rebuilt on its views and
-  layout.
+- Setup misses by 224.5 ps at SS on the synchronized core reset into the east
+  strip, a path inside the block.
+- Hold misses by 35.7 ps at FF and 23.3 ps at TT on the operand inputs into
+  W0, with the minimum input delay of 0.
+- The port registers lie up to 69 ps from the mean arrival, over the limit
+  given under `Reading the constraints`_.
+- Flat timing fails in func mode, and the tiles' flip-flops lie up to 121.6 ps
+  from the W2 registers that feed them, against 30 ps.
+- The layout predates the last RTL change, in the START handshake's reset
+  behaviour, so its netlist differs from the RTL in one register.
 
 Until these close, the hand-off views describe the best routed layout, and a
 chip timing run with them will show the same misses.
