@@ -28,6 +28,10 @@ top_grt_1,dpa_top,global route (no repair after it),-127.1,,-87.8,6420,,,top_rou
 top_route_1,dpa_top,routed (sign-off),-111.7,-4185,-61.3,6420,0,120381,top_route.rst
 top_cts_3,dpa_top,grouped clock trees and repair (9820 hold buffers; one clone left unclocked),-13.2,,-15.3,,,119495,top_route.rst
 top_grt_2,dpa_top,global route (no repair after it),-114.3,,-95.4,5572,,,top_route.rst
-top_cts_4,dpa_top,grouped clock trees, cloned roots given their groups' delays, HB delay cells for hold,-13.4,,-42.2,,,,top_route.rst
+top_cts_4,dpa_top,"grouped clock trees, cloned roots given their groups' delays, HB delay cells for hold",-13.4,,-42.2,,,,top_route.rst
 top_grt_3,dpa_top,global route before repair,-48.1,,-35.3,6129,,,top_route.rst
 top_grt_4,dpa_top,global route after repair on the global routes,-24.4,,-35.3,6129,,,top_route.rst
+top_signoff_d30b290,dpa_top,sign-off of the end-to-end run of commit d30b290,-67.4,-258,-59.5,,0,6059.8,top_route.rst
+top_cts_5,dpa_top,shared clock tree on the signed-off tile (placement estimates),-366.8,,-37.6,,,,top_route.rst
+top_grt_5,dpa_top,global route after repair on the global routes,-267.4,,-40.5,8625,,,top_route.rst
+top_signoff_5,dpa_top,sign-off of the routed top of commit fdad01d's flow,-224.5,-333.2,-35.7,,0,6348.0,top_route.rst
