@@ -77,9 +77,11 @@ step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
 step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
 step workload_netlist taskset -c 0-1 make workload-netlist WORKLOAD_TILE_NETLIST=$tile_final/6_final.v
-step handoff make handoff
 finish_step tile_signoff
 finish_step top_signoff
+
+# Collect the hand-off views, which take each level's sign-off parasitics
+step handoff make handoff
 
 echo "signoff: $passed passed, $failed failed"
 grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log 2>/dev/null
