@@ -121,7 +121,9 @@ test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It took under 20 minutes on 15 cores in a clean clone of commit d30b290. The top's early check reads views of
+synthesized netlist. It passed in 31 minutes on 15 cores in a clean clone of commit 9cc8d2c
+with an empty HOME, over the 20 minutes aimed at: the top bench, now 12 runs,
+took 825 s of it with its build. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
