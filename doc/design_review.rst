@@ -305,7 +305,7 @@ rst_n points failed, and with ``+seed=3`` one point of the sweep of both
 resets failed as well. The clk side now arms only once its resetting level has
 ended (the specification's changes after the freeze), and all 12 bench runs
 pass (``signoff run --only bench``, 16 of 16 items). The routed top of commit
-dc94e21's flow was built before this change.
+fdad01d's flow was built before this change.
 
 Read from the RTL and not seen at the ports: the APB register file raises the
 request one pclk edge after the START write, where the specification says the
@@ -323,7 +323,7 @@ section's figures. Corner tracking held: the tiles' flip-flops scale from
 681 ps to 400 to 414 ps (0.608). Hold into the tiles at FF held, because the
 W2 register's clock-to-output covers the 7 ps by which W2 leads the tile mean
 plus about 11 ps of OCV. The faults found are below. The routed run that
-covers each is the top run of commit dc94e21 (``runs/top_route.rst``).
+covers each is the top run of commit fdad01d's flow (``runs/top_route.rst``).
 
 .. list-table::
    :header-rows: 1

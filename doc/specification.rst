@@ -455,7 +455,7 @@ Changes after the freeze:
   ended (``dpa_crossing``), since the bench run ``+test=reset_exchange`` found
   a START taken at the pclk side in the last cycles of a core reset that the
   core then ran, although the pclk side had cancelled it. The routed top of
-  commit dc94e21's flow predates this change.
+  commit fdad01d's flow predates this change.
 
 Floorplan and clocking
 ----------------------
@@ -576,7 +576,7 @@ takes about 18% of the tracks and leaves about 1,082. The stock adjustment of
 straps over the tiles run on M7, joined to the tiles' M5 stripes by short M6
 landings (``flow/top/pdn.tcl`` and ``flow/top/pdn_post.tcl``), and the global
 router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``). On the global
-routes of commit dc94e21's flow the busiest tile (row 2, column 0) carries
+routes of commit fdad01d's flow the busiest tile (row 2, column 0) carries
 372 nets across its centre line on M6, 28.3% of its 1,316 tracks
 (``runs/top_route.rst``).
 
@@ -658,7 +658,7 @@ measured again.
 Derived figures
 ^^^^^^^^^^^^^^^
 
-The figures below are from the tree step of commit dc94e21's flow (the
+The figures below are from the tree step of commit fdad01d's flow (the
 top's 4_cts database, read one corner at a time on the placement's wire
 estimates). The routed figures are in ``runs/top_route.rst``.
 

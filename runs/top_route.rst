@@ -386,7 +386,7 @@ runs/top_routed.png is this run's layout (``flow/tile/picture.py`` on the
 top's GDS). The top's rows of runs/signoff.csv come from this run; the tile's
 from the ECO variant's run of commit 4845439.
 
-Shared clock tree (commit dc94e21's flow)
+Shared clock tree (commit fdad01d's flow)
 -----------------------------------------
 
 The grouped tree of the earlier runs was rebuilt as one tree that the tiles
