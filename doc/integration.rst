@@ -227,9 +227,10 @@ Resets
 
 ``rst_n`` resets the core and the tiles, and ``presetn`` the APB side. Both
 are active low and asynchronous at the pin. Each pin reaches only the first
-flop of a two-flop synchronizer, so the internal reset begins two or three
-cycles of its clock after the pin falls and ends two cycles after the pin
-rises. Every register resets synchronously, so its clock must run while the
+flop of a two-flop synchronizer. The core's internal reset passes one more
+register, so it begins three or four clk cycles after ``rst_n`` falls and ends
+three cycles after it rises. The APB side's internal reset begins two or three
+pclk cycles after ``presetn`` falls and ends two cycles after it rises. Every register resets synchronously, so its clock must run while the
 reset is held.
 
 ======== ============= =============== =====================================

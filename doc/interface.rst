@@ -295,9 +295,11 @@ presetn              8 pclk cycles K, SCALE, STATUS, JOBS, PENDING and the APB s
                                    crossing. The core is not affected.
 ==================== ============= ==========================================================
 
-Each reset pin passes through a two-flop synchronizer, so the internal reset
-begins two or three cycles after the pin falls and ends two cycles after the
-pin rises. ``op_ready`` and ``res_valid`` are low from the first cycle of the
+Each reset pin passes through a two-flop synchronizer, and the core's reset
+through one more register, so the internal core reset begins three or four clk
+cycles after ``rst_n`` falls and ends three cycles after it rises. The APB
+side's internal reset begins two or three pclk cycles after ``presetn`` falls
+and ends two cycles after it rises. ``op_ready`` and ``res_valid`` are low from the first cycle of the
 internal core reset until a job runs or a result is ready after it. Beats
 transferred between the fall of ``rst_n`` and the end of the transfer window
 belong to the aborted job and are dropped. ``apb_pready`` is low during the

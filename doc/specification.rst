@@ -331,9 +331,11 @@ latch is needed. Ports have 4.0 ns of the 10 ns shift cycle outside the block.
 
 Every register resets synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset. Each reset pin reaches only its synchronizer, two flops
-that sample the pin as data. The synchronized core reset reaches the tiles
-through a short register pipeline as an ordinary timed signal. That pipeline
-delays the reset but keeps its length.
+that sample the pin as data. The synchronized core reset reaches each unit of
+the top through one register of its own, placed beside the unit, and the
+tiles through one more register in each row's distribution unit. Each stage is
+an ordinary timed signal of one cycle. The pipeline delays the reset but keeps
+its length, and every unit of the top leaves reset at the same edge.
 
 Crossings
 ~~~~~~~~~
@@ -372,9 +374,11 @@ rst_n                8 clk cycles  2 clk cycles
 presetn              8 pclk cycles 5 pclk cycles
 ==================== ============= ======================================================
 
-What each reset clears is listed in the interface document. The internal reset
-lasts two cycles of its clock after the pin rises, and it begins two or three
-cycles after the pin falls, because the pin is sampled as data.
+What each reset clears is listed in the interface document. The core's
+internal reset lasts three cycles of clk after the pin rises, and it begins
+three or four cycles after the pin falls, because the pin is sampled as data
+and passes one pipeline register. The APB side's internal reset lasts two
+pclk cycles after the pin rises and begins two or three cycles after it falls.
 
 The core needs its internal reset for one edge at every register, since every
 register, valid bits included, clears at that edge and no pipeline has to be
@@ -456,6 +460,13 @@ Changes after the freeze:
   a START taken at the pclk side in the last cycles of a core reset that the
   core then ran, although the pclk side had cancelled it. The routed top of
   commit fdad01d's flow predates this change.
+- The synchronized core reset reaches each unit of the top through a register
+  of its own, one cycle later than before, since it crossed the die in one
+  cycle through 1,020 ps of buffered wire from the south strip to the east
+  strip's drain and missed setup by 224.5 ps at SS in that routed top. The
+  internal core reset now begins three or four clk cycles after ``rst_n``
+  falls and ends three cycles after it rises. The minimum reset length is
+  unchanged, because the pipeline keeps the reset's length.
 
 Floorplan and clocking
 ----------------------

@@ -114,6 +114,32 @@ module dpa_top
     .reset_n     (apb_reset_n)
   );
 
+  // Pipeline the core reset to each unit
+  // The synchronized reset would cross the die in one cycle, so each unit takes
+  // it through a register of its own, which placement puts beside the unit.
+  // Every copy has the same depth, so all units leave reset at the same edge.
+  // keep stops synthesis from merging the equal registers into one.
+  logic                          crossing_reset_n;
+  logic                          sequencer_reset_n;
+  logic                          capture_reset_n;
+  logic [TILE_ROWS-1:0]          row_reset_n;
+  logic                          drain_reset_n;
+  logic                          multiply_low_reset_n;
+  logic                          multiply_high_reset_n;
+  logic                          fifo_reset_n;
+
+  (* keep *) always_ff @(posedge clk) crossing_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) sequencer_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) capture_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) drain_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) multiply_low_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) multiply_high_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) fifo_reset_n <= core_reset_n;
+
+  for (genvar y = 0; y < TILE_ROWS; y++) begin : gen_row_reset
+    (* keep *) always_ff @(posedge clk) row_reset_n[y] <= core_reset_n;
+  end
+
   // APB registers
   dpa_apb_regs u_apb_regs (
     .pclk             (pclk),
@@ -150,7 +176,7 @@ module dpa_top
     .resetting_sync   (resetting_sync),
     .done_event       (done_event),
     .clk              (clk),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (crossing_reset_n),
     .request          (request),
     .request_chunks   (request_chunks),
     .request_scale    (request_scale),
@@ -162,7 +188,7 @@ module dpa_top
   // Sequencer
   dpa_sequencer u_sequencer (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (sequencer_reset_n),
     .request        (request),
     .request_chunks (request_chunks),
     .request_scale  (request_scale),
@@ -187,7 +213,7 @@ module dpa_top
   // Operand capture and skid buffer
   dpa_operand_capture u_operand_capture (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (capture_reset_n),
     .scan_en       (scan_en),
     .op_valid      (op_valid),
     .op_data       (op_data),
@@ -206,7 +232,7 @@ module dpa_top
       .TILE_ROW (y)
     ) u_distribution (
       .clk              (clk),
-      .reset_n          (core_reset_n),
+      .reset_n          (row_reset_n[y]),
       .scan_en          (scan_en),
       .issue            (issue),
       .issue_a          (issue_a),
@@ -274,7 +300,7 @@ module dpa_top
   // Drain controller and merge
   dpa_drain u_drain (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (drain_reset_n),
     .scan_en           (scan_en),
     .drain_start       (drain_start),
     .running_scale     (running_scale),
@@ -297,7 +323,7 @@ module dpa_top
   // Per-tensor multipliers, one per lane
   dpa_fp32_multiply u_multiply_low (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (multiply_low_reset_n),
     .in_valid          (merge_valid),
     .operand           (merge_data[31:0]),
     .scale_sign        (scale_sign),
@@ -312,7 +338,7 @@ module dpa_top
 
   dpa_fp32_multiply u_multiply_high (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (multiply_high_reset_n),
     .in_valid          (merge_valid),
     .operand           (merge_data[63:32]),
     .scale_sign        (scale_sign),
@@ -328,7 +354,7 @@ module dpa_top
   // Result FIFO and result port
   dpa_result_fifo u_result_fifo (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (fifo_reset_n),
     .scan_en       (scan_en),
     .in_valid      (product_valid),
     .in_data       (product_data),

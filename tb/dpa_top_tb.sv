@@ -243,6 +243,9 @@ module dpa_top_tb;
   end
 
   // Count edges and reset samples
+  // The core's internal reset passes the two synchronizer flops and one
+  // pipeline register ahead of each unit.
+  localparam int CORE_RESET_DEPTH = 3;
   int unsigned clk_edges = 0;
   int unsigned pclk_edges = 0;
   int core_reset_low_edges = 0;
@@ -434,14 +437,14 @@ module dpa_top_tb;
 
   // Check the core outputs of the new cycle
   function automatic void check_core_outputs();
-    if (core_reset_low_edges >= 3) begin
+    if (core_reset_low_edges >= CORE_RESET_DEPTH + 1) begin
       if (op_ready) begin
         report("op_ready high while rst_n is low");
       end
       if (res_valid) begin
         report("res_valid high while rst_n is low");
       end
-      if (core_reset_low_edges == 3) begin
+      if (core_reset_low_edges == CORE_RESET_DEPTH + 1) begin
         core_reset_seen = 1'b1;
         flush_core_side();
       end
@@ -1630,7 +1633,7 @@ module dpa_top_tb;
   task automatic restart_source(int job, bit after_internal, int flushes);
     @(posedge clk);
     if (after_internal) begin
-      @(posedge clk);
+      repeat (CORE_RESET_DEPTH - 1) @(posedge clk);
     end
     #(DRIVE_DELAY / 2.0);
     if (core_reset_flushes == flushes) begin
@@ -1671,9 +1674,9 @@ module dpa_top_tb;
     real allowed_from;
     real due_by;
     real edge_time;
-    visible_from = core_reset_fall_time + 4.0 * clk_period + 3.0 * pclk_period;
+    visible_from = core_reset_fall_time + (CORE_RESET_DEPTH + 2) * clk_period + 3.0 * pclk_period;
     allowed_from = core_reset_rise_time + 32.0 * clk_period;
-    due_by = core_reset_rise_time + 34.0 * clk_period + 5.0 * pclk_period;
+    due_by = core_reset_rise_time + (32 + CORE_RESET_DEPTH) * clk_period + 5.0 * pclk_period;
     early_cancelled = 1'b0;
     if (due_by < $realtime - DRIVE_DELAY + pclk_period) begin
       due_by = $realtime - DRIVE_DELAY + pclk_period;

@@ -98,8 +98,10 @@ module dpa_top_xcheck_tb;
   endtask
 
   // Arm each domain's checks once its internal reset has acted at an edge
+  // The core reset reaches the units through one register each, so the
+  // copies of the units that drive op_ready and res_valid are watched.
   always @(posedge clk) begin
-    if (dut.core_reset_n === 1'b0) begin
+    if (dut.capture_reset_n === 1'b0 && dut.fifo_reset_n === 1'b0) begin
       core_armed <= 1'b1;
     end
   end
