@@ -647,14 +647,33 @@ Spokes              Each register group's root hangs on an H-tree node by a
                     fewest buffers, because its gate and gated tree add about
                     three stages.
 Groups              The west strip by tile row, the east, south and north
-                    strips, the channels, each clock gate of the west strip,
-                    and the result FIFO's gates. Each clock gate is moved to
-                    the centre of its registers before the tree is built.
+                    strips, the channel registers by their nearest row node,
+                    each clock gate of the west strip, and the result FIFO's
+                    gates. A clock gate of the west strip with 256 registers
+                    or more (W0 and the two operand entries) is copied once
+                    for each tile row, and each copy takes that row's
+                    registers, so each of its trees is as small as a row's
+                    W2 tree. Each clock gate is moved to the centre of its
+                    registers before the tree is built.
 Balance             Each group's mean arrival is measured at the slow corner
                     and BUFx12 stages (23.5 ps each) are added ahead of its
                     root until it lies within half a stage of the tiles'
                     flip-flops, counted at the tile pin plus 261 ps.
+Balance on the      After the first global route, the tile pins and the
+global routes       groups are measured again on the routed wires. Each early
+                    tile pin gains BUFx12 stages at its leaf buffer up to the
+                    latest pin, and each group gains or loses stages ahead of
+                    its root to reach the tiles' new mean. The changed nets
+                    are routed by a second global route before repair.
 =================== =========================================================
+
+The second balance exists because the router takes branches of the same
+length by different routes. In the top of commit fdad01d's flow the tile pins
+spread over 16 ps on the placement's estimate and 56 ps once extracted. The
+west half's 88 um branch from the H-tree's south node was routed with 123 um
+of wire on M5 to M7, against 96 um for its east twin, and W0's group came out
+42 ps later than estimated while the east groups came out up to 31 ps
+earlier.
 
 The tiles' flip-flops set the target, because every group hangs below the
 tiles' H-tree and a delay there would move every register. A group that

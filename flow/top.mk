@@ -48,8 +48,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.odb
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
-# Route globally by the top's own step, then in detail, then fill the rows
+# Balance the clock on a first global route, route globally by the top's own step, then in
+# detail, then fill the rows
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/clock_route_balance.tcl RUN_LOG_NAME_STEM=4_2_balance \
+		TOP_FLOW_DIR=$(CURDIR)/flow/top run
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
 		TOP_FLOW_DIR=$(CURDIR)/flow/top M6_REPORT=$(TOP_BUILD)/m6_usage.csv run
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -58,6 +61,49 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	test -s $(TILE_GDS)
 	$(TOP_ORFS) do-finish do-gds
+
+# The ECO of the routed top is a flow variant of its own
+# It hashes its script and constraints, so that a fresh checkout with new dates redoes nothing.
+TOP_ECO := $(TOP_BUILD)/results/asap7/dpa_top/eco
+TOP_INPUTS := $(TOP_BUILD)/inputs
+TOP_ECO_SDC := $(CURDIR)/constraints/dpa_top_func.sdc
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.gds
+
+define top_inputs
+$(TOP_INPUTS)/$(1).sha256: FORCE
+	@mkdir -p $(TOP_INPUTS)
+	@{ sha256sum $(2); echo 'settings: $(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of top stage $(1) changed"; fi
+endef
+
+$(eval $(call top_inputs,eco,flow/top/eco.tcl $(TOP_ECO_SDC),$(TOP_DONT_USE)))
+
+# Extract the routed top as sign-off does
+# The main sign-off run reads the ECO's result, so the ECO's parasitics come from a run of the
+# base variant in a folder of its own.
+TOP_BASE_SIGNOFF ?= $(CURDIR)/build/signoff_top_base
+TOP_BASE_SPEF := $(addprefix $(TOP_BASE_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
+
+$(TOP_BASE_SPEF) &: $(TOP_RESULTS)/6_final.gds
+	taskset -c $(TOP_CPUS) signoff run signoff/dpa_top.toml -D variant=base -j $(TOP_THREADS) \
+		--only parasitics --out $(TOP_BASE_SIGNOFF)
+
+# Repair the last hold and setup misses of the routed top, then write its final views
+# The ECO session loads the typical corner as well, since sign-off times hold there too.
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS)/eco.sha256
+	test -s $(TILE_GDS) -a -s $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib
+	rm -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
+		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) \
+		TOP_ECO_SLOW_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/SS.spef \
+		TOP_ECO_TYPICAL_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/TT.spef \
+		TOP_ECO_FAST_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/FF.spef run
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Check the constraints on the placed database
 top-early: top-place

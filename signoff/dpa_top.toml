@@ -4,13 +4,15 @@ design = "designs/dpa_top.json"
 patience = 3
 
 # Folder of the tile's views; CI points it at the placed tile's estimated views
+# The flow variant of the layout: eco after the timing ECO, or base as routed
 [vars]
 tile_views = "build/dpa_tile/abstract"
+variant = "base"
 
 [files]
 synth = "build/dpa_top/results/asap7/dpa_top/base/1_2_yosys.v"
-odb = "build/dpa_top/results/asap7/dpa_top/base/6_final.odb"
-gds = "build/dpa_top/results/asap7/dpa_top/base/6_final.gds"
+odb = "build/dpa_top/results/asap7/dpa_top/$variant/6_final.odb"
+gds = "build/dpa_top/results/asap7/dpa_top/$variant/6_final.gds"
 
 # Functional mode and scan shift
 [[mode]]

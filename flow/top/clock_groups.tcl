@@ -117,8 +117,6 @@ proc report_groups {} {
 # and measures again. The stages use the tree's own buffer, so that they
 # scale from corner to corner as the tiles' trees do.
 proc balance_groups {stage rounds update} {
-  set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   set stage_delay 23.5
   set arrivals [report_groups]
   set target [dict get $arrivals tiles]
@@ -134,26 +132,7 @@ proc balance_groups {stage rounds update} {
         continue
       }
       foreach root_name $::group_roots($group) {
-        set root [$block findInst $root_name]
-        set kept [$root isDoNotTouch]
-        $root setDoNotTouch 0
-        lassign [$root getLocation] x y
-        for {set index 0} {$index < $stages} {incr index} {
-          set name clock_delay_${root_name}_${stage}${round}_$index
-          set input [$root findITerm A]
-          set net [$input getNet]
-          set buffer [odb::dbInst_create $block $delay_master $name]
-          set delayed [odb::dbNet_create $block clk_$name]
-          $delayed setSigType CLOCK
-          [$buffer findITerm A] connect $net
-          [$buffer findITerm Y] connect $delayed
-          $input disconnect
-          $input connect $delayed
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          incr added
-        }
-        $root setDoNotTouch $kept
+        incr added [add_delay_stages $root_name $stages ${stage}${round}]
       }
       puts "Clock group $group: $stages delay buffers"
     }
@@ -170,4 +149,160 @@ proc balance_groups {stage rounds update} {
         $group [expr {[dict get $arrivals $group] - $target}]]
     }
   }
+}
+
+# Add delay buffers ahead of a group's root
+proc add_delay_stages {root_name stages tag} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set root [$block findInst $root_name]
+  set kept [$root isDoNotTouch]
+  $root setDoNotTouch 0
+  lassign [$root getLocation] x y
+  for {set index 0} {$index < $stages} {incr index} {
+    set name clock_delay_${root_name}_${tag}_$index
+    set input [$root findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block clk_$name]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $root setDoNotTouch $kept
+  return $stages
+}
+
+# Remove delay buffers ahead of a group's root
+# Each removed buffer's loads move to its input net. Only buffers that an
+# earlier balance added are removed, and the count removed is returned.
+proc remove_delay_stages {root_name stages} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set removed 0
+  while {$removed < $stages} {
+    set delayed [[$root findITerm A] getNet]
+    set driver NULL
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clock_delay_* [$driver getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $upstream
+        $inst setDoNotTouch $kept
+      }
+    }
+    $driver setDoNotTouch 0
+    $delayed setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $delayed
+    incr removed
+  }
+  return $removed
+}
+
+# Balance the groups again on routed wire estimates
+# Each group is moved toward the given target by whole delay buffers ahead of
+# its root: a group that lies more than half a buffer delay after the target
+# loses buffers that an earlier balance added, and one before it gains them.
+proc rebalance_groups {tag arrivals target} {
+  set stage_delay 23.5
+  puts [format "Clock groups: target arrival %.1f ps" $target]
+  set changed 0
+  foreach group [dict keys $arrivals] {
+    if {$group eq "tiles"} {
+      continue
+    }
+    set stages [expr {round(($target - [dict get $arrivals $group]) / $stage_delay)}]
+    foreach root_name $::group_roots($group) {
+      if {$stages > 0} {
+        incr changed [add_delay_stages $root_name $stages $tag]
+      } elseif {$stages < 0} {
+        set removed [remove_delay_stages $root_name [expr {-$stages}]]
+        incr changed $removed
+        if {$removed < -$stages} {
+          puts "Clock group $group: only $removed delay buffers to remove ahead of $root_name"
+        }
+      }
+    }
+    if {$stages > 0} {
+      puts "Clock group $group: $stages delay buffers added"
+    } elseif {$stages < 0} {
+      puts "Clock group $group: [expr {-$stages}] delay buffers removed"
+    }
+  }
+  return $changed
+}
+
+# Delay the early tile clock pins to the latest one
+# The H-tree is balanced on the placement's estimate, but the router puts
+# its branches on different layers, and the routed tile pins of commit
+# fdad01d's flow spread over 56 ps against 16 ps estimated. Each early pin
+# gains tree buffers ahead of it, at its leaf buffer. With apply 0 the pins
+# are only reported. The pins' mean moves by about ::tile_pin_shift.
+proc balance_tile_pins {tag {apply 1}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set stage_delay 23.5
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpa_tile"} {
+      set iterm [$inst findITerm clk]
+      dict set arrivals $iterm [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    }
+  }
+  set values [dict values $arrivals]
+  set latest [tcl::mathfunc::max {*}$values]
+  puts [format "Tile clock pins: %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] $latest]
+  set added 0
+  set ::tile_pin_shift 0.0
+  if {!$apply} {
+    return 0
+  }
+  dict for {iterm arrival} $arrivals {
+    set stages [expr {round(($latest - $arrival) / $stage_delay)}]
+    set inst [$iterm getInst]
+    for {set index 0} {$index < $stages} {incr index} {
+      set net [$iterm getNet]
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      set name clock_delay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_${tag}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set delayed [odb::dbNet_create $block clk_$name]
+      $delayed setSigType CLOCK
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $iterm disconnect
+      $iterm connect $delayed
+      $net setDoNotTouch $kept
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    if {$stages > 0} {
+      puts [format "Tile clock pin %s: %.1f ps, %d delay buffers" [$iterm getName] $arrival $stages]
+    }
+  }
+  set ::tile_pin_shift [expr {$added * $stage_delay / [dict size $arrivals]}]
+  return $added
 }

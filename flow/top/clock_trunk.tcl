@@ -93,6 +93,60 @@ proc nearest_row {y} {
   return $best
 }
 
+# Split each large clock gate of the west strip by tile row
+# W0's gate drives 648 registers along the whole west edge, and the one tree
+# below it spread them over 54 ps once routed, which broke the port-register
+# skew. A copy of the gate for each tile row gives that row's registers a
+# small tree of their own, hung on the row's node like its distribution
+# registers. The copies share the gate's enable and test enable.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set row_sinks [dict create]
+  set west_count 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $array_xmin} {
+      incr west_count
+    }
+    dict lappend row_sinks [nearest_row [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
+  }
+  if {$west_count < 256 || [dict size $row_sinks] < 2} {
+    continue
+  }
+  set kept_row [lindex [lsort -integer [dict keys $row_sinks]] 0]
+  foreach row [lsort -integer [dict keys $row_sinks]] {
+    if {$row == $kept_row} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_row_$row"]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set row_net [odb::dbNet_create $block "[$gated getName]_row_$row"]
+    $row_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $row_net
+    foreach iterm [dict get $row_sinks $row] {
+      $iterm disconnect
+      $iterm connect $row_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    puts "Clock gates: [$copy getName] takes [llength [dict get $row_sinks $row]] registers of tile row $row"
+  }
+}
+
 # Move each clock gate to the centre of its registers
 # The placer leaves a gate next to the logic of its enable, and W0's gate,
 # whose 648 registers run along the whole west edge, stood at the strip's
@@ -253,6 +307,29 @@ set ::tree_nodes [list [list $root_x $root_y $tile_root 0]]
 build_tile_tree $tile_root $root_x $root_y 0 $leaves clock_tile
 puts "Clock group tiles: H-tree to [llength $tile_pins] pins from ([expr {double($root_x) / $microns}],\
   [expr {double($root_y) / $microns}]), [llength $::row_nodes] row nodes"
+
+# Split the channel registers by their nearest row node
+# The channels run between every pair of tiles, and one tree over all of them
+# left a leaf wire of 110 um to a register across the array, whose clock slew
+# was 162 ps once routed.
+if {[dict exists $groups channels]} {
+  foreach iterm [dict get $groups channels] {
+    lassign [pin_centre [list $iterm]] x y
+    set nearest 0
+    set index 0
+    foreach node $::row_nodes {
+      lassign $node node_x node_y
+      set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+      if {$index == 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    dict lappend groups channels_$nearest $iterm
+  }
+  dict unset groups channels
+}
 
 # Hang each register group on the nearest row node of the H-tree
 # A group shares the tree down to the node with the tile row beside it, so

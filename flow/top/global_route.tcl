@@ -1,11 +1,12 @@
 # Top global route
 
+# It starts from the tree balanced again on a first global route (clock_route_balance.tcl).
 # The stock global-route step ends in incremental routes that stop on the overflow over the
 # tiles (GRT-0116), which the router counts against half of M6's tracks there. This step routes
 # with the overflow allowed, repairs on the global routes, and reroutes the changed nets
 # incrementally, with the overflow allowed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design 4_2_balanced.odb 4_2_balanced.sdc
 source $::env(FASTROUTE_TCL)
 
 # Route globally
@@ -17,6 +18,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the tile pins and the groups as balanced on the global routes
+source $::env(TOP_FLOW_DIR)/clock_groups.tcl
+balance_tile_pins check 0
+set ::clock_groups [find_clock_groups]
+report_groups
 
 # Repair slew, setup and hold on the global routes
 # The routed trunk wires differ from the placement's estimate by a different amount for each

@@ -72,6 +72,39 @@ proc snake {insts axis} {
   return $ordered
 }
 
+# Order instances by clock gate, then in a snake within each gate's set
+# A hop between registers of different clock gates meets the skew between
+# their trees, and became a hold repair when the snake took the gated and
+# the free registers of a strip in turn. Each gate's registers, and the free
+# registers, are taken in one pass along the strip, the passes running in
+# turn from low to high and from high to low.
+proc gate_snake {insts axis} {
+  set sets [dict create]
+  foreach inst $insts {
+    set driver free
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+    }
+    dict lappend sets $driver $inst
+  }
+  set ordered {}
+  set pass 0
+  foreach driver [lsort [dict keys $sets]] {
+    set part [snake [dict get $sets $driver] $axis]
+    if {$pass % 2} {
+      set part [lreverse $part]
+    }
+    lappend ordered {*}$part
+    incr pass
+  }
+  return $ordered
+}
+
 # Find the flip-flop that a synchronizer's first stage feeds
 proc second_stage {first} {
   set nets [list [[$first findITerm QN] getNet]]
@@ -205,9 +238,9 @@ foreach inst $west {
 # east strip and back along the south strip. Chains 17 and 18 run down the outer and the inner half
 # of the west strip.
 set core_chains [list \
-  16 [pair_synchronizers [start_at_corner [concat [lreverse [snake $east y]] [lreverse [snake $south x]]]] $core_firsts] \
-  17 [pair_synchronizers [start_at_corner [lreverse [snake $west_outer y]]] $core_firsts] \
-  18 [pair_synchronizers [start_at_corner [lreverse [snake $west_inner y]]] $core_firsts]]
+  16 [pair_synchronizers [start_at_corner [concat [lreverse [gate_snake $east y]] [lreverse [gate_snake $south x]]]] $core_firsts] \
+  17 [pair_synchronizers [start_at_corner [lreverse [gate_snake $west_outer y]]] $core_firsts] \
+  18 [pair_synchronizers [start_at_corner [lreverse [gate_snake $west_inner y]]] $core_firsts]]
 set apb_firsts {}
 set apb_rest {}
 foreach inst [clock_sinks pclk] {
