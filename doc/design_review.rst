@@ -398,3 +398,21 @@ covers each is the top run of commit fdad01d's flow (``runs/top_route.rst``).
      - Corrected to about 310 ps (18 ps of OCV at SS, 10 ps at FF), and the
        FF figures are given.
      - The specification's clock tree section.
+
+The top run of commit 7a2972a's flow (``runs/top_clock_rebalance.rst``) acts
+on C2, C3 and C5 as follows. C1 stays open.
+
+- C5: W0 and both operand entries now have one copy of their gate for each
+  tile row, and each copy hangs on that row's node, like the row's W2
+  registers. Their paths share the tree with the W2 group down to the row
+  node, and with W1 and the other rows' copies down to the H-tree's root.
+  Hold repair after the tree inserted 791 buffers (3,790 before).
+- C2: after a first global route, each early tile pin gains BUFx12 stages at
+  its leaf up to the latest pin, and every group is moved by whole stages to
+  the tiles' new mean. The groups then read 685 to 729 ps against the tiles'
+  707 ps on the global routes, so two groups still lie beyond half a stage.
+- C3: the port-register skew now passes at every corner, but hold on op_data
+  into W0 still missed by 25.6 ps at FF on the routed database, because the
+  input path has only about 53 ps at FF. The top's timing ECO
+  (``flow/top/eco.tcl``) adds delay cells on those inputs within their setup
+  margin at SS.

@@ -642,10 +642,10 @@ Spokes              Each register group's root hangs on an H-tree node by a
                     distribution registers (W2), are split by tile row, and
                     each part hangs on the west node of its row. Other plain
                     groups hang on the nearest row node. A gated group of 256
-                    registers or more (W0, the two operand entries, the result
-                    FIFO) hangs on the node that reaches it through the
-                    fewest buffers, because its gate and gated tree add about
-                    three stages.
+                    registers or more (the result FIFO's gates, since W0's and
+                    the entries' gates are copied per row) hangs on the node
+                    that reaches it through the fewest buffers, because its
+                    gate and gated tree add about three stages.
 Groups              The west strip by tile row, the east, south and north
                     strips, the channel registers by their nearest row node,
                     each clock gate of the west strip, and the result FIFO's
@@ -688,19 +688,19 @@ measured again.
 Derived figures
 ^^^^^^^^^^^^^^^
 
-The figures below are from the tree step of commit fdad01d's flow (the
+The figures below are from the tree step of commit 7a2972a's flow (the
 top's 4_cts database, read one corner at a time on the placement's wire
-estimates). The routed figures are in ``runs/top_route.rst``.
+estimates). The routed figures are in ``runs/top_clock_rebalance.rst``.
 
 ========================================== ============ ============
 Figure                                     SS           FF
 ========================================== ============ ============
-Tile clk pins                              398 to 414   248 to 256
-Tiles' flip-flops (pin plus 261 or 152)    667          404
-Ungated groups, mean                       655 to 679   401 to 416
-W0 and the operand entries, mean           671 to 678   416 to 424
-Result FIFO gates, mean                    669          411
-W0 registers, first to last                658 to 701   405 to 444
+Tile clk pins                              394 to 415   246 to 257
+Tiles' flip-flops (pin plus 261 or 152)    665          403
+Ungated groups, mean                       657 to 678   402 to 414
+W0 and the operand entries, mean           658 to 666   400 to 406
+Result FIFO gates, mean                    668          411
+W0 registers, first to last                654 to 667   396 to 407
 ========================================== ============ ============
 
 Four cases follow from this structure.

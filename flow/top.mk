@@ -1,9 +1,9 @@
 # dpa_top flow targets
 
 TOP_BUILD ?= $(CURDIR)/build/dpa_top
-TOP_CPUS ?= 3-14
+TOP_CPUS ?= 5-14
 # Threads of the top's flow; results repeat exactly only at the same count
-TOP_THREADS ?= 12
+TOP_THREADS ?= 10
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dpa_top/base
 TILE_GDS ?= $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds
@@ -97,7 +97,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS
 	rm -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
-		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) \
+		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_PAD_CELL=HB1xp67_ASAP7_75t_R TOP_ECO_PAD_FAST_PS=12 TOP_ECO_PAD_SLOW_PS=31 \
 		TOP_ECO_SLOW_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/SS.spef \
 		TOP_ECO_TYPICAL_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/TT.spef \
 		TOP_ECO_FAST_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/FF.spef run

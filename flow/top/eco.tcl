@@ -139,6 +139,14 @@ dict for {name inst} $guarded {
   $inst setDoNotTouch 1
 }
 
+# Repair slew and capacitance on the extracted wires
+# The routed top of commit 7a2972a's flow left three driver pins up to 3 ps
+# over the 320 ps slew limit at SS.
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+puts "Design repair took [expr {[clock seconds] - $start}] s"
+report_slack design
+
 # Speed up the slow corner's failing paths by Vt swap and sizing
 # No buffers are added for setup. The core reset path that crosses the die in one cycle is
 # left to its RTL fix, so this step stops at what swaps and sizes give.
@@ -156,6 +164,56 @@ set start [clock seconds]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 puts "Hold repair took [expr {[clock seconds] - $start}] s"
 report_slack repaired
+
+# Pad the input paths that hold repair left
+# On the routed top of commit 7a2972a's flow, repair_timing -hold stopped after one buffer
+# in 300 passes (RSZ-0064) on the op_data inputs into W0, which miss hold by up to 26 ps at
+# FF and have 46 to 105 ps of setup to spare at SS. Each register input that misses hold on
+# a path from a port gets a chain of the pad cell ahead of it, as many as its worst hold
+# miss needs and its setup at the slow corner allows. One HB1xp67 (RVT) on a W0 input added
+# 12 ps at FF and 31 ps at SS in a trial on that database, against 37 and 105 ps for the
+# HB4xp67 that repair chose, so the smaller cell trades less setup for the same hold.
+set pad_master $::env(TOP_ECO_PAD_CELL)
+set pad_fast $::env(TOP_ECO_PAD_FAST_PS)
+set pad_slow $::env(TOP_ECO_PAD_SLOW_PS)
+set hold_margin 3.0
+set setup_margin 5.0
+set endpoints [dict create]
+foreach corner {fast typical slow} {
+  set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+    -group_path_count 20000 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[string match */* [get_full_name [get_property $end startpoint]]]} continue
+    dict set endpoints [get_full_name [get_property $end endpoint]] 1
+  }
+}
+set pads 0
+set short 0
+foreach pin_name [dict keys $endpoints] {
+  set pin [get_pins $pin_name]
+  set hold 1e9
+  set setup 1e9
+  foreach corner $corners {
+    set hold [expr {min($hold, [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack])}]
+    set setup [expr {min($setup, [get_property [lindex [find_timing_paths -path_delay max -corner $corner -to $pin] 0] slack])}]
+  }
+  set wanted [expr {int(ceil(($hold_margin - $hold) / $pad_fast))}]
+  set allowed [expr {int(floor(($setup - $setup_margin) / $pad_slow))}]
+  set count [expr {max(0, min($wanted, $allowed))}]
+  if {$count < $wanted} {
+    incr short
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $pad_master -load_pins $pin -location $location \
+      -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_net_$pads
+    incr pads
+  }
+}
+puts "Hold pads: $pads $pad_master on [dict size $endpoints] inputs, $short of them held short by setup"
+report_slack padded
 
 foreach object $released {
   $object setDoNotTouch 0
