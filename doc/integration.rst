@@ -23,7 +23,7 @@ area of at most 154,805 um2 and a ratio of width to height from 1 to 1.25.
 Item                 Value
 ==================== =========================================================
 die                  405.12 by 382.12 um, 154,804 um2, ratio 1.06
-                     (``runs/signoff.csv``, top run of commit fdad01d's flow)
+                     (``runs/signoff.csv``, top run of commit 7a2972a's flow)
 tile                 84.24 by 84.24 um (7,096 um2, ``runs/signoff.csv``)
 strips               west 20 um, east 16 um, south 10 um, north 3 um,
                      core edge 1.08 um
@@ -124,13 +124,13 @@ full-rate workload runs under `Power`_.
 Level        Path                             Share  Measured
 ============ ================================ ====== ===========================
 ``dpa_tile`` tile pins to the tile's cells    1%     passed, figure not recorded
-``dpa_top``  bump sites to the tile pins and  2%     1.64% on VDD, 1.62% on VSS
+``dpa_top``  bump sites to the tile pins and  2%     1.64% on VDD, 1.64% on VSS
              the top's cells
 ============ ================================ ====== ===========================
 
 The tile's drop passed in the sign-off run of its ECO variant, whose figure is
 not recorded in ``runs/``. The top's figures come from the top run of commit
-fdad01d's flow (``runs/top_route.rst``).
+7a2972a's flow (``runs/top_clock_rebalance.rst``).
 
 Clocks and timing
 -----------------
@@ -338,15 +338,15 @@ held high for a job of K = 4,096.
 ============================== =========== ====================================
 Level                          Power       Run
 ============================== =========== ====================================
-``dpa_top`` with its 16 tiles  273.7 mW    top bench ``+test=workload``,
-                                           top run of commit fdad01d's flow
+``dpa_top`` with its 16 tiles  274.2 mW    top bench ``+test=workload``,
+                                           top run of commit 7a2972a's flow
 ``dpa_tile``, one copy         15.28 mW    tile bench run workload, ECO
                                            variant, commit 4845439
 ============================== =========== ====================================
 
 Both figures are in ``runs/signoff.csv``. In the top's run each tile counts at
 the power of its own sign-off run, which was that of the tile's base variant
-(15.26 mW, ``runs/tile_route.rst``). Over the die, 272.4 mW is 1.76 W/mm2,
+(15.26 mW, ``runs/tile_route.rst``). Over the die, 274.2 mW is 1.77 W/mm2,
 below the 2 W/mm2 for which the bump pitch was chosen.
 
 Hand-off views
@@ -393,21 +393,17 @@ Open items
 ----------
 
 The top is not signed off. Its last sign-off run, on the top of commit
-fdad01d's flow, ended in SIGNOFF FAIL with 23 checks passed, among them DRC,
-LVS, routing, IR drop, the electrical limits and the power grid. Every open
-item stands in ``signoff/pending`` with its figure, and the README lists them
-with their causes. The ones that you see at the block's boundary are these:
+7a2972a's flow, ended in SIGNOFF FAIL with 24 checks passed, among them DRC,
+LVS, routing, IR drop, equivalence, the gate-level bench and the port-register
+skew. Every open item stands in ``signoff/pending`` with its figure, and the
+README lists them with their causes. The ones that you see at the block's
+boundary are these:
 
-- Setup misses by 224.5 ps at SS on the synchronized core reset into the east
-  strip, a path inside the block.
-- Hold misses by 35.7 ps at FF and 23.3 ps at TT on the operand inputs into
-  W0, with the minimum input delay of 0.
-- The port registers lie up to 69 ps from the mean arrival, over the limit
-  given under `Reading the constraints`_.
-- Flat timing fails in func mode, and the tiles' flip-flops lie up to 121.6 ps
-  from the W2 registers that feed them, against 30 ps.
-- The layout predates the last RTL change, in the START handshake's reset
-  behaviour, so its netlist differs from the RTL in one register.
+- Hold misses by 25.6 ps at FF, 18.2 ps at TT and 10.8 ps at SS on the operand
+  inputs into W0, with the minimum input delay of 0. The top's timing ECO,
+  which pads these inputs, has not yet routed clean.
+- Flat timing fails on the same paths, and the tiles' flip-flops lie up to
+  63.1 ps from the W2 registers that feed them, against 30 ps.
 
 Until these close, the hand-off views describe the best routed layout, and a
 chip timing run with them will show the same misses.

@@ -943,7 +943,7 @@ The tile's figures come from Yosys through the synthesis script of
 OpenROAD-flow-scripts at the slow corner (``make tile-columns`` and
 ``make tile-cells``), on the RTL that drains any column count. The top's own
 figure is the sign-off command's count of the top's synthesized netlist
-(``synth_cells``, top run of commit fdad01d's flow).
+(``synth_cells``, top run of commit 7a2972a's flow).
 
 ================== ========= ============ ========== ============ =============
 Part               Estimate  Flip-flops,  Measured   Flip-flops,  Locked plan
@@ -952,8 +952,8 @@ Part               Estimate  Flip-flops,  Measured   Flip-flops,  Locked plan
 tile, 3 columns                           21,610     2,381
 tile, 4 columns    27,000    2,800        28,416     3,119        36,000
 tile, 5 columns                           35,640     3,857
-top, own logic     20,000    5,500        32,959     7,138        26,700
-total, 4 columns   450,000                487,615
+top, own logic     20,000    5,500        32,885     7,127        26,700
+total, 4 columns   450,000                487,541
 ================== ========= ============ ========== ============ =============
 
 The measured total counts 16 measured tiles and the top's measured count. Each

@@ -35,3 +35,6 @@ top_signoff_d30b290,dpa_top,sign-off of the end-to-end run of commit d30b290,-67
 top_cts_5,dpa_top,shared clock tree on the signed-off tile (placement estimates),-366.8,,-37.6,,,,top_route.rst
 top_grt_5,dpa_top,global route after repair on the global routes,-267.4,,-40.5,8625,,,top_route.rst
 top_signoff_5,dpa_top,sign-off of the routed top of commit fdad01d's flow,-224.5,-333.2,-35.7,,0,6348.0,top_route.rst
+top_cts_6,dpa_top,gate copies per tile row and channel groups by row node (placement estimates),-22.5,,-8.9,,,,top_clock_rebalance.rst
+top_grt_6,dpa_top,global route after the balance on a first global route and repair,-30.1,,-7.9,8990,,,top_clock_rebalance.rst
+top_signoff_6,dpa_top,sign-off of the routed top of commit 7a2972a's flow,-12.0,-18.9,-25.6,,0,6047.6,top_clock_rebalance.rst

@@ -17,7 +17,7 @@ findings with the tests that cover them are in
 ![routed top](runs/top_routed.png)
 
 The picture shows the routed top with its 16 tiles (top run of commit
-fdad01d's flow). `runs/tile_routed.png` shows the routed tile with its four
+7a2972a's flow). `runs/tile_routed.png` shows the routed tile with its four
 column bands, and `runs/tile_placed.png` the placed tile with the fixed slices
 of the scale, align and accumulate registers.
 
@@ -27,70 +27,72 @@ The tile is **signed off**: `signoff run signoff/dpa_tile.toml` ends in
 SIGNOFF PASS (26 checks passed) on the routed tile with its Vt-swap ECO, the
 layout that the top is built on (runs/tile_route.rst, runs/signoff.csv). The
 top is **not signed off**. Its figures below come from the top built from
-synthesis on the signed-off tile with the flow of commit fdad01d and the RTL
-before that commit's crossing change, in the build folder of this checkout
-(not a clean clone), and from its sign-off run (runs/top_route.rst). DRC, LVS,
-IR drop, routing, the slew and capacitance limits and the scan ports' buffers
-pass, and `levels` reads the tile's PASS run. The run's verdict is SIGNOFF
-FAIL with 23 checks passed: electrical and levels failed only on their pending
-rows, which nothing fails under any more and which are removed, and gatesim
-and rtl fail because the layout predates the crossing change. Setup on the core reset path,
-hold on the operand inputs at TT and FF, port-register skew, one clock slew
-group, the clock offset at the tile boundary and flat timing in func mode are
-open. Every open item is in `signoff/pending` with its figure and cause.
+synthesis on the signed-off tile with the RTL of commit 37fc4dc and the flow of
+commit 7a2972a, in the build folder of this checkout (not a clean clone), and
+from its sign-off run (runs/top_clock_rebalance.rst). That run ends in SIGNOFF
+FAIL with 24 checks passed. DRC, LVS, IR drop, routing, equivalence, the
+register comparison, the gate-level bench, crossings, port-register skew and
+`levels` pass. Open are setup by 12.0 ps at SS on 2 endpoints, hold on the
+operand inputs into W0 (-25.6 ps at FF), 3 pins 3 ps over the slew limit, 5
+clock pins 1.6 ps over the clock slew limit, the clock offset at the tile
+boundary and flat timing. The rtl and gatesim checks failed only on their
+pending rows, which are removed, and `record` on the figures of the earlier
+run, which are renewed. Every open item is in `signoff/pending` with its
+figure and cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
-| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top run of fdad01d's flow |
-| top bench, mutants | 85% of 30 and 70% of 20 | 28 of 30 and 19 of 20 | `signoff --only mutants`, in CI |
+| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top run of 7a2972a's flow |
+| top bench, mutants | 85% of 30 and 70% of 20 | 93.3% and 95.0% (28 of 30, 19 of 20) | top run of 7a2972a's flow |
 | top coverage, lines and branches | at least 90% | 100% and 99.6% | `signoff --only coverage`, in CI |
 | tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | runs/signoff.csv |
-| top's own cells at synthesis | at most 40,050 | 32,959 | runs/signoff.csv |
-| cells of all levels, 16 tiles and the top | about 450,000 | 457,885 logic cells at synthesis; 549,434 placed (16 x 31,631 + 43,338) | top and tile sign-off runs |
-| M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_route.rst |
-| top routed, sign-off setup at SS | 0 ps | -224.5 ps (core reset path, open) | runs/signoff.csv |
-| top routed, sign-off hold | 0 ps | met at SS, -23.3 ps at TT, -35.7 ps at FF (open) | runs/signoff.csv |
-| top port-register skew | at most 50 ps | 69.3 ps at SS (open) | runs/top_route.rst |
-| top routed, router violations / DRC | 0 | 0 / 0 (320 of 1,599 windows) | runs/top_route.rst |
-| top static IR drop, VDD / VSS | at most 2% | 1.64% / 1.62% | runs/top_route.rst |
-| top flat timing | setup and hold met | shift passes; func SS -224.5 / -10.1 ps, FF hold -54.4 ps (open) | runs/top_route.rst |
-| tile flops against the W2 registers feeding them | within 30 ps | worst 121.6 ps at SS, 86.0 ps at FF (open) | runs/top_route.rst |
-| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_route.rst |
+| top's own cells at synthesis | at most 40,050 | 32,885 | top run of 7a2972a's flow |
+| cells of all levels, 16 tiles and the top | about 450,000 | 457,820 (sign-off's all_levels_cells); 546,207 placed (16 x 31,631 + 40,111) | tile and top sign-off runs |
+| top routed, sign-off setup at SS | 0 ps | -12.0 ps (2 endpoints, open) | runs/top_clock_rebalance.rst |
+| top routed, sign-off hold | 0 ps | -10.8 ps at SS, -18.2 ps at TT, -25.6 ps at FF (open) | runs/top_clock_rebalance.rst |
+| top port-register skew | at most 50 ps | 22.2 ps (sign-off figure), within 50 ps at SS, TT and FF | runs/top_clock_rebalance.rst |
+| top clock-pin slew at TT | at most 60 ps | 61.6 ps on 5 pins (open) | runs/top_clock_rebalance.rst |
+| top routed, router violations / DRC | 0 | 0 / 0 (320 of 1,599 windows) | runs/top_clock_rebalance.rst |
+| top static IR drop | at most 2% | 1.64% (11.5 mV) | runs/top_clock_rebalance.rst |
+| top flat timing | setup and hold met | func SS -12.0 / -8.7 ps, FF hold -26.9 ps; shift FF hold -2.1 ps (open) | runs/top_clock_rebalance.rst |
+| tile flops against the W2 registers feeding them | within 30 ps | worst 63.1 ps at SS, 45.7 ps at FF (open) | runs/top_clock_rebalance.rst |
+| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_clock_rebalance.rst |
+| M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_clock_rebalance.rst |
 | tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
-| SLVT share of cells | at most 28% | 16.9% tile, 16.3% top | `make vt-mix` |
+| top power at full rate, 16 tiles included | reported | 274.2 mW | top run of 7a2972a's flow |
+| SLVT share of cells | at most 28% | 16.9% tile; the top passes `make vt-mix` | `make vt-mix` |
 | top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | runs/signoff.csv |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
 The tile's routed figures come from its sign-off run of the ECO variant
-(setup and hold as at commit 4845439, repeated in this session's run), its
-placed ones from commit fc62b3c; the top's come from the top run of commit
-fdad01d's flow. Each record under `runs/` names its commit.
+(setup and hold as at commit 4845439), its placed ones from commit fc62b3c;
+the top's come from the top run of commit 7a2972a's flow. Each record under
+`runs/` names its commit.
 
 Open:
 
-- The synchronized core reset reaches the top's registers in one cycle from
-  one synchronizer, through about 1 ns of buffered wire across the die, and
-  misses setup by 224.5 ps into the east strip. It needs a pipelined reset
-  near each strip, which is an RTL change.
-- Hold on the operand inputs into W0 misses by 35.7 ps at FF, and the port
-  registers spread 69 ps around the mean: the groups are balanced on the
-  placement's wire estimates, and once routed W0's gated tree lies later than
-  the rest. W0, the operand entries and W1 share only the trunk, so their
-  paths carry OCV on most of their clock (design review C3 to C5).
+- Hold on the op_data inputs into W0 misses by 25.6 ps at FF, and setup by
+  12.0 ps at SS on two paths into W2 row 0. The top's timing ECO
+  (`make top-eco`, `flow/top/eco.tcl`) pads the inputs within their setup
+  margin and met both on its estimates, but its detailed route stopped with
+  DRT-1231 (a pin without access point) in its first full run. Until it
+  routes clean, `make signoff` signs off the top as routed.
+- 3 pins lie 1 to 3 ps over the 320 ps slew limit at SS, and 5 clock pins
+  1.6 ps over the 60 ps clock slew limit at TT, on a leaf net of the channel
+  registers that spans 61 um.
 - The clock offset at the tile boundary cannot meet 30 ps while the tile's own
   input registers spread over 54 ps in its tree (design review C1); it fell
-  from 198 to 121.6 ps with the shared tree.
-- The routed top predates the crossing change of commit fdad01d, so the
-  register comparison (armed_q) and the gate-level run of
-  `+test=reset_exchange` fail on its netlists; the RTL passes all 12 bench
-  runs.
-- No clean `make signoff` of the current commit has run: the tile's ECO stage
-  and the pinned thread counts are in the Makefile, and the last clean run is
-  that of commit d30b290. The top has no ECO stage yet.
-- The global router counts about half of M6's tracks over a tile as used,
-  although the tile's abstract has no M6 shape; the cause is not found.
+  to 63.1 ps at SS and 45.7 ps at FF.
+- Flat timing fails on the same paths as the top's sign-off, and by 2.1 ps in
+  shift mode on one scan hop that the top's own sign-off passes.
+- No clean `make signoff` of the current commit has run. The last clean run
+  is that of commit d30b290.
+- The global router takes about half of M6 over each tile, because it halves
+  the layer above a macro's M5 obstruction (runs/top_m6_capacity.rst). A
+  cover of the top's own block gives no overflow at global route; it needs
+  cut-outs for the tile's 7 M5 pins and is not yet in the flow.
 - Three top mutants survive that no port can show (an infinite accumulator,
   A beats during chunk 0 that the first beat overwrites, and a B swap that
   copies an unchanged value).
@@ -112,7 +114,7 @@ runs the sign-off command on each and the project's own checks (scan shift,
 four-state, flat timing, clock offset, slices, Vt mix, targets, the workload
 on the routed netlists), and writes the hand-off views (`make handoff`). It
 runs outside CI. The thread counts are fixed in the Makefile (tile 6 threads
-on cores 0 to 5, its ECO 3, the top 12 on cores 3 to 14), because results
+on cores 0 to 5, its ECO 3, the top 10 on cores 5 to 14), because results
 repeat exactly only at the same counts. From a clean clone of commit d30b290
 it took 4 h 40 min.
 
@@ -121,9 +123,9 @@ test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It passed in 31 minutes on 15 cores in a clean clone of commit 9cc8d2c
-with an empty HOME, over the 20 minutes aimed at: the top bench, now 12 runs,
-took 825 s of it with its build. The top's early check reads views of
+synthesized netlist. It passed in 31 minutes on 15 cores in a clean clone of commit 7a2972a
+with an empty HOME, over the 20 minutes aimed at, most of it in the top bench
+of 12 runs. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
