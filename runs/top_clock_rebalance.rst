@@ -183,6 +183,13 @@ after the first passes (727, then 338 violations)::
 The script's retry, which takes the wires off the named pin's net, found no
 routed net by that name (``no net found in: DRT-1231``), so the run stopped. Why
 the lookup failed was not traced. The new
-cells now keep one site free on either side when they are legalized, and that
-run had not ended when this record was written. Until the ECO routes clean,
+cells now keep one site free on either side when they are legalized. A second
+run set that padding on the cells' masters, which also bound the older cells
+of the same masters, and legalization stopped::
+
+   [WARNING DPL-0011] Padding check failed (1162).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The padding is now set on the new instances only, and that third run had not
+ended when this record was written. Until the ECO routes clean,
 ``make signoff`` signs off the top as routed (variant base).

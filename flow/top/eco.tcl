@@ -264,7 +264,7 @@ dict for {name description} [clock_nets $block] {
 # Each new cell keeps a site free on either side. Without it, a pad legalized
 # against a register of the result FIFO left that register's SE pin without an
 # access point, and detailed routing stopped with DRT-1231.
-set_placement_padding -masters [lsort -unique [lmap inst $added {[$inst getMaster] getName}]] -left 1 -right 1
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
 set locked {}
 set free [concat $added $resized]
 foreach inst [$block getInsts] {
