@@ -190,6 +190,10 @@ of the same masters, and legalization stopped::
    [WARNING DPL-0011] Padding check failed (1162).
    [ERROR DPL-0033] detailed placement checks failed.
 
-The padding is now set on the new instances only, and that third run had not
-ended when this record was written. Until the ECO routes clean,
+A third run, with the padding on the new instances only, legalized cleanly,
+went from 692 violations after the first pass to 334 at 90% of the second,
+and stopped on the same pin with the same message. The cause therefore does
+not lie in a new cell beside that register. What the router finds at that pin
+(its net, whose wires the ECO may have taken off as a touched net, or the
+shapes around it) is to be read on the database of that run. Until the ECO routes clean,
 ``make signoff`` signs off the top as routed (variant base).

@@ -77,8 +77,9 @@ Open:
   12.0 ps at SS on two paths into W2 row 0. The top's timing ECO
   (`make top-eco`, `flow/top/eco.tcl`) pads the inputs within their setup
   margin and met both on its estimates, but its detailed route stopped with
-  DRT-1231 (a pin without access point) in its first full run. Until it
-  routes clean, `make signoff` signs off the top as routed.
+  DRT-1231 (a pin without access point on a result FIFO register's SE pin) in
+  each of its three full runs. Until it routes clean, `make signoff` signs off
+  the top as routed.
 - 3 pins lie 1 to 3 ps over the 320 ps slew limit at SS, and 5 clock pins
   1.6 ps over the 60 ps clock slew limit at TT, on a leaf net of the channel
   registers that spans 61 um.
