@@ -386,24 +386,26 @@ netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
      - The tile's layout, abstract, netlist, parasitics, constraints and
        timing views, which a flat run of the top needs for each copy.
 
-The hand-off views of the top run of commit fdad01d's flow were built on the
+The hand-off views of the top after its timing ECO (variant eco) are built on the
 tile's ECO variant, which is signed off.
 
 Open items
 ----------
 
 The top is not signed off. Its last sign-off run, on the top of commit
-7a2972a's flow, ended in SIGNOFF FAIL with 24 checks passed, among them DRC,
-LVS, routing, IR drop, equivalence, the gate-level bench and the port-register
-skew. Every open item stands in ``signoff/pending`` with its figure, and the
-README lists them with their causes. The ones that you see at the block's
-boundary are these:
+7a2972a's flow after the top's timing ECO (run B of ``runs/top_eco.rst``),
+ended in SIGNOFF FAIL with 26 checks passed, among them setup, DRC, LVS,
+routing, IR drop, equivalence, the gate-level bench, clock slew and the
+port-register skew. Every open item stands in ``signoff/pending`` with its
+figure, and the README lists them with their causes. The ones that you see at
+the block's boundary are these:
 
-- Hold misses by 25.6 ps at FF, 18.2 ps at TT and 10.8 ps at SS on the operand
-  inputs into W0, with the minimum input delay of 0. The top's timing ECO,
-  which pads these inputs, has not yet routed clean.
-- Flat timing fails on the same paths, and the tiles' flip-flops lie up to
-  63.1 ps from the W2 registers that feed them, against 30 ps.
+- Hold misses by 1.8 ps at FF on 6 operand inputs into W0, with the minimum
+  input delay of 0.
+- One W2 output into two tiles has a slew of 323 ps against 320 ps at SS.
+- Flat timing misses setup by 9.5 ps at SS on op_valid and hold by 2.5 ps at
+  FF on an operand input, and the tiles' flip-flops lie up to 62.3 ps from the
+  W2 registers that feed them, against 30 ps.
 
 Until these close, the hand-off views describe the best routed layout, and a
 chip timing run with them will show the same misses.

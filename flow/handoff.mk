@@ -3,7 +3,8 @@
 HANDOFF := $(CURDIR)/build/handoff
 TILE_VARIANT ?= eco
 TILE_FINAL := $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/$(TILE_VARIANT)
-TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/base
+TOP_VARIANT ?= eco
+TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/$(TOP_VARIANT)
 
 .PHONY: handoff handoff-tile handoff-top top-abstract handoff-list
 handoff: handoff-tile handoff-top

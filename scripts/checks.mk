@@ -42,7 +42,7 @@ slices-fault:
 
 # Shift a pattern through every scan chain of the final netlists
 SCAN_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
-SCAN_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+SCAN_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.v
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-fault scan-shift-top-fault
 scan-shift-tile:
@@ -66,9 +66,9 @@ scan-shift-top-fault:
 		$(CHECKS_DIR)/scan_shift_break/broken_top.v $(SCAN_TILE_NETLIST)
 
 # Time the top flat with its tiles, one mode and corner per session
-export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.v
 export FLAT_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
-export FLAT_TOP_SPEF ?= build/dpa_top/results/asap7/dpa_top/base/6_final.spef
+export FLAT_TOP_SPEF ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.spef
 export FLAT_TILE_SPEF ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
 FLAT_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
@@ -114,7 +114,7 @@ clock-skew-fault:
 	! FLAT_TOP_NETLIST=$(CHECKS_DIR)/flat/late_tile.v FLAT_CORNER=fast sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl
 
 # Run the sustained workload on the routed top with the routed tile in every copy
-WORKLOAD_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/base/6_final.v
+WORKLOAD_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.v
 WORKLOAD_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 WORKLOAD_DIR ?= build/workload_netlist
 

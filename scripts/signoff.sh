@@ -2,11 +2,11 @@
 # Full build and sign-off of both levels
 #
 # Builds the tile to GDS with its timing ECO, writes its views, builds the top
-# to GDS on them, runs the sign-off command on both levels, then the project's
-# own checks. A failing step is reported and the later steps still run where
-# their inputs exist. The script fails if any step fails. Each level's sign-off
-# run goes on in the background beside the next steps, which read only its
-# inputs.
+# to GDS on them with its own timing ECO, runs the sign-off command on both
+# levels, then the project's own checks. A failing step is reported and the
+# later steps still run where their inputs exist. The script fails if any step
+# fails. Each level's sign-off run goes on in the background beside the next
+# steps, which read only its inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/signoff_logs
@@ -60,6 +60,8 @@ start_step tile_signoff taskset -c 0-2 signoff run signoff/dpa_tile.toml -j 3 --
 
 # Build the top on the tile's views
 step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_final'/6_final.gds'
+step top_eco make top-eco TILE_GDS=$PWD/$tile_final/6_final.gds
+top_final=build/dpa_top/results/asap7/dpa_top/eco
 step top_bumps make top-bumps
 start_step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
 
@@ -69,7 +71,7 @@ step tile_targets make tile-targets
 step top_targets make top-targets
 step slices make slices SLICE_ODB=$tile_final/6_final.odb
 step vt_mix_tile make vt-mix VT_ODB=$tile_final/6_final.odb
-step vt_mix_top make vt-mix VT_ODB=build/dpa_top/results/asap7/dpa_top/base/6_final.odb
+step vt_mix_top make vt-mix VT_ODB=$top_final/6_final.odb
 step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=$tile_final/6_final.v
 step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=$tile_final/6_final.v
 step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \

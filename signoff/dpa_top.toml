@@ -7,7 +7,7 @@ patience = 3
 # The flow variant of the layout: eco after the timing ECO, or base as routed
 [vars]
 tile_views = "build/dpa_tile/abstract"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/dpa_top/results/asap7/dpa_top/base/1_2_yosys.v"

@@ -81,6 +81,80 @@ if {[unrouted_nets $block] > 0} {
 set clocks_before [clock_nets $block]
 puts "Clock nets: [dict size $clocks_before]"
 
+# Open the rows and start the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# Record each cell's master and site
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Upsize the clock drivers whose sinks break the clock slew limit at the typical corner
+# On the routed top of commit 7a2972a's flow, the BUFx12 that drives a leaf net spanning
+# 61 um of two channels gave 61.6 ps at TT against 60 ps. Each such driver takes the next
+# larger buffer of its Vt until its sinks read under the limit less a margin for the new
+# route, or the largest has been tried.
+set clock_slew_limit 60.0
+set clock_slew_target 57.0
+set typical_scene [sta::find_scene typical]
+# Only the clock pins of registers and clock gates are read, as sign-off reads them: the
+# inputs of tree buffers, of the tree's dummy loads and of the tiles are left out.
+proc clock_net_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [sta::Vertex_slew_scenes_string $vertex $edge $scene max 0 4])}]
+      }
+    }
+  }
+  return $worst
+}
+set clock_sizes {BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_resized 0
+foreach name [dict keys $clocks_before] {
+  set net [$block findNet $name]
+  set slew [clock_net_slew $net $typical_scene]
+  if {$slew <= $clock_slew_target} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master [expr {$driver eq {} ? {} : [[$driver getMaster] getName]}]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    puts "Clock net $name: [format %.1f $slew] ps at TT, driven by $master, left as it is"
+    continue
+  }
+  set first [lsearch $clock_sizes $size]
+  set after $slew
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  foreach larger [lrange $clock_sizes [expr {$first + 1}] end] {
+    replace_cell [get_cells [$driver getName]] ${larger}_ASAP7_75t_$vt
+    set after [clock_net_slew $net $typical_scene]
+    if {$after <= $clock_slew_target} break
+  }
+  $driver setDoNotTouch $held
+  puts [format "Clock net %s: %.1f ps at TT with %s, %.1f ps with %s" $name $slew $master $after \
+    [[$driver getMaster] getName]]
+  if {$after > $clock_slew_limit} {
+    puts "Clock net $name stays over the $clock_slew_limit ps limit"
+  }
+  incr clock_resized
+}
+puts "Clock drivers upsized: $clock_resized"
+report_slack clock
+set clocks_before [clock_nets $block]
+
 # Keep repair off the clock network
 # The nets and their drivers are held. Sinks are kept by barring every register and clock
 # gate as a replacement, since a held sink stops hold repair on its data pin (RSZ-3009).
@@ -102,15 +176,14 @@ foreach name [dict keys $clocks_before] {
 }
 set_dont_use [get_lib_cells {DFF* SDF* DHL* DLL* ICG*}]
 
-# Open the rows and start the incremental global route
-remove_fillers
-global_route -start_incremental
-
-# Record each cell's master and site
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Repair slew and capacitance on the extracted wires
+# The routed top of commit 7a2972a's flow left three driver pins up to 3 ps over the 320 ps
+# slew limit at SS, on W2 outputs into the tiles. Repair runs ahead of the hold guard below,
+# which in the first routed ECO kept it off two of them.
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+puts "Design repair took [expr {[clock seconds] - $start}] s"
+report_slack design
 
 # Hold the delay cells, and the cells of every path near a hold miss, while setup is repaired
 # A faster cell there trades a setup miss for a hold miss. The operand inputs into W0 miss
@@ -139,19 +212,12 @@ dict for {name inst} $guarded {
   $inst setDoNotTouch 1
 }
 
-# Repair slew and capacitance on the extracted wires
-# The routed top of commit 7a2972a's flow left three driver pins up to 3 ps
-# over the 320 ps slew limit at SS.
-set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-puts "Design repair took [expr {[clock seconds] - $start}] s"
-report_slack design
-
 # Speed up the slow corner's failing paths by Vt swap and sizing
-# No buffers are added for setup. The core reset path that crosses the die in one cycle is
+# The margin covers the detailed route that follows, which routes every net again from its
+# guide. No buffers are added for setup. The core reset path that crosses the die in one cycle is
 # left to its RTL fix, so this step stops at what swaps and sizes give.
 set start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap,sizeup -skip_buffering \
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap,sizeup -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp -max_passes 100 -verbose
 puts "Setup repair took [expr {[clock seconds] - $start}] s"
 dict for {name inst} $guarded {
@@ -159,28 +225,32 @@ dict for {name inst} $guarded {
 }
 
 # Insert delay cells for hold at the typical and fast corners
-# The setup margin stops a hold buffer wherever it would cost setup at the slow corner.
+# The setup margin stops a hold buffer wherever it would leave less than 12 ps of setup at
+# the slow corner. Its new nets have no parasitics until they are routed: in the first routed
+# ECO, an op_data input that this repair left at +0.1 ps on those estimates read -3.3 ps in
+# sign-off and -9.6 ps in the flat timing.
+set eco_setup_margin 12.0
 set start [clock seconds]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_setup_margin -verbose
 puts "Hold repair took [expr {[clock seconds] - $start}] s"
 report_slack repaired
 
 # Pad the input paths that hold repair left
 # On the routed top of commit 7a2972a's flow, repair_timing -hold stopped after one buffer
 # in 300 passes (RSZ-0064) on the op_data inputs into W0, which miss hold by up to 26 ps at
-# FF and have 46 to 105 ps of setup to spare at SS. Each register input that misses hold on
-# a path from a port gets a chain of the pad cell ahead of it, as many as its worst hold
+# FF and have 46 to 105 ps of setup to spare at SS. Each register input that misses hold, or
+# comes within the margin of it, on a path from a port gets a chain of the pad cell ahead of it, as many as its worst hold
 # miss needs and its setup at the slow corner allows. One HB1xp67 (RVT) on a W0 input added
 # 12 ps at FF and 31 ps at SS in a trial on that database, against 37 and 105 ps for the
 # HB4xp67 that repair chose, so the smaller cell trades less setup for the same hold.
 set pad_master $::env(TOP_ECO_PAD_CELL)
 set pad_fast $::env(TOP_ECO_PAD_FAST_PS)
 set pad_slow $::env(TOP_ECO_PAD_SLOW_PS)
-set hold_margin 3.0
-set setup_margin 5.0
+set hold_margin 5.0
+set setup_margin $eco_setup_margin
 set endpoints [dict create]
 foreach corner {fast typical slow} {
-  set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+  set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
     -group_path_count 20000 -endpoint_path_count 1]
   foreach end $ends {
     if {[string match */* [get_full_name [get_property $end startpoint]]]} continue
@@ -214,6 +284,7 @@ foreach pin_name [dict keys $endpoints] {
 }
 puts "Hold pads: $pads $pad_master on [dict size $endpoints] inputs, $short of them held short by setup"
 report_slack padded
+report_checks -path_delay min -corner fast -format end -group_path_count 10
 
 foreach object $released {
   $object setDoNotTouch 0
@@ -280,36 +351,39 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Take the wires off every net whose pins were added or moved
-set moved {}
+# Save the legalized database
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+# Route the changed nets globally
+set moved 0
 foreach inst $free {
   set name [$inst getName]
   if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
-    lappend moved $inst
+    incr moved
   }
 }
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[dict exists $clocks_before $name]} {
-    error "clock net $name would be routed again"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets to route again: [dict size $touched], on [llength $moved] new or moved cells"
-
-# Route the changed nets globally
+puts "New or moved cells: $moved"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Take the wires off every net and route them all again from their guides
+# An incremental detailed route of the kept wires stopped with DRT-1231 on the SE pin of a
+# result FIFO register, on a net that the ECO did not change, in each of three full runs.
+# Routing every net again from the global route's guides, as the flow's own detailed route
+# does, sets up the pin access of every pin afresh.
+set clock_length_before 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[dict exists $clocks_before [$net getName]]} {
+    incr clock_length_before [$wire length]
+  }
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "Nets to route again: $destroyed"
 
 # Route in detail, as the flow's own step does
 set route_args {}
@@ -323,39 +397,8 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 lappend route_args -output_drc $drc_report -verbose 1
-
-# Route again if a pin lost its access points
-# Detailed routing on a routed database can stop with DRT-1231 on a pin of a net that the
-# ECO never touched. Taking that net's wires off too lets the router find the access again.
 set start [clock seconds]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "Detailed route stopped: $message"
-  set stale {}
-  foreach word [regexp -all -inline {[^\s(),:]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      if {[dict exists $clocks_before [$net getName]]} {
-        error "DRT-1231 on clock net [$net getName]"
-      }
-      odb::dbWire_destroy [$net getWire]
-      lappend stale [$net getName]
-    }
-  }
-  if {![llength $stale]} {
-    error "no net found in: $message"
-  }
-  puts "Routing again after taking the wires off [join $stale {, }]"
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 puts "Detailed route took [expr {[clock seconds] - $start}] s"
 
 # Stop on an unrouted net or a routing violation
@@ -377,15 +420,17 @@ if {[unrouted_nets $block] > 0} {
 # The kit has no diode cell, so a violation is reported here and left to sign-off.
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-# Report clock wires that the router moved
-# The router may reroute neighbours of a changed net, clock nets among them.
-set rerouted {}
+# Compare the clock wire length with the routed top's
+set clock_length_after 0
 dict for {name description} [clock_nets $block] {
-  if {[lindex [dict get $clocks_before $name] 1] ne [lindex $description 1]} {
-    lappend rerouted $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    incr clock_length_after [$wire length]
   }
 }
-puts "Clock nets with new wires: [llength $rerouted] [join $rerouted { }]"
+puts [format "Clock wire length: %.1f um before the ECO, %.1f um after" \
+  [expr {$clock_length_before / double([$block getDbUnitsPerMicron])}] \
+  [expr {$clock_length_after / double([$block getDbUnitsPerMicron])}]]
 
 # Fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)

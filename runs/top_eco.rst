@@ -1,0 +1,173 @@
+Top timing ECO routed from its guides
+=====================================
+
+``make top-eco`` runs ``flow/top/eco.tcl`` on the routed top of commit
+7a2972a's flow (``runs/top_clock_rebalance.rst``) with the parasitics of its
+sign-off run, and writes the ``eco`` flow variant, which ``signoff/dpa_top.toml``
+now signs off. Both runs below ran in the build folder of the main checkout
+(not a clean clone), on cores 5 to 14 with 10 threads. The routed top they
+start from missed setup by 12.0 ps at SS, hold by 25.6 ps at FF on the
+op_data inputs into W0, the slew limit on 3 pins and the clock slew limit on
+5 clock pins.
+
+Detailed route
+--------------
+
+The three earlier runs of the stage routed only the changed nets and kept the
+other wires. Each stopped in the second pass of the router::
+
+   [ERROR DRT-1231] Pin u_result_fifo.gen_entry\[7\].data_q\[9\]$_DFF_P_/SE does not have access point
+
+The pin access step before it had found access for every pin
+(``#stdCellPinNoAp = 0``), so the pin lost its access inside the search and
+repair. In the routed top the pin is on net25420, a scan enable branch of 27
+pins; whether the ECO had changed that net was not read. The router's source is not on
+this machine, and the cause was not traced further. The error's message
+carries only its code, so the earlier retry, which read the pin from the
+message, found nothing to take off.
+
+The stage now takes the wires off every net after the incremental global
+route and routes them all again from their guides, as the flow's own detailed
+route does. Both runs below routed clean:
+
+====================== ====================== ======================
+Run                    A                      B
+====================== ====================== ======================
+Nets routed            40,606                 40,615
+Violations by pass     14,163 / 1,057 / 558   14,000 / 1,077 / 645
+                       / 2 / 0                / 4 / 0
+Detailed route         2,850 s                4,082 s (cores shared
+                                              with a sign-off run)
+Wire length            1,245,440 um           1,245,401 um
+Antenna (OpenROAD)     0 nets, 0 pins         0 nets, 0 pins
+Clock wire             336.7 -> 338.7 um      336.7 -> 338.6 um
+====================== ====================== ======================
+
+Clock slew
+----------
+
+A new step upsizes a clock driver whose register and clock-gate pins read over
+57 ps at TT (3 ps under the limit, for the new route): BUFx12 goes to BUFx12f,
+BUFx16f or BUFx24 of its Vt until the pins read under 57 ps. The tiles' clock
+pins and the tree's own buffers and dummy loads are not read, as sign-off
+does not read them. Both runs::
+
+   Clock net clknet_1_1__leaf_clock_root_channels_5_clk: 60.9 ps at TT with BUFx12_ASAP7_75t_L, 56.6 ps with BUFx16f_ASAP7_75t_L
+   Clock net clknet_2_3_0_clock_root_channels_4_clk: 61.6 ps at TT with BUFx12_ASAP7_75t_L, 57.7 ps with BUFx24_ASAP7_75t_L
+   Clock net clknet_1_0__leaf_clock_root_gates_east_clk: 87.1 ps at TT with BUFx12_ASAP7_75t_L, 81.3 ps with BUFx24_ASAP7_75t_L
+   Clock net clknet_1_0__leaf_clock_root_gates_east_clk stays over the 60.0 ps limit
+
+The gates_east leaf reads 87.1 ps on the clock gates' pins in the ECO session,
+while sign-off's clock check of the same routed top listed only the 5 pins of
+the channels_4 leaf over 60 ps; the difference was not traced. After the
+ECO, sign-off reads 58.1 ps at worst (run A), on the pin that read 61.6 ps.
+
+Run A
+-----
+
+Repairs, in order: the clock drivers; design repair (26 slew violations, 3
+buffers); Vt swap and sizing for setup with a 10 ps margin (16 cells, 14 of
+them Vt swaps; the two read_pointer paths rose from -12.0 to +0.1 ps, and no
+further); hold repair with no setup margin (64 HB4xp67); pads of HB1xp67 on
+583 port inputs within 5 ps of hold (905 cells, 1 input held short by setup
+within a 5 ps margin). In all 977 cells were added, 14 swapped and 5 resized;
+legalization moved none more than 3.0 um.
+
+====================== ========== ========== ========== ==========
+Stage (run A)          Setup SS   Hold SS    Hold TT    Hold FF
+====================== ========== ========== ========== ==========
+Routed top             -12.0 ps   -11.0 ps   -18.2 ps   -23.7 ps
+Repaired (estimates)   +0.1 ps    -9.3 ps    -17.2 ps   -23.0 ps
+Padded (estimates)     +0.1 ps    +15.8 ps   +11.8 ps   +3.7 ps
+Extracted (OpenROAD)   -3.7 ps    +18.6 ps   +11.8 ps   +4.6 ps
+Sign-off               -3.3 ps    +18.3 ps   +11.6 ps   +4.6 ps
+====================== ========== ========== ========== ==========
+
+Its sign-off run (``signoff run signoff/dpa_top.toml -j 6 --record`` on the
+eco variant)::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst _31566_/Y 0.3229 ns (at most 0.32), _31569_/Y 0.321 ns (at most 0.32)
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.003338 ns (at least 0), op_data[486] to u_operand_capture.w0_data_q[486]$_DFF_P_/D; 6 of 21038 endpoints miss, by 0.01093 ns in all
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row dpa_top:clocks: remove the row
+   SIGNOFF FAIL dpa_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+Hold passed at every corner in both modes (worst +4.6 ps at FF), clock slew
+58.1 ps, port-register skew 23.1 ps, DRC 0, LVS, IR drop 1.65%, equivalence,
+rtl, gatesim and mutants passed. The pending row for the clocks was then
+removed.
+
+Causes of what remained:
+
+- Setup: the six op_data inputs that miss carry two HB4xp67 each, the flow's
+  and the ECO's hold repair's, and no pad. The ECO's hold repair ran with no
+  setup margin, on estimates that give its new nets no wire; routed, the path
+  came out 3.4 ps slower in sign-off and 9.7 ps slower in the flat timing
+  (``make flat-timing``, func at SS: -9.6 ps on the same input).
+- Slew: the two inverters drive W2 outputs into the tiles. Design repair ran
+  after the hold guard had marked the cells of every path within 10 ps of a
+  hold miss as untouchable, which likely kept it off them.
+
+Run B
+-----
+
+Design repair now runs ahead of the hold guard, and hold repair and the pads
+keep 12 ps of setup at SS. Design repair resized 3 cells and added 2 buffers
+(``RSZ-0039 Resized 3 instances``); setup repair reached +4.8 ps on the
+estimates; hold repair added 63 HB4xp67; the pads put 855 HB1xp67 on 589
+inputs, 69 of them held short by the setup margin. In all 920 cells were
+added, 14 swapped and 8 resized.
+
+====================== ========== ========== ========== ==========
+Stage (run B)          Setup SS   Hold SS    Hold TT    Hold FF
+====================== ========== ========== ========== ==========
+Routed top             -12.0 ps   -11.0 ps   -18.2 ps   -23.7 ps
+Padded (estimates)     +4.8 ps    +15.8 ps   +11.8 ps   -0.4 ps
+Extracted (OpenROAD)   +7.3 ps    +16.1 ps   +11.4 ps   0.0 ps
+====================== ========== ========== ========== ==========
+
+Its sign-off run (``signoff run signoff/dpa_top.toml -j 6 --record``, whose
+figures are the top's rows of runs/signoff.csv)::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _31566_/Y 0.323 ns (at most 0.32)
+   OPEN  slack        28 of 30 items passed
+         fail hold/func/FF: -0.001839 ns (at least 0), op_data[490] to u_operand_capture.w0_data_q[490]$_DFF_P_/D; 6 of 21031 endpoints miss, by 0.003604 ns in all
+         fail hold/shift/FF: -0.001839 ns (at least 0), op_data[490] to u_operand_capture.w0_data_q[490]$_DFF_P_/D; 6 of 21031 endpoints miss, by 0.003604 ns in all
+
+It ended in SIGNOFF OPEN with 27 checks passed, open: slack, electrical.
+Setup passes at every corner (worst +5.7 ps at SS), and so do hold at SS
+(+14.3 ps) and TT (+10.1 ps), port-register skew (22.5 ps), clock slew
+(59.0 ps), DRC, LVS, IR drop (1.65%), equivalence, rtl, gatesim and mutants.
+The workload on the routed netlists (``make workload-netlist``) took 2,331
+cycles with 512 results bit-exact. Design repair mended _31569_ and _31229_
+but not _31566_, although that pin read 323.2 ps in the ECO session against a
+repair threshold of 288 ps (10% margin); why it was passed over was not
+traced. The pads of the six inputs that miss hold were held short by the
+12 ps setup margin: the step adds whole HB1xp67 RVT cells (12 ps at FF,
+31 ps at SS each).
+
+The project's own checks on this layout:
+
+====================== ==============================================
+Check                  Result
+====================== ==============================================
+``make vt-mix``        pass
+``make scan-shift-top`` pass
+``make flat-timing``   FAIL: func at SS setup -9.5 ps (op_valid into
+                       u_operand_capture.ahead_q[1]), func at FF hold
+                       -2.5 ps (op_data[490] into W0); shift passes at
+                       SS (+16.9 ps) and FF (+8.8 ps); hold inside the
+                       tiles 13.0 ps at FF
+``make clock-skew``    FAIL: 62.3 ps at SS, 45.2 ps at FF against 30 ps
+====================== ==============================================
+
+The flat setup miss is on a path that sign-off passes with +5.7 ps. The port
+budgets count from the register whose clock arrives nearest the mean arrival
+(``at_mean_arrival`` of the sign-off's SDC helper). Flat, that mean takes in
+the tiles' registers as well: 650.4 ps at SS over 57,082 registers, against
+644.5 ps in sign-off over the top's own, and the reference moves to
+u_operand_capture.entry1_q[538]. That accounts for about 5.9 ps of the 15.2 ps
+between the two figures; the rest was not traced.

@@ -28,66 +28,66 @@ SIGNOFF PASS (26 checks passed) on the routed tile with its Vt-swap ECO, the
 layout that the top is built on (runs/tile_route.rst, runs/signoff.csv). The
 top is **not signed off**. Its figures below come from the top built from
 synthesis on the signed-off tile with the RTL of commit 37fc4dc and the flow of
-commit 7a2972a, in the build folder of this checkout (not a clean clone), and
-from its sign-off run (runs/top_clock_rebalance.rst). That run ends in SIGNOFF
-FAIL with 24 checks passed. DRC, LVS, IR drop, routing, equivalence, the
-register comparison, the gate-level bench, crossings, port-register skew and
-`levels` pass. Open are setup by 12.0 ps at SS on 2 endpoints, hold on the
-operand inputs into W0 (-25.6 ps at FF), 3 pins 3 ps over the slew limit, 5
-clock pins 1.6 ps over the clock slew limit, the clock offset at the tile
-boundary and flat timing. The rtl and gatesim checks failed only on their
-pending rows, which are removed, and `record` on the figures of the earlier
-run, which are renewed. Every open item is in `signoff/pending` with its
-figure and cause.
+commit 7a2972a, then repaired by the top's timing ECO (`make top-eco`, run B
+of runs/top_eco.rst, the eco.tcl of this commit), all in the build folder of
+this checkout (not a clean clone). Its sign-off run ends in SIGNOFF FAIL with
+26 checks passed. Setup, port-register skew, clock slew, DRC, LVS, IR drop,
+routing, equivalence, the register comparison, the gate-level bench, crossings
+and `levels` pass. Open are hold by 1.8 ps at FF on 6 operand inputs into W0,
+one pin 3 ps over the slew limit, the clock offset at the tile boundary and
+flat timing. Every open item is in `signoff/pending` with its figure and
+cause.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
-| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top run of 7a2972a's flow |
+| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top ECO run B |
 | top bench, mutants | 85% of 30 and 70% of 20 | 93.3% and 95.0% (28 of 30, 19 of 20) | top run of 7a2972a's flow |
 | top coverage, lines and branches | at least 90% | 100% and 99.6% | `signoff --only coverage`, in CI |
 | tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | runs/signoff.csv |
 | top's own cells at synthesis | at most 40,050 | 32,885 | top run of 7a2972a's flow |
-| cells of all levels, 16 tiles and the top | about 450,000 | 457,820 (sign-off's all_levels_cells); 546,207 placed (16 x 31,631 + 40,111) | tile and top sign-off runs |
-| top routed, sign-off setup at SS | 0 ps | -12.0 ps (2 endpoints, open) | runs/top_clock_rebalance.rst |
-| top routed, sign-off hold | 0 ps | -10.8 ps at SS, -18.2 ps at TT, -25.6 ps at FF (open) | runs/top_clock_rebalance.rst |
-| top port-register skew | at most 50 ps | 22.2 ps (sign-off figure), within 50 ps at SS, TT and FF | runs/top_clock_rebalance.rst |
-| top clock-pin slew at TT | at most 60 ps | 61.6 ps on 5 pins (open) | runs/top_clock_rebalance.rst |
-| top routed, router violations / DRC | 0 | 0 / 0 (320 of 1,599 windows) | runs/top_clock_rebalance.rst |
-| top static IR drop | at most 2% | 1.64% (11.5 mV) | runs/top_clock_rebalance.rst |
-| top flat timing | setup and hold met | func SS -12.0 / -8.7 ps, FF hold -26.9 ps; shift FF hold -2.1 ps (open) | runs/top_clock_rebalance.rst |
-| tile flops against the W2 registers feeding them | within 30 ps | worst 63.1 ps at SS, 45.7 ps at FF (open) | runs/top_clock_rebalance.rst |
-| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_clock_rebalance.rst |
+| cells of all levels, 16 tiles and the top | about 450,000 | 457,820 (sign-off's all_levels_cells); 547,127 placed (16 x 31,631 + 41,031) | tile sign-off run, top ECO run B |
+| top routed, sign-off setup at SS | 0 ps | +5.7 ps | runs/top_eco.rst, run B |
+| top routed, sign-off hold | 0 ps | +14.3 ps at SS, +10.1 ps at TT, -1.8 ps at FF on 6 endpoints (open) | runs/top_eco.rst, run B |
+| top port-register skew | at most 50 ps | 22.5 ps (sign-off figure), within 50 ps at SS, TT and FF | runs/top_eco.rst, run B |
+| top clock-pin slew at TT | at most 60 ps | 59.0 ps | runs/top_eco.rst, run B |
+| top routed, router violations / DRC | 0 | 0 / 0 | runs/top_eco.rst, run B |
+| top static IR drop | at most 2% | 1.65% (11.6 mV) | runs/top_eco.rst, run B |
+| top flat timing | setup and hold met | func SS setup -9.5 ps, func FF hold -2.5 ps; shift passes (open) | runs/top_eco.rst, run B |
+| tile flops against the W2 registers feeding them | within 30 ps | worst 62.3 ps at SS, 45.2 ps at FF (open) | runs/top_eco.rst, run B |
+| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_eco.rst, run B |
 | M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_clock_rebalance.rst |
 | tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
-| top power at full rate, 16 tiles included | reported | 274.2 mW | top run of 7a2972a's flow |
+| top power at full rate, 16 tiles included | reported | 274.4 mW | runs/top_eco.rst, run B |
 | SLVT share of cells | at most 28% | 16.9% tile; the top passes `make vt-mix` | `make vt-mix` |
 | top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | runs/signoff.csv |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
 The tile's routed figures come from its sign-off run of the ECO variant
 (setup and hold as at commit 4845439), its placed ones from commit fc62b3c;
-the top's come from the top run of commit 7a2972a's flow. Each record under
+the top's come from the top run of commit 7a2972a's flow with the timing ECO
+of this commit (run B). Each record under
 `runs/` names its commit.
 
 Open:
 
-- Hold on the op_data inputs into W0 misses by 25.6 ps at FF, and setup by
-  12.0 ps at SS on two paths into W2 row 0. The top's timing ECO
-  (`make top-eco`, `flow/top/eco.tcl`) pads the inputs within their setup
-  margin and met both on its estimates, but its detailed route stopped with
-  DRT-1231 (a pin without access point on a result FIFO register's SE pin) in
-  each of its three full runs. Until it routes clean, `make signoff` signs off
-  the top as routed.
-- 3 pins lie 1 to 3 ps over the 320 ps slew limit at SS, and 5 clock pins
-  1.6 ps over the 60 ps clock slew limit at TT, on a leaf net of the channel
-  registers that spans 61 um.
+- Hold misses by 1.8 ps at FF on 6 op_data inputs into W0. The top's timing
+  ECO (`make top-eco`, `flow/top/eco.tcl`) pads these inputs with whole
+  HB1xp67 cells while 12 ps of setup at SS remain, and held 69 inputs short of
+  its 5 ps hold margin. The ECO now routes every net again from its guides,
+  since routing only the changed nets stopped with DRT-1231 in three runs.
+- One pin, _31566_/Y, an INVx3 that drives a W2 output to two tiles 190 um
+  apart, lies 3.0 ps over the 320 ps slew limit at SS; the ECO's design
+  repair passed it over.
 - The clock offset at the tile boundary cannot meet 30 ps while the tile's own
-  input registers spread over 54 ps in its tree (design review C1); it fell
-  to 63.1 ps at SS and 45.7 ps at FF.
-- Flat timing fails on the same paths as the top's sign-off, and by 2.1 ps in
-  shift mode on one scan hop that the top's own sign-off passes.
+  input registers spread over 54 ps in its tree (design review C1): 62.3 ps at
+  SS and 45.2 ps at FF.
+- Flat timing misses setup by 9.5 ps at SS on op_valid into ahead_q[1], which
+  the top's sign-off passes with +5.7 ps; flat, the port budgets' reference
+  register is chosen from the mean over the tiles' registers as well, which
+  explains about 6 ps of that, the rest not traced. It misses hold by 2.5 ps
+  at FF on the inputs that sign-off finds 1.8 ps short.
 - No clean `make signoff` of the current commit has run. The last clean run
   is that of commit d30b290.
 - The global router takes about half of M6 over each tile, because it halves
@@ -110,7 +110,7 @@ Open:
 
     make ci
 
-`make signoff` builds both levels to GDS, the tile's timing ECO included,
+`make signoff` builds both levels to GDS, each with its timing ECO,
 runs the sign-off command on each and the project's own checks (scan shift,
 four-state, flat timing, clock offset, slices, Vt mix, targets, the workload
 on the routed netlists), and writes the hand-off views (`make handoff`). It
