@@ -171,3 +171,46 @@ the tiles' registers as well: 650.4 ps at SS over 57,082 registers, against
 644.5 ps in sign-off over the top's own, and the reference moves to
 u_operand_capture.entry1_q[538]. That accounts for about 5.9 ps of the 15.2 ps
 between the two figures; the rest was not traced.
+
+Run C
+-----
+
+Two changes answer run B's misses:
+
+- After design repair, each inverter or buffer whose output still reads over
+  97% of the 320 ps limit takes the next larger size of its Vt until it reads
+  under that. Seven INVx3 on W2 outputs into the tiles went to INVx4::
+
+     Driver _31566_: 323.2 ps with INVx3_ASAP7_75t_R, 247.0 ps with INVx4_ASAP7_75t_R
+
+- A pad goes in as the SLVT HB1xp67 and grows to LVT, then RVT, while hold is
+  short of the 5 ps margin; each step is timed, and a step that leaves less
+  than 12 ps of setup at SS is taken back. A new pad goes in only while setup
+  could afford an RVT one.
+
+The first start stopped in the pad step (``STA-0125 instance '' not found``):
+``insert_buffer`` had not kept the name that it was given, so the step now
+takes the new pad as the driver of the register input's net. The second start
+ran through. The pads put 902 cells on 589 inputs (439 SLVT, 41 LVT, 422
+RVT), 42 inputs held short by the setup margin; with the repairs' cells 967
+were added, 14 swapped and 15 resized, and 40,601 nets were routed again
+(14,105 / 1,061 / 544 / 6 / 0 violations, 4,221 s with the cores shared,
+wire 1,245,433 um, 0 antenna violations, clock wire 336.7 -> 339.2 um).
+
+====================== ========== ========== ========== ==========
+Stage (run C)          Setup SS   Hold SS    Hold TT    Hold FF
+====================== ========== ========== ========== ==========
+Routed top             -12.0 ps   -11.0 ps   -18.2 ps   -23.7 ps
+Padded (estimates)     +4.8 ps    +15.8 ps   +11.8 ps   +2.0 ps
+Extracted (OpenROAD)   +6.5 ps    +15.6 ps   +12.0 ps   +3.4 ps
+====================== ========== ========== ========== ==========
+
+Run C ran from a copy of this stage's script in a flow variant of its own
+(``eco_c``), with the Makefile's settings, while run B's sign-off was going
+on; the script is the committed ``flow/top/eco.tcl``.
+
+Its sign-off run (``signoff run signoff/dpa_top.toml -D variant=eco_c -j 8
+--record``) passed slack, electrical and clocks with the pending rows of both
+removed, together with lock, placement, size, design, structure, parasitics,
+corners, crossings, grid, equivalence, LVS, constrained, exceptions, sdc and
+macros, the first 18 checks to end.

@@ -183,6 +183,41 @@ set_dont_use [get_lib_cells {DFF* SDF* DHL* DLL* ICG*}]
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts "Design repair took [expr {[clock seconds] - $start}] s"
+
+# Upsize the drivers that design repair left near the slew limit
+# In the second routed ECO, design repair found 26 slew violations and mended 25 nets; the
+# INVx3 that drives a W2 output to two tiles 190 um apart stayed at 323 ps against 320 ps at
+# SS. Each driver whose output reads over the limit less 3% takes the next larger inverter
+# or buffer of its Vt, until it reads under that or the largest has been tried.
+set slew_limit 320.0
+set slew_target [expr {0.97 * $slew_limit}]
+set drive_sizes {
+  INV {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((INV|BUF)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size family vt]} continue
+  set pin [get_pins -quiet "[$inst getName]/Y"]
+  if {[llength $pin] != 1} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_target} continue
+  set sizes [dict get $drive_sizes $family]
+  set first [lsearch $sizes $size]
+  if {$first < 0} continue
+  set after $slew
+  foreach larger [lrange $sizes [expr {$first + 1}] end] {
+    replace_cell [get_cells [$inst getName]] ${larger}_ASAP7_75t_$vt
+    set after [get_property $pin slew_max]
+    if {$after <= $slew_target} break
+  }
+  puts [format "Driver %s: %.1f ps with %s, %.1f ps with %s" [$inst getName] $slew $master $after \
+    [[$inst getMaster] getName]]
+  incr upsized
+}
+puts "Drivers upsized for slew: $upsized"
 report_slack design
 
 # Hold the delay cells, and the cells of every path near a hold miss, while setup is repaired
@@ -239,15 +274,27 @@ report_slack repaired
 # On the routed top of commit 7a2972a's flow, repair_timing -hold stopped after one buffer
 # in 300 passes (RSZ-0064) on the op_data inputs into W0, which miss hold by up to 26 ps at
 # FF and have 46 to 105 ps of setup to spare at SS. Each register input that misses hold, or
-# comes within the margin of it, on a path from a port gets a chain of the pad cell ahead of it, as many as its worst hold
-# miss needs and its setup at the slow corner allows. One HB1xp67 (RVT) on a W0 input added
-# 12 ps at FF and 31 ps at SS in a trial on that database, against 37 and 105 ps for the
-# HB4xp67 that repair chose, so the smaller cell trades less setup for the same hold.
-set pad_master $::env(TOP_ECO_PAD_CELL)
-set pad_fast $::env(TOP_ECO_PAD_FAST_PS)
+# comes within the margin of it, on a path from a port gets a chain of pads ahead of it. A
+# pad goes in as the SLVT delay cell and grows to LVT, then RVT, while hold is short and
+# setup at the slow corner stays above its margin; each step is timed, and a step that
+# breaks the setup margin is taken back. A new pad goes in only while setup can afford an
+# RVT one. One HB1xp67 (RVT) on a W0 input added 12 ps at FF and 31 ps at SS in a trial on
+# that database, against 37 and 105 ps for the HB4xp67 that repair chose, so the smaller
+# cell trades less setup for the same hold.
+set pad_cell $::env(TOP_ECO_PAD_CELL)
 set pad_slow $::env(TOP_ECO_PAD_SLOW_PS)
+set pad_flavours {SL L R}
 set hold_margin 5.0
 set setup_margin $eco_setup_margin
+proc pin_slacks {pin} {
+  set hold 1e9
+  set setup 1e9
+  foreach corner $::corners {
+    set hold [expr {min($hold, [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack])}]
+    set setup [expr {min($setup, [get_property [lindex [find_timing_paths -path_delay max -corner $corner -to $pin] 0] slack])}]
+  }
+  return [list $hold $setup]
+}
 set endpoints [dict create]
 foreach corner {fast typical slow} {
   set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
@@ -259,30 +306,55 @@ foreach corner {fast typical slow} {
 }
 set pads 0
 set short 0
+set pad_masters {}
 foreach pin_name [dict keys $endpoints] {
   set pin [get_pins $pin_name]
-  set hold 1e9
-  set setup 1e9
-  foreach corner $corners {
-    set hold [expr {min($hold, [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack])}]
-    set setup [expr {min($setup, [get_property [lindex [find_timing_paths -path_delay max -corner $corner -to $pin] 0] slack])}]
-  }
-  set wanted [expr {int(ceil(($hold_margin - $hold) / $pad_fast))}]
-  set allowed [expr {int(floor(($setup - $setup_margin) / $pad_slow))}]
-  set count [expr {max(0, min($wanted, $allowed))}]
-  if {$count < $wanted} {
-    incr short
-  }
+  lassign [pin_slacks $pin] hold setup
   set inst [[sta::sta_to_db_pin $pin] getInst]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $pad_master -load_pins $pin -location $location \
-      -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_net_$pads
+  while {$hold < $hold_margin} {
+    if {$setup - $pad_slow < $setup_margin} {
+      incr short
+      break
+    }
+    insert_buffer -buffer_cell ${pad_cell}_ASAP7_75t_[lindex $pad_flavours 0] -load_pins $pin \
+      -location $location -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_net_$pads
     incr pads
+    # The new pad is the driver of the register input's net; insert_buffer may add a
+    # number to the name that it was given.
+    set name {}
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+      }
+    }
+    if {![string match eco_hold_pad_* $name]} {
+      error "no new pad drives $pin_name"
+    }
+    lassign [pin_slacks $pin] hold setup
+    set flavour [lindex $pad_flavours 0]
+    foreach larger [lrange $pad_flavours 1 end] {
+      if {$hold >= $hold_margin} break
+      replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$larger
+      lassign [pin_slacks $pin] larger_hold larger_setup
+      if {$larger_setup < $setup_margin} {
+        replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$flavour
+        lassign [pin_slacks $pin] hold setup
+        break
+      }
+      set flavour $larger
+      set hold $larger_hold
+      set setup $larger_setup
+    }
+    dict incr pad_masters ${pad_cell}_ASAP7_75t_$flavour
+    if {$flavour ne [lindex $pad_flavours end] && $hold < $hold_margin} {
+      incr short
+      break
+    }
   }
 }
-puts "Hold pads: $pads $pad_master on [dict size $endpoints] inputs, $short of them held short by setup"
+puts "Hold pads: $pads ([join [lmap {master count} $pad_masters {string cat $count " " $master}] {, }]) on [dict size $endpoints] inputs, $short of them held short by setup"
 report_slack padded
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
