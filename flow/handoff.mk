@@ -5,6 +5,7 @@ TILE_VARIANT ?= eco
 TILE_FINAL := $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/$(TILE_VARIANT)
 TOP_VARIANT ?= eco
 TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/$(TOP_VARIANT)
+TOP_SIGNOFF ?= build/signoff/dpa_top
 
 .PHONY: handoff handoff-tile handoff-top top-abstract handoff-list
 handoff: handoff-tile handoff-top
@@ -41,7 +42,7 @@ handoff-top: top-abstract
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/dpa_top/dpa_top.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/dpa_top/dpa_top.v
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/dpa_top/dpa_top.spef
-	for corner in SS TT FF; do cp build/signoff/dpa_top/parasitics/$$corner.spef $(HANDOFF)/dpa_top/dpa_top_$$corner.spef; done
+	for corner in SS TT FF; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dpa_top/dpa_top_$$corner.spef; done
 	NETLIST_DB=$(TOP_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/dpa_top/dpa_top_power.v \
 		openroad -exit -no_init flow/common/power_netlist.tcl
 	cp constraints/dpa_top_func.sdc constraints/dpa_top_shift.sdc $(HANDOFF)/dpa_top/
@@ -52,7 +53,7 @@ handoff-top: top-abstract
 handoff-list:
 	{ echo "Hand-off views of Lovebug-DPA, written by make handoff"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with uncommitted changes')"; \
-	  echo "tile layout: $(TILE_VARIANT) variant; top layout: routed base variant"; \
+	  echo "tile layout: $(TILE_VARIANT) variant; top layout: $(TOP_VARIANT) variant"; \
 	  echo "every view comes from a routed and extracted layout; none rests on an estimate"; \
 	  echo "the SPEF of each corner is the sign-off command's extraction, dpa_*.spef the flow's"; \
 	  cd $(HANDOFF) && sha256sum dpa_tile/* dpa_top/*; } > $(HANDOFF)/views.txt
