@@ -386,26 +386,24 @@ netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
      - The tile's layout, abstract, netlist, parasitics, constraints and
        timing views, which a flat run of the top needs for each copy.
 
-The hand-off views of the top after its timing ECO (variant eco) are built on the
+The hand-off views of the top after its timing ECO (run C, variant eco_c) are built on the
 tile's ECO variant, which is signed off.
 
 Open items
 ----------
 
-The top is not signed off. Its last sign-off run, on the top of commit
-7a2972a's flow after the top's timing ECO (run B of ``runs/top_eco.rst``),
-ended in SIGNOFF FAIL with 26 checks passed, among them setup, DRC, LVS,
-routing, IR drop, equivalence, the gate-level bench, clock slew and the
-port-register skew. Every open item stands in ``signoff/pending`` with its
-figure, and the README lists them with their causes. The ones that you see at
-the block's boundary are these:
+The top passes the sign-off command (SIGNOFF PASS, 29 checks) after its timing
+ECO (run C of ``runs/top_eco.rst``), in the build folder of the main checkout;
+no clean clone has yet run ``make signoff`` to the end, so there is no release.
+Two of the project's own checks stand in ``signoff/pending`` with their
+figures, and the README lists them with their causes:
 
-- Hold misses by 1.8 ps at FF on 6 operand inputs into W0, with the minimum
-  input delay of 0.
-- One W2 output into two tiles has a slew of 323 ps against 320 ps at SS.
-- Flat timing misses setup by 9.5 ps at SS on op_valid and hold by 2.5 ps at
-  FF on an operand input, and the tiles' flip-flops lie up to 62.3 ps from the
-  W2 registers that feed them, against 30 ps.
+- Flat timing misses setup by 7.8 ps at SS on op_valid, a path that the top's
+  own sign-off passes with +7.7 ps; most of the gap comes from the port
+  budgets' reference register, which a flat run picks from the mean clock
+  arrival over the tiles' registers as well.
+- The tiles' flip-flops lie up to 63.1 ps from the W2 registers that feed
+  them, against the 30 ps that the plan set; setup and hold across the tile
+  boundary are met in sign-off and in the flat run.
 
-Until these close, the hand-off views describe the best routed layout, and a
-chip timing run with them will show the same misses.
+A chip timing run with the hand-off views will show the same figures.

@@ -40,3 +40,4 @@ top_grt_6,dpa_top,global route after the balance on a first global route and rep
 top_signoff_6,dpa_top,sign-off of the routed top of commit 7a2972a's flow,-12.0,-18.9,-25.6,,0,6047.6,top_clock_rebalance.rst
 top_eco_a,dpa_top,"timing ECO routed from its guides, run A, sign-off",-3.3,-10.9,4.6,,0,6108.2,top_eco.rst
 top_eco_b,dpa_top,"timing ECO routed from its guides, run B, sign-off",5.7,0.0,-1.8,,0,6104.4,top_eco.rst
+top_eco_c,dpa_top,"timing ECO routed from its guides, run C, sign-off (SIGNOFF PASS)",7.7,0.0,1.1,,0,6107.3,top_eco.rst

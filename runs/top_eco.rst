@@ -151,18 +151,18 @@ traced. The pads of the six inputs that miss hold were held short by the
 
 The project's own checks on this layout:
 
-====================== ==============================================
-Check                  Result
-====================== ==============================================
-``make vt-mix``        pass
-``make scan-shift-top`` pass
-``make flat-timing``   FAIL: func at SS setup -9.5 ps (op_valid into
-                       u_operand_capture.ahead_q[1]), func at FF hold
-                       -2.5 ps (op_data[490] into W0); shift passes at
-                       SS (+16.9 ps) and FF (+8.8 ps); hold inside the
-                       tiles 13.0 ps at FF
-``make clock-skew``    FAIL: 62.3 ps at SS, 45.2 ps at FF against 30 ps
-====================== ==============================================
+========================== ==============================================
+Check                      Result
+========================== ==============================================
+``make vt-mix``            pass
+``make scan-shift-top``    pass
+``make flat-timing``       FAIL: func at SS setup -9.5 ps (op_valid into
+                           u_operand_capture.ahead_q[1]), func at FF hold
+                           -2.5 ps (op_data[490] into W0); shift passes at
+                           SS (+16.9 ps) and FF (+8.8 ps); hold inside the
+                           tiles 13.0 ps at FF
+``make clock-skew``        FAIL: 62.3 ps at SS, 45.2 ps at FF against 30 ps
+========================== ==============================================
 
 The flat setup miss is on a path that sign-off passes with +5.7 ps. The port
 budgets count from the register whose clock arrives nearest the mean arrival
@@ -210,7 +210,48 @@ Run C ran from a copy of this stage's script in a flow variant of its own
 on; the script is the committed ``flow/top/eco.tcl``.
 
 Its sign-off run (``signoff run signoff/dpa_top.toml -D variant=eco_c -j 8
---record``) passed slack, electrical and clocks with the pending rows of both
-removed, together with lock, placement, size, design, structure, parasitics,
-corners, crossings, grid, equivalence, LVS, constrained, exceptions, sdc and
-macros, the first 18 checks to end.
+--record --out build/signoff_eco_c``, on cores 5 to 14, with the pending rows
+of slack and electrical removed; its figures are the top's rows of
+runs/signoff.csv)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       17 of 17 items passed
+   PASS  drc          3 of 3 items passed, 3234 s
+   SIGNOFF PASS dpa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+====================== ====================================================
+Figure                 Run C sign-off
+====================== ====================================================
+Setup                  +7.7 ps at SS (op_valid into ahead_q[1]), +71.7 ps
+                       at TT, +104.2 ps at FF
+Hold                   +15.1 ps at SS, +11.4 ps at TT, +1.1 ps at FF
+                       (op_data[498] into W0), the same in shift
+Slew                   309 ps at worst against 320 ps at SS
+Clock slew             58.3 ps against 60 ps at TT
+Port-register skew     22.6 ps against 50 ps
+DRC / LVS              0 / pass
+IR drop                1.65% (11.5 mV)
+Power                  274.4 mW at full rate, 16 tiles included
+Cells                  41,078 placed, 6,107.3 um2
+Wire                   1,245,433 um, 530,359 vias
+====================== ====================================================
+
+This is the first SIGNOFF PASS of the top. It comes from the build folder of
+the main checkout, not from a clean clone: the top's base layout was built by
+commit 7a2972a's flow and the ECO ran as run C above.
+
+The project's own checks on this layout:
+
+========================== ==============================================
+Check                      Result
+========================== ==============================================
+``make vt-mix``            pass
+``make scan-shift-top``    pass
+``make flat-timing``       FAIL: func at SS setup -7.8 ps (op_valid into
+                           u_operand_capture.ahead_q[1], +7.7 ps in
+                           sign-off); func at FF hold +0.5 ps, shift at SS
+                           +15.4 ps and at FF +8.8 ps pass
+``make clock-skew``        FAIL: 63.1 ps at SS, 46.0 ps at FF against 30 ps
+``make workload-netlist``  pass: 2,331 cycles, 512 results bit-exact
+========================== ==============================================

@@ -17,50 +17,50 @@ findings with the tests that cover them are in
 ![routed top](runs/top_routed.png)
 
 The picture shows the routed top with its 16 tiles (top run of commit
-7a2972a's flow). `runs/tile_routed.png` shows the routed tile with its four
+7a2972a's flow after its timing ECO, run C of runs/top_eco.rst). `runs/tile_routed.png` shows the routed tile with its four
 column bands, and `runs/tile_placed.png` the placed tile with the fixed slices
 of the scale, align and accumulate registers.
 
 ## Status
 
+Both levels pass the sign-off command, each in the build folder of this
+checkout; no clean clone has yet run `make signoff` to the end on this
+commit, so there is no release.
+
 The tile is **signed off**: `signoff run signoff/dpa_tile.toml` ends in
 SIGNOFF PASS (26 checks passed) on the routed tile with its Vt-swap ECO, the
 layout that the top is built on (runs/tile_route.rst, runs/signoff.csv). The
-top is **not signed off**. It is built from synthesis on the signed-off tile
-with the RTL of commit 37fc4dc and the flow of commit 7a2972a, then repaired
-by the top's timing ECO (`make top-eco`), all in the build folder of this
-checkout (not a clean clone). With the ECO of commit b915cf9 (run B of
-runs/top_eco.rst, whose figures fill the table below) its sign-off run ended
-in SIGNOFF OPEN with 27 checks passed, open: hold by 1.8 ps at FF on 6 operand
-inputs and one pin 3 ps over the slew limit. The ECO of this commit (run C)
-answers both: in its sign-off run slack, electrical and clocks passed with
-their pending rows removed, among the first 18 checks to end; the rest of that
-run (bench, rtl, gatesim, mutants, power, IR drop, routing, DRC) is not in this
-commit. Open besides are the clock offset at the tile boundary and flat
-timing. Every open item is in `signoff/pending` with its figure and cause.
+top ends in **SIGNOFF PASS** (29 checks passed) with its timing ECO: it is
+built from synthesis on the signed-off tile with the RTL of commit 37fc4dc and
+the flow of commit 7a2972a, then repaired by `make top-eco` with the eco.tcl
+of commit e714151 (run C of runs/top_eco.rst). The sign-off run read that
+layout from a flow variant of its own (`-D variant=eco_c`), which `make
+top-eco` writes as `eco`. Two of the project's own checks fail: the clock
+offset at the tile boundary and flat timing at SS (each in `signoff/pending`
+with its figure and cause).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload` |
-| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top ECO run B |
+| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, top ECO run C |
 | top bench, mutants | 85% of 30 and 70% of 20 | 93.3% and 95.0% (28 of 30, 19 of 20) | top run of 7a2972a's flow |
 | top coverage, lines and branches | at least 90% | 100% and 99.6% | `signoff --only coverage`, in CI |
 | tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | runs/signoff.csv |
 | top's own cells at synthesis | at most 40,050 | 32,885 | top run of 7a2972a's flow |
-| cells of all levels, 16 tiles and the top | about 450,000 | 457,820 (sign-off's all_levels_cells); 547,127 placed (16 x 31,631 + 41,031) | tile sign-off run, top ECO run B |
-| top routed, sign-off setup at SS | 0 ps | +5.7 ps | runs/top_eco.rst, run B |
-| top routed, sign-off hold | 0 ps | +14.3 ps at SS, +10.1 ps at TT, -1.8 ps at FF on 6 endpoints (open) | runs/top_eco.rst, run B |
-| top port-register skew | at most 50 ps | 22.5 ps (sign-off figure), within 50 ps at SS, TT and FF | runs/top_eco.rst, run B |
-| top clock-pin slew at TT | at most 60 ps | 59.0 ps | runs/top_eco.rst, run B |
-| top routed, router violations / DRC | 0 | 0 / 0 | runs/top_eco.rst, run B |
-| top static IR drop | at most 2% | 1.65% (11.6 mV) | runs/top_eco.rst, run B |
-| top flat timing | setup and hold met | func SS setup -9.5 ps, func FF hold -2.5 ps; shift passes (open) | runs/top_eco.rst, run B |
-| tile flops against the W2 registers feeding them | within 30 ps | worst 62.3 ps at SS, 45.2 ps at FF (open) | runs/top_eco.rst, run B |
-| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_eco.rst, run B |
+| cells of all levels, 16 tiles and the top | about 450,000 | 457,820 (sign-off's all_levels_cells); 547,174 placed (16 x 31,631 + 41,078) | tile sign-off run, top ECO run C |
+| top routed, sign-off setup at SS | 0 ps | +7.7 ps | runs/top_eco.rst, run C |
+| top routed, sign-off hold | 0 ps | +15.1 ps at SS, +11.4 ps at TT, +1.1 ps at FF | runs/top_eco.rst, run C |
+| top port-register skew | at most 50 ps | 22.6 ps (sign-off figure), within 50 ps at SS, TT and FF | runs/top_eco.rst, run C |
+| top clock-pin slew at TT | at most 60 ps | 58.3 ps | runs/top_eco.rst, run C |
+| top routed, router violations / DRC | 0 | 0 / 0 | runs/top_eco.rst, run C |
+| top static IR drop | at most 2% | 1.65% (11.5 mV) | runs/top_eco.rst, run C |
+| top flat timing | setup and hold met | func SS setup -7.8 ps (open); func FF hold +0.5 ps; shift passes | runs/top_eco.rst, run C |
+| tile flops against the W2 registers feeding them | within 30 ps | worst 63.1 ps at SS, 46.0 ps at FF (open) | runs/top_eco.rst, run C |
+| hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_eco.rst, run C |
 | M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_clock_rebalance.rst |
 | tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | runs/signoff.csv |
 | tile power at full rate | reported | 15.3 mW | runs/signoff.csv |
-| top power at full rate, 16 tiles included | reported | 274.4 mW | runs/top_eco.rst, run B |
+| top power at full rate, 16 tiles included | reported | 274.4 mW | runs/top_eco.rst, run C |
 | SLVT share of cells | at most 28% | 16.9% tile; the top passes `make vt-mix` | `make vt-mix` |
 | top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | runs/signoff.csv |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
@@ -68,23 +68,18 @@ timing. Every open item is in `signoff/pending` with its figure and cause.
 The tile's routed figures come from its sign-off run of the ECO variant
 (setup and hold as at commit 4845439), its placed ones from commit fc62b3c;
 the top's come from the top run of commit 7a2972a's flow with the timing ECO
-of this commit (run B). Each record under
+of commit e714151 (run C). Each record under
 `runs/` names its commit.
 
 Open:
 
-- Hold by 1.8 ps at FF on 6 op_data inputs and one pin 3 ps over the slew
-  limit, in run B; run C's sign-off passed both, and its full result is not
-  in this commit. The ECO routes every net again from its guides, since
-  routing only the changed nets stopped with DRT-1231 in three runs.
 - The clock offset at the tile boundary cannot meet 30 ps while the tile's own
-  input registers spread over 54 ps in its tree (design review C1): 62.3 ps at
-  SS and 45.2 ps at FF.
-- Flat timing misses setup by 9.5 ps at SS on op_valid into ahead_q[1], which
-  the top's sign-off passes with +5.7 ps; flat, the port budgets' reference
+  input registers spread over 54 ps in its tree (design review C1): 63.1 ps at
+  SS and 46.0 ps at FF.
+- Flat timing misses setup by 7.8 ps at SS on op_valid into ahead_q[1], which
+  the top's sign-off passes with +7.7 ps; flat, the port budgets' reference
   register is chosen from the mean over the tiles' registers as well, which
-  explains about 6 ps of that, the rest not traced. It misses hold by 2.5 ps
-  at FF on the inputs that sign-off finds 1.8 ps short.
+  explains about 6 ps of that, the rest not traced.
 - No clean `make signoff` of the current commit has run. The last clean run
   is that of commit d30b290.
 - The global router takes about half of M6 over each tile, because it halves
