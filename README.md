@@ -116,7 +116,7 @@ test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It passed in 31 minutes on 15 cores in a clean clone of commit 7a2972a
+synthesized netlist. It passed in 30 minutes on 15 cores in a clean clone of commit db1de80
 with an empty HOME, over the 20 minutes aimed at, most of it in the top bench
 of 12 runs. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
