@@ -66,11 +66,16 @@ scan-shift-top-fault:
 		$(CHECKS_DIR)/scan_shift_break/broken_top.v $(SCAN_TILE_NETLIST)
 
 # Time the top flat with its tiles, one mode and corner per session
+# Each session first resolves the port budgets' reference registers on the top
+# with the tile's timing view (scripts/flat_reference.tcl), so that the flat run
+# counts the budgets from the block's own registers, as the top's sign-off does.
 export FLAT_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.v
 export FLAT_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 export FLAT_TOP_SPEF ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.spef
 export FLAT_TILE_SPEF ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.spef
+export FLAT_TILE_VIEWS ?= $(TILE_VIEWS)
 FLAT_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+FLAT_REFERENCE_RUN = sta -no_init -no_splash -threads 2 -exit scripts/flat_reference.tcl
 
 .PHONY: flat-timing flat-timing-fault
 flat-timing:
@@ -78,8 +83,17 @@ flat-timing:
 	@failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $(CHECKS_DIR)/flat/$$mode-$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	    grep -E '^flat_timing: (FAIL|pass  (setup|hold)|[0-9]+ checks)' $(CHECKS_DIR)/flat/$$mode-$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	    reference=$(CHECKS_DIR)/flat/reference-$$mode-$$corner.sdc; \
+	    rm -f $$reference; \
+	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REFERENCE_SDC=$$reference $(FLAT_REFERENCE_RUN) \
+	        > $(CHECKS_DIR)/flat/reference-$$mode-$$corner.log 2>&1; then \
+	      grep -E '^flat_reference: (mean|pass  .* reference pins)' $(CHECKS_DIR)/flat/reference-$$mode-$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	      FLAT_SDC=$$reference FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $(CHECKS_DIR)/flat/$$mode-$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	      grep -E '^flat_timing: (FAIL|pass  (setup|hold|constraints)|[0-9]+ checks)' $(CHECKS_DIR)/flat/$$mode-$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      grep -E '^flat_reference: (FAIL|[0-9]+ checks)' $(CHECKS_DIR)/flat/reference-$$mode-$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	    fi; \
 	  done; \
 	done; \
 	echo "flat timing: $$failed of 4 sessions failed"; \
@@ -89,6 +103,8 @@ flat-timing:
 flat-timing-fault:
 	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_SPEF=$(CHECKS_DIR)/flat/missing.spef $(FLAT_RUN)
 	mkdir -p $(CHECKS_DIR)/flat
+	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_VIEWS=$(CHECKS_DIR)/flat/missing \
+		FLAT_REFERENCE_SDC=$(CHECKS_DIR)/flat/reference-missing.sdc $(FLAT_REFERENCE_RUN)
 	python3 tests/faults/spef_break.py $(FLAT_TOP_SPEF) $(CHECKS_DIR)/flat/broken_top.spef
 	FLAT_MODE=func FLAT_CORNER=fast FLAT_TOP_SPEF=$(CHECKS_DIR)/flat/broken_top.spef $(FLAT_RUN) \
 		> $(CHECKS_DIR)/flat/broken_top.log 2>&1; \
