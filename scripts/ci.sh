@@ -30,7 +30,7 @@ diff -rq tests/cases build/ci/cases || { echo "ci: tests/cases differ from the m
 
 start_step four_state make four-state
 start_step tile_function signoff run signoff/dpa_tile.toml -j 2 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
-start_step top_function signoff run signoff/dpa_top.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/top_function
+start_step top_function signoff run signoff/dpa_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/top_function
 start_step flow bash -c 'make tile-place && make tile-targets && make tile-early && make tile-abstract-placed \
   && make top-synth TOP_ORFS_ARGS=TILE_ABSTRACT=$PWD/build/dpa_tile/abstract_placed && make top-early-synth TILE_VIEWS=build/dpa_tile/abstract_placed'
 
