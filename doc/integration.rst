@@ -212,7 +212,12 @@ count from an ideal clock edge at the port.
 
 To read the constraints on the routed block, load the routed database and its
 parasitics, set ``::clock_tree_built`` to 1, and then read the SDC, as
-``flow/top/abstract.tcl`` does. The sign-off command holds every register on a
+``flow/top/abstract.tcl`` does. Read flat, with the tiles' netlists in place of
+their views, the helper would take the mean over the tiles' flip-flops as well
+and pick a later reference register (15.5 ps later at SS on the routed
+block). For a flat run, resolve the reference pins on the top with the tile's
+timing view of the same corner, write the SDC, and read that in the flat
+session, as ``scripts/flat_reference.tcl`` and ``make flat-timing`` do. The sign-off command holds every register on a
 port path within 50 ps of the mean.
 
 The outside budgets therefore assume that the tensor core clocks the registers
@@ -395,13 +400,11 @@ Open items
 The top passes the sign-off command (SIGNOFF PASS, 29 checks) after its timing
 ECO (run C of ``runs/top_eco.rst``), in the build folder of the main checkout;
 no clean clone has yet run ``make signoff`` to the end, so there is no release.
-Two of the project's own checks stand in ``signoff/pending`` with their
-figures, and the README lists them with their causes:
+Flat timing of the top with its 16 tiles passes in both modes at SS and FF
+(func at SS setup +4.7 ps, at FF hold +0.8 ps). One of the project's own
+checks stands in ``signoff/pending`` with its figure, and the README lists it
+with its cause:
 
-- Flat timing misses setup by 7.8 ps at SS on op_valid, a path that the top's
-  own sign-off passes with +7.7 ps; most of the gap comes from the port
-  budgets' reference register, which a flat run picks from the mean clock
-  arrival over the tiles' registers as well.
 - The tiles' flip-flops lie up to 63.1 ps from the W2 registers that feed
   them, against the 30 ps that the plan set; setup and hold across the tile
   boundary are met in sign-off and in the flat run.

@@ -255,3 +255,43 @@ Check                      Result
 ``make clock-skew``        FAIL: 63.1 ps at SS, 46.0 ps at FF against 30 ps
 ``make workload-netlist``  pass: 2,331 cycles, 512 results bit-exact
 ========================== ==============================================
+
+Flat timing against the top's own reference registers
+-----------------------------------------------------
+
+The op_valid path of run C, reported flat (``report_checks -from op_valid -to
+u_operand_capture.ahead_q[1]``, func at SS, flow parasitics) and in the top's
+sign-off report (``timing/func/SS/setup.rpt``), has the same data path (193.7
+ps from the port to the D pin after the 650 ps outside) and the same capture
+clock (584.7 ps). The whole gap of 15.5 ps lies in the clock arrival
+at the budgets' reference register, late-derated: 699.7 ps flat against
+684.2 ps in sign-off, where the reference is
+gen_row[1].u_distribution.b_data_q[382]. Flat, the helper takes the mean over
+the tiles' 49,955 flip-flops as well, and the register nearest that mean sits
+on a later branch of the tree. The 5.9 ps between the two means, quoted above
+for run B, is the difference of the means without derating; the rest is the
+reference register's own place in the tree.
+
+The integration notes define the budgets against the block's own registers,
+without the tiles' flip-flops, as the top's sign-off counts them. ``make
+flat-timing`` therefore resolves the reference pins first, in a session of its
+own that reads the top with the tile's timing view of the same corner
+(``scripts/flat_reference.tcl``), writes the resolved SDC, and times the flat
+design against it. Its run on run C's layout (commit 5d9b70d, build folder of
+the main checkout):
+
+============ =========================================== =========== ==========
+Session      Reference pin of clk                        Setup       Hold
+============ =========================================== =========== ==========
+func, SS     u_result_fifo.gen_entry[12].data_q[55]      +4.7 ps     +11.0 ps
+func, FF     u_result_fifo.gen_entry[7].data_q[36]       +104.6 ps   +0.8 ps
+shift, SS    u_multiply_high.quarter2_q[3][20]           +755.9 ps   +13.2 ps
+shift, FF    gen_row[0].u_distribution.b_data_q[259]     +881.1 ps   +8.8 ps
+============ =========================================== =========== ==========
+
+All four sessions pass. The mean arrival of clk over the top's own registers is
+643.8 ps at SS and 399.7 ps at FF. The setup at SS is 3.0 ps below sign-off's
++7.7 ps: the flat run reads the flow's parasitics, not the sign-off's own
+extraction, and picks another register nearest the mean. ``make flat-timing-fault``
+now also runs the reference session on a missing tile view and sees it fail.
+The pending row for flat timing is removed.

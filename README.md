@@ -35,9 +35,11 @@ built from synthesis on the signed-off tile with the RTL of commit 37fc4dc and
 the flow of commit 7a2972a, then repaired by `make top-eco` with the eco.tcl
 of commit e714151 (run C of runs/top_eco.rst). The sign-off run read that
 layout from a flow variant of its own (`-D variant=eco_c`), which `make
-top-eco` writes as `eco`. Two of the project's own checks fail: the clock
-offset at the tile boundary and flat timing at SS (each in `signoff/pending`
-with its figure and cause).
+top-eco` writes as `eco`. One of the project's own checks fails: the clock
+offset at the tile boundary (in `signoff/pending` with its figure and cause).
+Flat timing passes in all four sessions since commit 5d9b70d, which counts
+the port budgets from the top's own registers in the flat run, as the top's
+sign-off does.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -54,7 +56,7 @@ with its figure and cause).
 | top clock-pin slew at TT | at most 60 ps | 58.3 ps | runs/top_eco.rst, run C |
 | top routed, router violations / DRC | 0 | 0 / 0 | runs/top_eco.rst, run C |
 | top static IR drop | at most 2% | 1.65% (11.5 mV) | runs/top_eco.rst, run C |
-| top flat timing | setup and hold met | func SS setup -7.8 ps (open); func FF hold +0.5 ps; shift passes | runs/top_eco.rst, run C |
+| top flat timing | setup and hold met | func SS setup +4.7 ps, func FF hold +0.8 ps; shift passes | runs/top_eco.rst, run C, checks of commit 5d9b70d |
 | tile flops against the W2 registers feeding them | within 30 ps | worst 63.1 ps at SS, 46.0 ps at FF (open) | runs/top_eco.rst, run C |
 | hold inside the tiles, flat | met | 13.0 ps at FF (tile alone +6.0 ps with 15 ps uncertainty) | runs/top_eco.rst, run C |
 | M6 use over the busiest tile | reported | 372 of 1,316 tracks (28.3%) | runs/top_clock_rebalance.rst |
@@ -76,10 +78,6 @@ Open:
 - The clock offset at the tile boundary cannot meet 30 ps while the tile's own
   input registers spread over 54 ps in its tree (design review C1): 63.1 ps at
   SS and 46.0 ps at FF.
-- Flat timing misses setup by 7.8 ps at SS on op_valid into ahead_q[1], which
-  the top's sign-off passes with +7.7 ps; flat, the port budgets' reference
-  register is chosen from the mean over the tiles' registers as well, which
-  explains about 6 ps of that, the rest not traced.
 - No clean `make signoff` of the current commit has run. The last clean run
   is that of commit d30b290.
 - The global router takes about half of M6 over each tile, because it halves
@@ -118,7 +116,9 @@ through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
 synthesized netlist. It passed in 30 minutes on 15 cores in a clean clone of commit db1de80
 with an empty HOME, over the 20 minutes aimed at, most of it in the top bench
-of 12 runs. The top's early check reads views of
+of 12 runs and its mutants on 3 jobs. With 8 jobs for the top's function
+checks it passed in 19 minutes (1,162 s) in a clean clone of commit 0d44bd8,
+with an empty HOME, while a `make signoff` ran on the same 15 cores. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
