@@ -44,8 +44,8 @@ FIGURES = (
 
 # Lines of an own check's log that the record quotes
 SUMMARY = re.compile(
-    r"(\d+ checks, \d+ failed|of \d+ (sessions|corners) failed|^FIGURE |worst offset"
-    r"|: FAIL |SLVT \d+ of|result beats .* checked against|chains, \d+ failed)"
+    r"(\d+ checks, \d+ failed|of \d+ (sessions|corners) failed|^FIGURE |worst offset|^SIGNOFF |^(PASS|FAIL)  record"
+    r"|: FAIL |: pass  (setup|hold) WNS|SLVT \d+ of|result beats .* checked against|chains, \d+ failed)"
 )
 
 
@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--start", required=True, help="start time, ISO 8601")
     parser.add_argument("--end", required=True, help="end time, ISO 8601")
     parser.add_argument("--host", required=True, help="machine, cores and memory")
+    parser.add_argument("--extra", action="append", default=[], metavar="TITLE=LOG",
+                        help="a check run later on this build, quoted from its log")
     arguments = parser.parse_args()
 
     stdout = read_text(arguments.log)
@@ -166,6 +168,16 @@ def main():
         out += ["    " + line[:160] for line in (lines if lines else ["(no summary line in the log)"])]
         if len(misses) > 4:
             out.append(f"    ... {len(misses) - 4} more misses in {path}")
+        out.append("")
+    if arguments.extra:
+        out += ["Checks run later on this build", "------------------------------", ""]
+    for extra in arguments.extra:
+        title, _, path = extra.partition("=")
+        if not path:
+            fail(f"--extra wants TITLE=LOG, not {extra}")
+        lines = [line for line in read_text(path).splitlines() if SUMMARY.search(line)]
+        out += [f"{title}:", "", "::", ""]
+        out += ["    " + line[:160] for line in (lines if lines else ["(no summary line in the log)"])]
         out.append("")
     out += ["Hand-off views", "--------------", "", "build/handoff/views.txt of the run::", ""]
     out += ["    " + line for line in views.splitlines()]
