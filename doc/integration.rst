@@ -397,9 +397,10 @@ tile's ECO variant, which is signed off.
 Open items
 ----------
 
-The top passes the sign-off command (SIGNOFF PASS, 29 checks) after its timing
-ECO (run C of ``runs/top_eco.rst``), in the build folder of the main checkout;
-no clean clone has yet run ``make signoff`` to the end, so there is no release.
+Release 1.0 (tag ``v1.0``): ``make signoff`` from a clean clone of commit
+f8768d2 gives SIGNOFF PASS at the tile (26 checks) and at the top (29 checks,
+after its timing ECO), and ``signoff run --release`` passes on each
+(``runs/release.rst``). The hand-off views come from that run.
 Flat timing of the top with its 16 tiles passes in both modes at SS and FF
 (func at SS setup +4.7 ps, at FF hold +0.8 ps). One of the project's own
 checks stands in ``signoff/pending`` with its figure, and the README lists it

@@ -41,3 +41,5 @@ top_signoff_6,dpa_top,sign-off of the routed top of commit 7a2972a's flow,-12.0,
 top_eco_a,dpa_top,"timing ECO routed from its guides, run A, sign-off",-3.3,-10.9,4.6,,0,6108.2,top_eco.rst
 top_eco_b,dpa_top,"timing ECO routed from its guides, run B, sign-off",5.7,0.0,-1.8,,0,6104.4,top_eco.rst
 top_eco_c,dpa_top,"timing ECO routed from its guides, run C, sign-off (SIGNOFF PASS)",7.7,0.0,1.1,,0,6107.3,top_eco.rst
+release_tile,dpa_tile,"make signoff of a clean clone of commit f8768d2, tile sign-off (SIGNOFF PASS, --release passes)",16.3,0.0,6.0,,0,4057.6,release.rst
+release_top,dpa_top,"make signoff of a clean clone of commit f8768d2, top sign-off (SIGNOFF PASS, --release passes)",7.7,0.0,1.1,,0,6107.3,release.rst
