@@ -24,7 +24,7 @@ of the scale, align and accumulate registers.
 
 ## Status
 
-This is **release 1.0** (tag `v1.0`). `make signoff` ran from a clean clone
+**Release 1.0** is commit c42d773 (tag `v1.0`). `make signoff` ran from a clean clone
 of commit f8768d2 into an empty build folder, with an empty HOME, in 5 h 7 min
 (runs/release.rst). Both levels end in **SIGNOFF PASS**: the tile with 26
 checks passed, the top with 29, and `signoff run --release` passes on each
