@@ -120,7 +120,8 @@ synthesized netlist. It passed in 30 minutes on 15 cores in a clean clone of com
 with an empty HOME, over the 20 minutes aimed at, most of it in the top bench
 of 12 runs and its mutants on 3 jobs. With 8 jobs for the top's function
 checks it passed in 19 minutes (1,162 s) in a clean clone of commit 0d44bd8,
-with an empty HOME, while a `make signoff` ran on the same 15 cores. The top's early check reads views of
+with an empty HOME, while a `make signoff` ran on the same 15 cores, and in
+17 minutes (1,032 s) in a clean clone of commit 1a0c7a1. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
