@@ -357,12 +357,14 @@ below the 2 W/mm2 for which the bump pitch was chosen.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff/``.
+``make handoff`` collects the views of both levels under ``build/handoff/``
+and lists them with their SHA-256 sums in ``build/handoff/views.txt``.
 The top's timing views and abstract are written by ``flow/top/abstract.tcl``,
-one corner per session, on the routed top in func mode. The tile's layout,
-netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
+one corner per session, on the routed top in func mode. The tile's layout and
+netlist come from the variant named by ``TILE_VARIANT`` in
 ``flow/handoff.mk``, and its abstract and timing views from
-``build/dpa_tile/abstract``.
+``build/dpa_tile/abstract``. The parasitics of both levels are the sign-off
+command's extraction, as described under `Parasitics`_.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +385,10 @@ netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
    * - ``dpa_top/dpa_top.v``, ``dpa_top/dpa_top.spef``
      - Final netlist and parasitics of the top, for flat timing, gate-level
        simulation and LVS. The netlist instantiates ``dpa_tile`` as a block.
+       The one SPEF serves every corner.
+   * - ``dpa_top/dpa_top_power.v``, ``dpa_tile/dpa_tile_power.v``
+     - The same netlists with the supply pins connected, for tools that need
+       the supplies, such as LVS.
    * - ``dpa_top/dpa_top_func.sdc``, ``dpa_top/dpa_top_shift.sdc``
      - The block's constraints by mode, for timing the block itself or
        flat. There is no Liberty view of shift mode.
@@ -390,9 +396,46 @@ netlist and parasitics come from the variant named by ``TILE_VARIANT`` in
        ``dpa_tile_*.lib``
      - The tile's layout, abstract, netlist, parasitics, constraints and
        timing views, which a flat run of the top needs for each copy.
+   * - ``dpa_tile/slice_plan.csv``, ``slice_place.tcl``, ``slice_check.log``
+     - The planned sites of the sliced registers, the script that places
+       them, and the check of the routed tile against the plan.
 
 The hand-off views of the top after its timing ECO (run C, variant eco_c) are built on the
 tile's ECO variant, which is signed off.
+
+Parasitics
+~~~~~~~~~~
+
+Each level has one SPEF, ``dpa_tile.spef`` and ``dpa_top.spef``, and you
+should use it at every corner. It is the sign-off command's OpenRCX
+extraction of the routed layout, ``build/signoff/dpa_tile/parasitics/SS.spef``
+for the tile and the same file under ``dpa_top`` for the top.
+
+The kit gives only one RC model. The ASAP7 platform of the flow carries one
+OpenRCX rules file, ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, and
+that file holds a single model (``DensityModel 0``) that names no corner. The
+technology LEF (``asap7_tech_1x_201209.lef``) gives no resistance or
+capacitance, and ``$PDK_ROOT/asap7`` has corner models for its transistors
+only (``models/hspice/7nm_SS.pm``, ``7nm_TT.pm`` and ``7nm_FF.pm``). The
+sign-off command therefore extracts once with these rules and times SS, TT and
+FF on the same parasitics, as ``signoff help timing`` states for ASAP7. In the
+release run its three files were the same, and the flow's own extraction
+(``6_final.spef``) differed from them only in its ``*DATE`` line, at both
+levels. The RC is neither a worst case nor a best case, so the slow and fast
+corners of your chip timing differ only in the cells.
+
+Build dates
+~~~~~~~~~~~
+
+The hand-off leaves the build's date out of every view, so that two builds of
+the same layout give the same files and you can compare two deliveries by the
+sums in ``views.txt``. The GDS files are streamed again by KLayout without the
+library and structure timestamps (``scripts/handoff_gds.py``). Their header,
+cells and shapes are those of the flow's GDS exactly, but KLayout orders the
+structures and their shapes differently, so a hand-off GDS does not match the
+flow's ``6_final.gds`` byte for byte. The ``*DATE`` line of each SPEF reads
+``"not recorded"``, because OpenROAD's ``write_spef`` has no option to leave
+the date out. The rest of the SPEF is the extraction as written.
 
 Open items
 ----------

@@ -3,9 +3,15 @@
 HANDOFF := $(CURDIR)/build/handoff
 TILE_VARIANT ?= eco
 TILE_FINAL := $(CURDIR)/build/dpa_tile/results/asap7/dpa_tile/$(TILE_VARIANT)
+TILE_SIGNOFF ?= build/signoff/dpa_tile
 TOP_VARIANT ?= eco
 TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/$(TOP_VARIANT)
 TOP_SIGNOFF ?= build/signoff/dpa_top
+
+# The kit has one RC model, so the sign-off command's SS extraction serves every corner.
+# Its *DATE line is replaced, so that two builds of one layout give the same file.
+SPEF_DATE := not recorded
+HANDOFF_SPEF = sed '1,20s/^\*DATE .*/*DATE "$(SPEF_DATE)"/'
 
 .PHONY: handoff handoff-tile handoff-top top-abstract handoff-list
 handoff: handoff-tile handoff-top
@@ -13,36 +19,38 @@ handoff: handoff-tile handoff-top
 
 # Collect the tile's GDS, abstract, timing views, netlist, parasitics and constraints
 handoff-tile:
+	rm -rf $(HANDOFF)/dpa_tile
 	mkdir -p $(HANDOFF)/dpa_tile
-	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/dpa_tile/dpa_tile.gds
+	GDS_IN=$(TILE_FINAL)/6_final.gds GDS_OUT=$(HANDOFF)/dpa_tile/dpa_tile.gds klayout -b -r scripts/handoff_gds.py
 	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/dpa_tile/dpa_tile.v
-	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/dpa_tile/dpa_tile.spef
-	cp build/dpa_tile/abstract/dpa_tile.lef build/dpa_tile/abstract/dpa_tile_*.lib $(HANDOFF)/dpa_tile/
+	$(HANDOFF_SPEF) $(TILE_SIGNOFF)/parasitics/SS.spef > $(HANDOFF)/dpa_tile/dpa_tile.spef
+	head -n 20 $(HANDOFF)/dpa_tile/dpa_tile.spef | grep -x '\*DATE "$(SPEF_DATE)"'
+	cp $(TILE_FINAL_VIEWS)/dpa_tile.lef $(TILE_FINAL_VIEWS)/dpa_tile_*.lib $(HANDOFF)/dpa_tile/
 	cp constraints/dpa_tile.sdc $(HANDOFF)/dpa_tile/dpa_tile.sdc
-	for corner in SS TT FF; do cp build/signoff/dpa_tile/parasitics/$$corner.spef $(HANDOFF)/dpa_tile/dpa_tile_$$corner.spef; done
 	NETLIST_DB=$(TILE_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/dpa_tile/dpa_tile_power.v \
 		openroad -exit -no_init flow/common/power_netlist.tcl
-	cp build/dpa_tile/slice_plan.csv flow/tile/slice_place.tcl $(HANDOFF)/dpa_tile/
-	CHECK_ODB=$(TILE_FINAL)/6_final.odb CHECK_PLAN=build/dpa_tile/slice_plan.csv \
+	cp $(SLICE_PLAN) flow/tile/slice_place.tcl $(HANDOFF)/dpa_tile/
+	CHECK_ODB=$(TILE_FINAL)/6_final.odb CHECK_PLAN=$(SLICE_PLAN) \
 		openroad -exit -no_init scripts/check_slices.tcl > $(HANDOFF)/dpa_tile/slice_check.log 2>&1
 	grep -E '^check_slices: [0-9]+ checks, 0 failed$$' $(HANDOFF)/dpa_tile/slice_check.log
 	ls -l $(HANDOFF)/dpa_tile
 
 # Write the top's views, one corner per session
 top-abstract: $(TOP_FINAL)/6_final.odb
+	rm -rf $(HANDOFF)/dpa_top
 	mkdir -p $(HANDOFF)/dpa_top
 	for corner in slow fast typical; do \
 		TOP_CORNER=$$corner TOP_DB=$< TOP_SDC=constraints/dpa_top_func.sdc TOP_VIEW=1 SIGNOFF_MODE=func \
-			TILE_ABSTRACT=$(CURDIR)/build/dpa_tile/abstract TOP_OUT=$(HANDOFF)/dpa_top \
+			TILE_ABSTRACT=$(TILE_FINAL_VIEWS) TOP_OUT=$(HANDOFF)/dpa_top \
 			taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/abstract.tcl || exit 1; \
 	done
 
 # Collect the top's GDS with the tiles, netlist, parasitics and constraints of both modes
 handoff-top: top-abstract
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/dpa_top/dpa_top.gds
+	GDS_IN=$(TOP_FINAL)/6_final.gds GDS_OUT=$(HANDOFF)/dpa_top/dpa_top.gds klayout -b -r scripts/handoff_gds.py
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/dpa_top/dpa_top.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/dpa_top/dpa_top.spef
-	for corner in SS TT FF; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dpa_top/dpa_top_$$corner.spef; done
+	$(HANDOFF_SPEF) $(TOP_SIGNOFF)/parasitics/SS.spef > $(HANDOFF)/dpa_top/dpa_top.spef
+	head -n 20 $(HANDOFF)/dpa_top/dpa_top.spef | grep -x '\*DATE "$(SPEF_DATE)"'
 	NETLIST_DB=$(TOP_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/dpa_top/dpa_top_power.v \
 		openroad -exit -no_init flow/common/power_netlist.tcl
 	cp constraints/dpa_top_func.sdc constraints/dpa_top_shift.sdc $(HANDOFF)/dpa_top/
@@ -55,6 +63,7 @@ handoff-list:
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with uncommitted changes')"; \
 	  echo "tile layout: $(TILE_VARIANT) variant; top layout: $(TOP_VARIANT) variant"; \
 	  echo "every view comes from a routed and extracted layout; none rests on an estimate"; \
-	  echo "the SPEF of each corner is the sign-off command's extraction, dpa_*.spef the flow's"; \
+	  echo "dpa_*.spef is the sign-off command's extraction with the kit's one RC model, for every corner"; \
+	  echo "the GDS files are written without timestamps and each SPEF's *DATE reads \"$(SPEF_DATE)\", so no view carries the build's date"; \
 	  cd $(HANDOFF) && sha256sum dpa_tile/* dpa_top/*; } > $(HANDOFF)/views.txt
 	cat $(HANDOFF)/views.txt

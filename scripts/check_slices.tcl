@@ -17,6 +17,31 @@ proc report_item {ok text} {
   }
 }
 
+# Give a path from the project's root, or in full if it lies outside the project
+# Links are kept, because build/ is a link whose target lies outside the project.
+set root [file dirname [file dirname [file normalize [info script]]]]
+proc project_path {path} {
+  global root
+  if {$path eq ""} {
+    return $path
+  }
+  set parts {}
+  foreach part [file split [file join [pwd] $path]] {
+    if {$part eq ".."} {
+      if {[llength $parts] > 1} {
+        set parts [lrange $parts 0 end-1]
+      }
+    } elseif {$part ne "."} {
+      lappend parts $part
+    }
+  }
+  set path [file join {*}$parts]
+  if {[string first "$root/" $path] == 0} {
+    return [string range $path [string length "$root/"] end]
+  }
+  return $path
+}
+
 proc finish {} {
   global failures checks
   puts "check_slices: $checks checks, $failures failed"
@@ -26,14 +51,14 @@ proc finish {} {
 # Check the inputs
 foreach variable {CHECK_ODB CHECK_PLAN} {
   set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
-  report_item [file readable $path] "$variable=$path readable"
+  report_item [file readable $path] "$variable=[project_path $path] readable"
 }
 if {$failures > 0} {
   finish
 }
 
 # Read the slice plan written by the tile's placement
-puts "check_slices: reading $::env(CHECK_PLAN)"
+puts "check_slices: reading [project_path $::env(CHECK_PLAN)]"
 set handle [open $::env(CHECK_PLAN) r]
 set planned {}
 set unparsed 0
@@ -72,7 +97,7 @@ report_item [expr {$unparsed == 0}] "$unparsed plan lines unparsed"
 report_item [expr {[llength $planned] > 0}] "[llength $planned] planned registers"
 
 # Load the database
-puts "check_slices: reading $::env(CHECK_ODB)"
+puts "check_slices: reading [project_path $::env(CHECK_ODB)]"
 if {[catch {read_db $::env(CHECK_ODB)} message]} {
   report_item 0 "read_db: $message"
   finish

@@ -67,6 +67,26 @@ run_watched() {
   wait "$job"
 }
 
+# Make a path absolute without resolving links
+# Links are kept, because build/ is a link whose target lies outside the project.
+absolute_path() {
+  local path=$1
+  [[ $path = /* ]] || path=$PWD/$path
+  realpath -s -m -- "$path"
+}
+
+# Give a path from the project's root, or in full if it lies outside the project
+project_path() {
+  local path
+  [ -n "$1" ] || return 0
+  path=$(absolute_path "$1")
+  case $path in
+    "$root") echo . ;;
+    "$root"/*) echo "${path#"$root"/}" ;;
+    *) echo "$path" ;;
+  esac
+}
+
 peak_memory() {
   local kilobytes
   kilobytes=$(tail -n 1 "$1.memory" 2> /dev/null)
@@ -83,7 +103,7 @@ top_netlist=${1:-}
 tile_netlist=${2:-}
 for file in "$top_netlist" "$tile_netlist" "$bench" "$cases_dir"/workload_{desc,ops,res}.hex; do
   [ -n "$file" ] && [ -r "$file" ] && [ -s "$file" ]
-  report $? "file $file readable"
+  report $? "file $(project_path "$file") readable"
 done
 for tool in verilator yosys make python3 timeout sha1sum /usr/bin/time; do
   command -v $tool > /dev/null
@@ -92,11 +112,11 @@ done
 liberty_files "$liberty" > /dev/null
 report $? "Liberty files in $liberty"
 [ "$failures" -eq 0 ] || finish
-top_netlist=$(realpath "$top_netlist")
-tile_netlist=$(realpath "$tile_netlist")
-cases_dir=$(realpath "$cases_dir")
+top_netlist=$(absolute_path "$top_netlist")
+tile_netlist=$(absolute_path "$tile_netlist")
+cases_dir=$(absolute_path "$cases_dir")
 mkdir -p "$out_dir"
-out_dir=$(cd "$out_dir" && pwd)
+out_dir=$(absolute_path "$out_dir")
 build_dir=$out_dir/build
 run_dir=$out_dir/run/$run_name
 mkdir -p "$build_dir"
@@ -106,11 +126,11 @@ cp "$bench" "$build_dir/dpa_top_tb.sv"
 bench=$build_dir/dpa_top_tb.sv
 
 # List the modules and cells of both netlists
-echo "workload_netlist: reading $top_netlist"
-echo "workload_netlist: reading $tile_netlist"
+echo "workload_netlist: reading $(project_path "$top_netlist")"
+echo "workload_netlist: reading $(project_path "$tile_netlist")"
 python3 "$root/scripts/netlist_cells.py" "$build_dir/physical_cells.v" "$top_netlist" "$tile_netlist" \
   > "$build_dir/cells.txt"
-report $? "modules and cells listed in $build_dir/cells.txt"
+report $? "modules and cells listed in $(project_path "$build_dir/cells.txt")"
 [ "$failures" -eq 0 ] || finish
 grep -qE '^\s*module\s+dpa_top\b' "$top_netlist"
 report $? "dpa_top defined by the top netlist"
@@ -131,7 +151,7 @@ report $? "bench holds scan_en low"
 
 # Write the cell models from the kit's Liberty
 write_cell_models "$liberty" "$build_dir/cells.v" "$build_dir/cells.log" $(sed -n 's/^cells //p' "$build_dir/cells.txt")
-report $? "cell models written from Liberty to $build_dir/cells.v"
+report $? "cell models written from Liberty to $(project_path "$build_dir/cells.v")"
 [ "$failures" -eq 0 ] || finish
 
 # Compile, unless the last build had the same inputs
@@ -142,14 +162,14 @@ stamp=$( {
   sha1sum "$build_dir/cells.v" "$build_dir/physical_cells.v" "$top_netlist" "$tile_netlist" "$bench" | cut -d ' ' -f 1
 } | sha1sum | cut -d ' ' -f 1)
 if [ -x "$binary" ] && [ "$(cat "$build_dir/inputs.sha1" 2> /dev/null)" = "$stamp" ]; then
-  echo "workload_netlist: reusing $binary, built from the same netlists, models and bench"
+  echo "workload_netlist: reusing $(project_path "$binary"), built from the same netlists, models and bench"
 else
   [ -x "$binary" ] && echo "workload_netlist: netlists, models or bench changed since the last build"
   rm -rf "$build_dir/verilator" "$build_dir/inputs.sha1"
 
   # Verilate, then compile the C++ once Verilator has exited
   # Verilator holds its memory, about 5 GB here, while its own build step runs, so the steps run apart.
-  echo "workload_netlist: verilating, limit $build_limit s (log $build_dir/verilate.log)"
+  echo "workload_netlist: verilating, limit $build_limit s (log $(project_path "$build_dir/verilate.log"))"
   start=$SECONDS
   run_watched verilating "$build_limit" "$build_dir/verilate.log" \
     verilator "${netlist_verilator_flags[@]}" --main --exe -j "$jobs" --top-module dpa_top_tb \
@@ -162,7 +182,7 @@ else
   [ "$status" -eq 0 ] || finish
   remaining=$((build_limit - (SECONDS - start)))
   [ "$remaining" -gt 0 ] || remaining=1
-  echo "workload_netlist: compiling the model, $jobs jobs, limit $remaining s (log $build_dir/compile.log)"
+  echo "workload_netlist: compiling the model, $jobs jobs, limit $remaining s (log $(project_path "$build_dir/compile.log"))"
   start=$SECONDS
   run_watched compiling "$remaining" "$build_dir/compile.log" make -C "$build_dir/verilator" -f Vdpa_top_tb.mk -j "$jobs"
   status=$?
@@ -179,7 +199,7 @@ rm -rf "$run_dir"
 mkdir -p "$run_dir/tests"
 ln -s "$cases_dir" "$run_dir/tests/cases"
 log=$run_dir/simulation.log
-echo "workload_netlist: running +test=workload on the cases in $cases_dir, limit $run_limit s (log $log)"
+echo "workload_netlist: running +test=workload on the cases in $(project_path "$cases_dir"), limit $run_limit s (log $(project_path "$log"))"
 start=$SECONDS
 (cd "$run_dir" && run_watched simulating "$run_limit" "$log" "$binary" +test=workload +period_ns=1)
 status=$?
@@ -205,5 +225,5 @@ report $? "bench verdict ${verdict:-missing}"
 
 # Give the figure and the count
 [ -n "$figure" ] && echo "FIGURE job_cycles $figure"
-echo "workload_netlist: ${checked:-0} result beats ($((2 * ${checked:-0})) FP32 results) checked against $cases_dir, $mismatches mismatches"
+echo "workload_netlist: ${checked:-0} result beats ($((2 * ${checked:-0})) FP32 results) checked against $(project_path "$cases_dir"), $mismatches mismatches"
 finish
