@@ -118,7 +118,7 @@ clock-skew:
 	@failed=0; \
 	for corner in slow fast; do \
 	  FLAT_CORNER=$$corner sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl > $(CHECKS_DIR)/flat/skew-$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  grep -E '^clock_skew: (FAIL|note  .*port registers|worst|[0-9]+ checks)' $(CHECKS_DIR)/flat/skew-$$corner.log | sed "s/^/$$corner: /"; \
+	  grep -E '^clock_skew: (FAIL|note  (.*port registers|tile registers behind|top registers minus)|worst|[0-9]+ checks)' $(CHECKS_DIR)/flat/skew-$$corner.log | sed "s/^/$$corner: /"; \
 	done; \
 	echo "clock skew: $$failed of 2 corners failed"; \
 	test $$failed -eq 0

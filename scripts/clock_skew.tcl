@@ -66,11 +66,26 @@ foreach {label inputs outputs} {
   report_spread $label [concat $fed $feeding]
 }
 
+# Return the clock arrival at a tile's clk pin
+# A hierarchical pin has no arrival of its own, so the pin is read at the
+# output of the top's leaf buffer that drives it.
+proc tile_pin_arrival {tile} {
+  set net [get_nets -of_objects [get_pins [get_full_name $tile]/clk]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
 # Pair each tile input with the registers that launch and capture it
 puts "clock_skew: tracing the inputs of [llength $tiles] tiles"
 set worst_offset 0.0
+set class_insertions [dict create]
 foreach tile $tiles {
   set tile_name [get_full_name $tile]
+  set pin_arrival [tile_pin_arrival $tile]
   set top_offsets {}
   set neighbour_offsets {}
   set captures {}
@@ -92,6 +107,10 @@ foreach tile $tiles {
         continue
       }
       lappend captures $capture
+      if {$pin_arrival ne ""} {
+        set pin_name [regsub {\[.*} [lindex [split [get_full_name $pin] /] end] {}]
+        dict lappend class_insertions $pin_name [expr {$capture_time - $pin_arrival}]
+      }
       foreach launch $launch_cells {
         set launch_time [arrival $launch]
         if {$launch_time eq ""} {
@@ -128,4 +147,44 @@ foreach tile $tiles {
   }
 }
 puts [format "clock_skew: worst offset across the tile boundary %.1f ps at the %s corner" $worst_offset $corner]
+
+# Report the tile registers behind each input, from the tile's clk pin
+# These are the figures of TILE_INPUT_INSERTION in flow/top/config.mk.
+dict for {pin_name values} $class_insertions {
+  lassign [spread $values] low mean high
+  puts [format "clock_skew: note  tile registers behind %s: %.1f to %.1f ps after the clk pin, mean %.1f, %d pairs" \
+    $pin_name $low $high $mean [llength $values]]
+}
+
+# Report the output side
+# The drain registers of the east tiles launch into the top's drain
+# registers. The 30 ps bound covers the inputs only, so these are figures.
+set output_offsets {}
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects $tile -filter "direction == output"] {
+    set launch_cells [get_fanin -to $pin -startpoints_only -flat -only_cells]
+    foreach capture [get_fanout -from $pin -endpoints_only -flat -only_cells] {
+      if {[string first / [get_full_name $capture]] > 0} {
+        continue
+      }
+      set capture_time [arrival $capture]
+      if {$capture_time eq ""} {
+        continue
+      }
+      foreach launch $launch_cells {
+        set launch_time [arrival $launch]
+        if {$launch_time ne ""} {
+          lappend output_offsets [expr {$capture_time - $launch_time}]
+        }
+      }
+    }
+  }
+}
+if {[llength $output_offsets] == 0} {
+  report_item 0 "no register pair found across the tiles' outputs"
+} else {
+  lassign [spread $output_offsets] low mean high
+  puts [format "clock_skew: note  top registers minus the tile flops that feed them %.1f to %.1f ps, mean %.1f, %d pairs" \
+    $low $high $mean [llength $output_offsets]]
+}
 finish

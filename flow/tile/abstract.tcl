@@ -45,5 +45,19 @@ report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name dpa_tile_$corner $::env(TILE_OUT)/dpa_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_OUT)/dpa_tile.lef
+
+  # Write the top's copy without the M5 obstruction
+  # The top's global router takes about half of the layer above a macro's obstruction, so the
+  # top covers the tile's M5 in its own block instead (flow/top/pdn.tcl).
+  set file [open $::env(TILE_OUT)/dpa_tile.lef]
+  set view [read $file]
+  close $file
+  set removed [regsub {\n    LAYER M5 ;\n     RECT [^\n]*\n} $view "\n" view]
+  if {$removed != 1} {
+    error "found $removed M5 obstructions in the tile's view, 1 expected"
+  }
+  set file [open $::env(TILE_OUT)/dpa_tile_top.lef w]
+  puts -nonewline $file $view
+  close $file
 }
 puts "Wrote the $corner view of dpa_tile to $::env(TILE_OUT)"

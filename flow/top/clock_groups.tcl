@@ -69,15 +69,49 @@ proc find_clock_groups {} {
   return $groups
 }
 
+# Measure the tile pins' mean clock arrival, over all tiles and by tile row
+# Tile t sits in row t / 4.
+proc measure_tile_pins {} {
+  array unset ::row_pin_mean
+  set all {}
+  set rows [dict create]
+  foreach name [dict get $::clock_groups tiles] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    regexp {gen_tile\\?\[([0-9]+)\\?\]} $name -> tile
+    lappend all $arrival
+    dict lappend rows [expr {$tile / 4}] $arrival
+  }
+  set ::all_pin_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  dict for {row values} $rows {
+    set ::row_pin_mean($row) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+
+# Return the shift that puts a distribution group on the tiles' target
+# The tiles' group counts TILE_CLOCK_INSERTION after the mean of all tile
+# pins. A distribution group's registers must instead meet the tile
+# registers of their class, TILE_INPUT_INSERTION after the mean of their own
+# row's pins, plus DISTRIBUTION_LAG, so the group is measured with the
+# difference added.
+proc group_shift {group} {
+  if {![regexp {^w2_([0-9]+)_([a-z]+)} $group -> row class]} {
+    return 0.0
+  }
+  set insertion [expr {[dict get $::env(TILE_INPUT_INSERTION) $class] + $::env(DISTRIBUTION_LAG)}]
+  return [expr {$::env(TILE_CLOCK_INSERTION) - $insertion + $::all_pin_mean - $::row_pin_mean($row)}]
+}
+
 # Measure the mean clock arrival of a group at the slow corner
 # The tiles' flip-flops are clocked TILE_CLOCK_INSERTION after the tiles'
-# clk pins, and a tile counts with its flip-flops.
+# clk pins, and a tile counts with its flip-flops. A distribution group
+# counts with the shift of group_shift.
 proc group_arrival {group} {
   set sum 0.0
   set count 0
   set earliest 1e9
   set latest -1e9
   set unclocked {}
+  set shift [group_shift $group]
   foreach name [dict get $::clock_groups $group] {
     set arrival [get_property [get_pins $name] arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -86,6 +120,8 @@ proc group_arrival {group} {
     }
     if {$group eq "tiles"} {
       set arrival [expr {$arrival + $::env(TILE_CLOCK_INSERTION)}]
+    } else {
+      set arrival [expr {$arrival + $shift}]
     }
     set sum [expr {$sum + $arrival}]
     set earliest [expr {min($earliest, $arrival)}]
@@ -100,11 +136,12 @@ proc group_arrival {group} {
 }
 
 proc report_groups {} {
+  measure_tile_pins
   set arrivals [dict create]
   foreach group [dict keys $::clock_groups] {
     dict set arrivals $group [group_arrival $group]
-    puts [format "Clock group %-14s mean arrival %6.1f ps, %s ps" $group [dict get $arrivals $group] \
-      $::group_range($group)]
+    puts [format "Clock group %-22s mean arrival %6.1f ps, %s ps, shift %5.1f ps" $group \
+      [dict get $arrivals $group] $::group_range($group) [group_shift $group]]
   }
   return $arrivals
 }
@@ -120,6 +157,31 @@ proc balance_groups {stage rounds update} {
   set stage_delay 23.5
   set arrivals [report_groups]
   set target [dict get $arrivals tiles]
+
+  # Delay every tile pin when a group lies after the tiles
+  # The distribution groups aim well before the tiles' mean, and a group
+  # that arrives after its target can only be mended by moving the target.
+  set latest_name ""
+  set latest [expr {-$stage_delay}]
+  dict for {group arrival} $arrivals {
+    if {$group ne "tiles" && $arrival - $target > $latest} {
+      set latest [expr {$arrival - $target}]
+      set latest_name $group
+    }
+  }
+  if {$latest > $stage_delay / 2} {
+    set stages [expr {int(ceil(($latest - $stage_delay / 2) / $stage_delay))}]
+    puts [format "Clock groups: %s lies %.1f ps after the tiles, so every tile pin gains %d delay buffers" \
+      $latest_name $latest $stages]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "dpa_tile"} {
+        add_pin_stages [$inst findITerm clk] $stages ${stage}_shift
+      }
+    }
+    uplevel #0 $update
+    set arrivals [report_groups]
+    set target [dict get $arrivals tiles]
+  }
   puts [format "Clock groups: target arrival %.1f ps" $target]
   for {set round 0} {$round < $rounds} {incr round} {
     set added 0
@@ -248,6 +310,36 @@ proc rebalance_groups {tag arrivals target} {
   return $changed
 }
 
+# Add delay buffers ahead of a tile's clk pin, at its leaf buffer
+proc add_pin_stages {iterm stages tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set inst [$iterm getInst]
+  for {set index 0} {$index < $stages} {incr index} {
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    set name clock_delay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_${tag}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block clk_$name]
+    $delayed setSigType CLOCK
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    $net setDoNotTouch $kept
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  return $stages
+}
+
 # Delay the early tile clock pins to the latest one
 # The H-tree is balanced on the placement's estimate, but the router puts
 # its branches on different layers, and the routed tile pins of commit
@@ -270,39 +362,36 @@ proc balance_tile_pins {tag {apply 1}} {
   puts [format "Tile clock pins: %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] $latest]
   set added 0
   set ::tile_pin_shift 0.0
+  array unset ::row_pin_shift
   if {!$apply} {
     return 0
   }
   dict for {iterm arrival} $arrivals {
     set stages [expr {round(($latest - $arrival) / $stage_delay)}]
     set inst [$iterm getInst]
-    for {set index 0} {$index < $stages} {incr index} {
-      set net [$iterm getNet]
-      set driver NULL
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      set name clock_delay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_${tag}_$index
-      set buffer [odb::dbInst_create $block $master $name]
-      set delayed [odb::dbNet_create $block clk_$name]
-      $delayed setSigType CLOCK
-      set kept [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $iterm disconnect
-      $iterm connect $delayed
-      $net setDoNotTouch $kept
-      $buffer setLocation {*}[$driver getLocation]
-      $buffer setPlacementStatus PLACED
-      incr added
+    regexp {gen_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile
+    set row [expr {$tile / 4}]
+    if {![info exists ::row_pin_shift($row)]} {
+      set ::row_pin_shift($row) 0.0
     }
+    set ::row_pin_shift($row) [expr {$::row_pin_shift($row) + $stages * $stage_delay / 4.0}]
+    incr added [add_pin_stages $iterm $stages $tag]
     if {$stages > 0} {
       puts [format "Tile clock pin %s: %.1f ps, %d delay buffers" [$iterm getName] $arrival $stages]
     }
   }
   set ::tile_pin_shift [expr {$added * $stage_delay / [dict size $arrivals]}]
   return $added
+}
+
+# Move the distribution groups' arrivals with their rows' pins
+# After balance_tile_pins, a distribution group's target moves with its own
+# row's pins rather than with the mean of all pins.
+proc shift_row_groups {arrivals} {
+  dict for {group arrival} $arrivals {
+    if {[regexp {^w2_([0-9]+)_} $group -> row]} {
+      dict set arrivals $group [expr {$arrival + $::tile_pin_shift - $::row_pin_shift($row)}]
+    }
+  }
+  return $arrivals
 }

@@ -26,6 +26,7 @@ set ::clock_groups [find_clock_groups]
 set group_arrivals [report_groups]
 set changed [balance_tile_pins route]
 set target [expr {[dict get $group_arrivals tiles] + $::tile_pin_shift}]
+set group_arrivals [shift_row_groups $group_arrivals]
 incr changed [rebalance_groups route $group_arrivals $target]
 puts "Clock balance on the global routes: $changed buffers added or removed"
 

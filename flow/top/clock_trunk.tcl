@@ -176,12 +176,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the tile row and input class that a register feeds
+# The tile clocks its B shadow registers, its A and tag registers and its
+# control registers at different delays after its clk pin, so each class of
+# distribution register is balanced to its own class (TILE_INPUT_INSERTION).
+# The walk passes repair buffers. A clock gate takes the class of the
+# registers that it clocks.
+set ::input_classes {b_data shadow a_data operand a_first operand a_row operand \
+  a_valid control rst_n control drain_load control drain_shift control drain_index control}
+
+proc driven_tile_class {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "dpa_tile"} {
+      set pin [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+      if {[dict exists $::input_classes $pin]} {
+        set box [$inst getBBox]
+        return [list [nearest_row [expr {([$box yMin] + [$box yMax]) / 2}]] [dict get $::input_classes $pin]]
+      }
+    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set found [driven_tile_class $output [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc tile_input_class {inst} {
+  set gate_output [$inst findITerm GCLK]
+  if {$gate_output ne "NULL"} {
+    set gated [$gate_output getNet]
+    if {$gated eq "NULL"} {
+      return ""
+    }
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        set found [tile_input_class [$iterm getInst]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set found [driven_tile_class [$iterm getNet] 0]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
 # Sort the register sinks of clk into groups
-# Registers go to the strip they sit in, and those in the channels between
-# the tiles to a group of their own. The west strip, which holds the
-# distribution registers of each tile row, is split by tile row. Each clock
-# gate on the west side is a group, since the gated branches there differ in
-# size, and the result FIFO's gates on the east side form one group.
+# A distribution register goes to the group of its tile row and input class,
+# wherever the placer put it. Other registers go to the strip they sit in,
+# and those in the channels between the tiles to a group of their own. The
+# west strip is split by tile row. Each clock gate on the west side is a
+# group, since the gated branches there differ in size, and the result
+# FIFO's gates on the east side form one group.
 set clock_net [$block findNet clk]
 set groups [dict create]
 set tile_pins {}
@@ -199,7 +263,8 @@ foreach iterm [$clock_net getITerms] {
   if {$master eq "dpa_tile"} {
     lappend tile_pins $iterm
     continue
-  } elseif {[string match ICG* $master] && $x < $array_xmid} {
+  }
+  if {[string match ICG* $master] && $x < $array_xmid} {
     set group gate_[llength [dict keys [dict filter $groups key gate_*]]]
   } elseif {[string match ICG* $master]} {
     set group gates_east
@@ -213,6 +278,22 @@ foreach iterm [$clock_net getITerms] {
     set group north
   } else {
     set group channels
+  }
+
+  # Give a distribution register the group of its row and class
+  # Registers that the placer put outside the west strip keep a group of
+  # their own by place, since one tree over the whole row spread its
+  # registers over 95 ps.
+  set class [tile_input_class $inst]
+  if {$class ne ""} {
+    lassign $class row name
+    if {[string match ICG* $master]} {
+      set group w2_${row}_${name}_gate
+    } elseif {[string match west_* $group]} {
+      set group w2_${row}_$name
+    } else {
+      set group w2_${row}_${name}_$group
+    }
   }
   dict lappend groups $group $iterm
 }
@@ -312,8 +393,8 @@ puts "Clock group tiles: H-tree to [llength $tile_pins] pins from ([expr {double
 # The channels run between every pair of tiles, and one tree over all of them
 # left a leaf wire of 110 um to a register across the array, whose clock slew
 # was 162 ps once routed.
-if {[dict exists $groups channels]} {
-  foreach iterm [dict get $groups channels] {
+foreach group [dict keys [dict filter $groups key *channels]] {
+  foreach iterm [dict get $groups $group] {
     lassign [pin_centre [list $iterm]] x y
     set nearest 0
     set index 0
@@ -326,9 +407,9 @@ if {[dict exists $groups channels]} {
       }
       incr index
     }
-    dict lappend groups channels_$nearest $iterm
+    dict lappend groups ${group}_$nearest $iterm
   }
-  dict unset groups channels
+  dict unset groups $group
 }
 
 # Hang each register group on the nearest row node of the H-tree
@@ -369,7 +450,7 @@ foreach group [lsort [dict keys $groups]] {
       set cost $distance
     }
     set node_row [nearest_row [expr {$node_y + $tile_half_height}]]
-    if {[regexp {^west_(\d+)$} $group -> row] && $row != $node_row} {
+    if {[regexp {^(west|w2)_(\d+)} $group -> kind row] && $row != $node_row} {
       continue
     }
     if {$node eq "" || $cost < $best_cost} {

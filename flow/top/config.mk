@@ -20,8 +20,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/dpa_top_func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
 
 # Tile views
+# The top reads the tile's view without its M5 obstruction, and covers the tiles on M5 itself.
 TILE_ABSTRACT ?= $(PROJECT_DIR)/build/dpa_tile/abstract
-export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/dpa_tile.lef
+export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/dpa_tile_top.lef
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/dpa_tile_slow.lib
 
 # Corners
@@ -94,17 +95,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
 export TILE_CLOCK_INSERTION = 261
+# The tile's input registers by class, in ps after its clk pin at SS with the late derate, as
+# TILE_CLOCK_INSERTION (doc/specification.rst)
+export TILE_INPUT_INSERTION = shadow 220 operand 238 control 270
+# The distribution registers aim this much after the tile registers that they feed, inside the
+# 30 ps bound, since paths into W2 have little setup slack and paths out of it have much.
+export DISTRIBUTION_LAG = 10
 export CTS_SETUP_SLACK_MARGIN = 20
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Routing
-# The global router counts only about half of the M6 tracks over a hardened tile as free (M6
-# capacity of 2.48 million with the tiles placed, 4.23 million with them removed, on the same
-# database), although the tile's abstract has no M6 shape. Its overflow over the tiles is
-# therefore allowed, and detailed routing, which routes on the real tracks, judges it. Extra
-# iterations cannot remove that overflow and took two minutes each, so there are three.
+# The tiles' M5 is covered in the top's own block (flow/top/pdn.tcl), so that the global router
+# counts the M6 tracks over them in full and routes without overflow.
 export MIN_CLK_ROUTING_LAYER = M4
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 export TOP_GRT_REPAIR = 1
 
 # Final database and GDS with the tile's layout

@@ -435,7 +435,7 @@ foreach inst $free {
   }
 }
 puts "New or moved cells: $moved"
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Take the wires off every net and route them all again from their guides

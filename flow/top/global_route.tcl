@@ -1,10 +1,8 @@
 # Top global route
 
-# It starts from the tree balanced again on a first global route (clock_route_balance.tcl).
-# The stock global-route step ends in incremental routes that stop on the overflow over the
-# tiles (GRT-0116), which the router counts against half of M6's tracks there. This step routes
-# with the overflow allowed, repairs on the global routes, and reroutes the changed nets
-# incrementally, with the overflow allowed again.
+# It starts from the tree balanced again on a first global route (clock_route_balance.tcl),
+# repairs on the global routes, and reroutes the changed nets incrementally. No overflow is
+# allowed in either route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_2_balanced.odb 4_2_balanced.sdc
 source $::env(FASTROUTE_TCL)
@@ -37,7 +35,7 @@ if {$::env(TOP_GRT_REPAIR)} {
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion \
+  global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
   global_connect
   estimate_parasitics -global_routing

@@ -20,6 +20,66 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cover each tile on M5 in the top's own block
+# The top reads a view of the tile without its M5 obstruction, since the global router takes
+# about half of the layer above a macro's obstruction, but only what lies under it for an
+# obstruction of the block. This cover keeps the top's wires and straps off the tile's M5 and
+# stays for routing. It leaves a window around each of the tile's M5 signal pins for their
+# access vias.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set window_side [expr {round(0.2 * $microns)}]
+set window_depth [expr {round(0.6 * $microns)}]
+set m5_covers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dpa_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set y_min [$box yMin]
+  set x_max [$box xMax]
+  set y_max [$box yMax]
+
+  # Collect the windows along the south edge
+  set windows {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {"M5" ni $layers} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[llength [lsort -unique $layers]] > 1 || [$pin_box yMin] > $y_min + $window_depth} {
+      error "pin [$iterm getName] is not a single M5 shape on the tile's south edge"
+    }
+    lappend windows [list [expr {[$pin_box xMin] - $window_side}] [expr {[$pin_box xMax] + $window_side}]]
+  }
+
+  # Cover the tile above the windows, then between them
+  odb::dbObstruction_create $block $m5 $x_min [expr {$y_min + $window_depth}] $x_max $y_max
+  set left $x_min
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window window_left window_right
+    if {$window_left > $left} {
+      odb::dbObstruction_create $block $m5 $left $y_min $window_left [expr {$y_min + $window_depth}]
+      incr m5_covers
+    }
+    set left [expr {max($left, $window_right)}]
+  }
+  odb::dbObstruction_create $block $m5 $left $y_min $x_max [expr {$y_min + $window_depth}]
+  incr m5_covers 2
+  puts "M5 cover over [$inst getName]: [llength $windows] pin windows"
+}
+puts "Tiles covered on M5 by $m5_covers obstructions"
+
 # Core grid
 # M1 and M2 rails, M5 to M7 straps over the strips, and the chip's M8 and M9 grid over everything.
 # The rails are only 0.018 um wide, so the M5 straps of each rail stand 5.4 um apart. At 10.8 um
