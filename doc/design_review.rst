@@ -416,3 +416,146 @@ on C2, C3 and C5 as follows. C1 stays open.
   input path has only about 53 ps at FF. The top's timing ECO
   (``flow/top/eco.tcl``) adds delay cells on those inputs within their setup
   margin at SS.
+
+Review of the distribution balance by input class
+-------------------------------------------------
+
+Finding C1 was closed in the top rather than in the tile. The W2 registers are
+grouped by tile row and by the class of tile register that they feed, and
+each group is balanced to its class (the specification's section on
+distribution registers by class). The change was reviewed once against the
+requirements, the plan and the changed section alone, by working corner
+tracking, OCV on the uncommon path, hold into and out of the tiles, and scan
+hops through the section's figures. The runs that cover each finding are
+recorded in ``runs/top_class_balance.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The B shadow and A registers are clocked early inside the tile (209
+       and 227 ps after its pin at SS, against the tile's mean of 261 ps), so
+       a W2 register balanced to the mean launched 30 to 50 ps after them.
+       That costs setup on W2 to T0, which has about 170 ps to spare, and no
+       hold. Aligning W2 to them moves W2's launch about 42 ps (B) and 24 ps
+       (A) earlier and takes the same amount from hold into the tile.
+     - high
+     - Kept. The 30 ps bound holds in both directions, because the tile's
+       port budgets assume it either way. The lag of 10 ps keeps W2 after
+       its tile registers, and hold into the tile is repaired where needed.
+     - The top's sign-off hold at FF and flat timing hold at FF on W2 to
+       T0 paths.
+   * - D2
+     - The paths from the operand entries into the W2 B registers had 11 ps
+       of setup at SS in release 1.0. Moving those registers about 42 ps
+       earlier leaves about -29 ps before repair.
+     - high
+     - The flow repairs them after the tree and on the global routes.
+     - The tree step's log and the global-route step's log (setup after
+       repair), and the top's sign-off setup at SS.
+   * - D3
+     - Groups move in whole BUFx12 stages of 23.5 ps, so a group may end up
+       to 11.75 ps from its aim, and the tile pins are balanced to the same
+       grain. With the control class's spread, the worst pair can reach
+       about 40 ps on paper.
+     - high
+     - Not changed. A group that the router makes late can only lose the
+       stages that the balance added. The routed offsets decide.
+     - ``make clock-skew`` at SS and FF.
+   * - D4
+     - The control class covers tile registers from 250 to 265 ps at SS
+       (146 to 161 ps at FF), one aim for 15 ps of spread.
+     - medium
+     - Kept as one class, aimed at its mean, since each of its groups has
+       one to six registers.
+     - ``make clock-skew`` at SS and FF, whose notes list each pin.
+   * - D5
+     - The lag of 10 ps does not cover the OCV on the uncommon path (about
+       16 ps at SS and 9 ps at FF on the W2 side), so hold into the tiles
+       still needs repair. Flat timing derates the tile's own tree as well,
+       which the tile's timing view does not.
+     - medium
+     - Hold into the tiles is repaired by the top's flow and ECO, and flat
+       timing checks it with the tile's tree derated.
+     - The top's sign-off hold at FF and flat timing hold at FF.
+   * - D6
+     - A W2 B register ends each scan chain before a tile. With the shadow
+       aim it launches about 20 ps before the tile's first scan flop (239 ps
+       after the pin at SS), so the hop is a hold repair in shift mode and
+       counts towards the 30 ps bound.
+     - medium
+     - Not changed. The chains are stitched by location.
+     - ``make clock-skew`` (scan_in pairs), the top's sign-off in shift
+       mode and flat timing in shift mode.
+   * - D7
+     - The class figures were read midway between early and late arrivals,
+       whereas the balance reads late arrivals, as does
+       ``TILE_CLOCK_INSERTION``. The difference is about 5% of the
+       insertion, 10 to 13 ps, the size of the lag.
+     - medium
+     - ``TILE_INPUT_INSERTION`` holds the figures with the late derate (220,
+       238 and 270 ps). The clock skew check prints the measured figures in
+       its notes, and a new tile layout needs them read again.
+     - ``make clock-skew`` notes against ``flow/top/config.mk``.
+   * - D8
+     - A W2 group spread over the whole row, with registers that the placer
+       put in the channels, the south strip or beside the next row. One tree
+       over row 1's 576 B registers spread them over 95 ps in the first tree
+       step.
+     - medium
+     - W2 registers outside the west strip form groups of their own by place
+       (channels by nearest row node, south, north), each balanced to the
+       same class.
+     - The tree step's log (``4_1_cts.log``), groups and their spread.
+   * - D9
+     - Tile inputs outside the three classes (b_load, drain_in, scan_in,
+       scan_en) keep the tiles' mean as their aim. b_load drives a clock
+       gate's enable in the tile, which the skew check leaves out.
+     - low
+     - Listed in the specification's table. The gate enables are timed by
+       the top's sign-off through the tile's timing view.
+     - The top's sign-off setup at SS.
+   * - D10
+     - The output side (tile drain registers into the top's drain registers)
+       read -41.7 to 19.4 ps at SS in release 1.0, and the specification set
+       no bound there.
+     - low
+     - The specification states that the bound covers the inputs, and the
+       skew check reports the output side as a figure.
+     - ``make clock-skew`` notes, and the top's sign-off hold at FF.
+   * - D11
+     - The specification's derived figures predate the class groups, and it
+       did not say how the skew check pairs registers or which pairs count.
+     - medium
+     - The section on distribution registers by class gives the pairing
+       (each tile register against each top register that launches into it,
+       midway between early and late, one corner per session, scan hops
+       included) and the run's figures.
+     - The specification's clock tree section.
+   * - D12
+     - On the first routed top with the class groups, the tile pins that the
+       balance on the global routes had left within 3.7 ps came 23 to 35 ps
+       apart once extracted, the east half early, and the clock offset read
+       54.9 ps at SS and 45.1 ps at FF. The W2 registers of one group also
+       launched over 20 to 36 ps.
+     - high
+     - The top's timing ECO balances the tile pins and the launching
+       registers on the sign-off parasitics before any repair
+       (``flow/top/eco_clock.tcl``), by leaf net and by register.
+     - ``make clock-skew`` on the ECO's layout, ``runs/top_class_balance.rst``.
+   * - D13
+     - Row 0's a_valid register is both a W2 control register and one of the
+       top's port registers. Aimed at its tile registers by the ECO's clock
+       balance, it lies 53.3 ps after the port registers' mean at SS, against
+       the 50 ps that sign-off allows.
+     - medium
+     - Open. Such a register must meet both aims, so the balance has to
+       bound its move by the port-register skew.
+     - The top's sign-off (``clocks``, port skew at SS), in
+       ``signoff/pending``.

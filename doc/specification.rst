@@ -586,10 +586,21 @@ takes about 18% of the tracks and leaves about 1,082. The stock adjustment of
 0.25 then leaves about 812. M6 over the tiles is kept for signals. The top's
 straps over the tiles run on M7, joined to the tiles' M5 stripes by short M6
 landings (``flow/top/pdn.tcl`` and ``flow/top/pdn_post.tcl``), and the global
-router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``). On the global
-routes of commit fdad01d's flow the busiest tile (row 2, column 0) carries
-372 nets across its centre line on M6, 28.3% of its 1,316 tracks
-(``runs/top_route.rst``).
+router's M6 adjustment is 0.05 (``flow/top/fastroute.tcl``).
+
+The global router counts only about half of the layer above a macro's
+obstruction as free (``runs/top_m6_capacity.rst``). The top therefore reads a
+copy of the tile's view without its M5 obstruction (``dpa_tile_top.lef``,
+written by ``flow/tile/abstract.tcl``) and covers each tile on M5 with
+obstructions of its own block, which leave a window of 0.2 um on each side
+and 0.6 um deep around each of the tile's five M5 signal pins on its south
+edge (``flow/top/pdn.tcl``). The router then sees every M6 track over the
+tiles, and the top's global route and its incremental routes run with no
+overflow allowed. On the global routes of ``runs/top_class_balance.rst`` the
+busiest tile (row 0, column 1) carries 652 nets across its centre line on M6,
+49.5% of its 1,316 tracks, close to the 663 wires of the table. With half the
+layer counted, the earlier flow carried 372 (``runs/top_route.rst``), and the
+other wires took detours through the channels.
 
 Clock tree
 ~~~~~~~~~~
@@ -618,9 +629,8 @@ is what parted the groups of the earlier tree at the fast corner. The short
 branches also bound what the router can do to a wire. One 94 um branch of the
 earlier H-tree was routed in jogs on M3 and M4 through a crowded channel and
 took 80 ps. The trunk is not routed at double width, because the global
-router then spends a round of its overflow iterations on each such net in
-turn, dropping their rules one at a time, and the top's global route counts
-an overflow over the tiles that no iteration can remove.
+router then spent a round of its overflow iterations on each such net in
+turn, dropping their rules one at a time.
 
 The tree has these parts:
 
@@ -637,17 +647,19 @@ H-tree              Split across the rows first, then across the columns, with
                     sits 4 um below each tile's clk pin. Every tile pin sees
                     the same buffers and wire lengths.
 Spokes              Each register group's root hangs on an H-tree node by a
-                    spoke with a buffer at the node and every 50 um. The west
-                    strip's registers, which include each tile row's
-                    distribution registers (W2), are split by tile row, and
-                    each part hangs on the west node of its row. Other plain
-                    groups hang on the nearest row node. A gated group of 256
+                    spoke with a buffer at the node and every 50 um. Each
+                    tile row's distribution registers (W2) are split by the
+                    class of tile register that they feed, and each class
+                    hangs on a node of its own row. The west strip's other
+                    registers are split by tile row in the same way. Other
+                    plain groups hang on the nearest row node. A gated group of 256
                     registers or more (the result FIFO's gates, since W0's and
                     the entries' gates are copied per row) hangs on the node
                     that reaches it through the fewest buffers, because its
                     gate and gated tree add about three stages.
-Groups              The west strip by tile row, the east, south and north
-                    strips, the channel registers by their nearest row node,
+Groups              W2 by tile row and input class, wherever the placer put
+                    its registers, the west strip by tile row, the east,
+                    south and north strips, the channel registers by their nearest row node,
                     each clock gate of the west strip, and the result FIFO's
                     gates. A clock gate of the west strip with 256 registers
                     or more (W0 and the two operand entries) is copied once
@@ -658,13 +670,27 @@ Groups              The west strip by tile row, the east, south and north
 Balance             Each group's mean arrival is measured at the slow corner
                     and BUFx12 stages (23.5 ps each) are added ahead of its
                     root until it lies within half a stage of the tiles'
-                    flip-flops, counted at the tile pin plus 261 ps.
+                    flip-flops, counted at the tile pin plus 261 ps. A W2
+                    group aims instead at its own class of tile register,
+                    counted from its own row's pins, plus 10 ps (below).
 Balance on the      After the first global route, the tile pins and the
 global routes       groups are measured again on the routed wires. Each early
                     tile pin gains BUFx12 stages at its leaf buffer up to the
                     latest pin, and each group gains or loses stages ahead of
                     its root to reach the tiles' new mean. The changed nets
                     are routed by a second global route before repair.
+Balance on the      The top's timing ECO (``flow/top/eco_clock.tcl``) reads
+extracted wires     the routed top's sign-off parasitics and, before any
+                    repair, moves the tile pins together by whole stages at
+                    their leaves, choosing the aim that leaves them closest.
+                    Each register that launches into a tile then aims at the
+                    middle of the tile registers that it feeds plus 10 ps.
+                    When a register lies more than half a stage after its
+                    aim, every tile pin and every other group's root gains
+                    the stages that it lacks. Each leaf net of launching
+                    registers then gains the stages of its registers' mean
+                    shortfall ahead of its buffer, and a register still a
+                    whole stage early gains its own.
 =================== =========================================================
 
 The second balance exists because the router takes branches of the same
@@ -684,6 +710,62 @@ at the signed-off tile's flip-flops at the slow corner with the late derate,
 read from the tile's own parasitics by the sign-off command (261.1 ps, tile
 sign-off of the ECO variant, 152 ps at FF). A new tile layout needs it
 measured again.
+
+Distribution registers by class
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tile's input registers do not share the tile's mean. Its clock gates sit
+high in its tree, so the gated B shadow and A registers are clocked well
+before the ungated control registers. The top therefore sorts the W2
+registers by the tile pin that they drive, through any repair buffers, and
+balances each class to its own registers. The table gives the tile registers
+behind each class, read after the tile's clk pin in the flat design of the
+release 1.0 layouts by ``make clock-skew``, whose notes print these figures.
+
+=========== ======================================= ============= =============
+Class       Tile pins                               SS (ps)       FF (ps)
+=========== ======================================= ============= =============
+shadow      b_data                                  207 to 217    121 to 129
+operand     a_data, a_first, a_row                  226 to 228    132 to 134
+control     a_valid, rst_n, drain_load,             250 to 265    146 to 161
+            drain_shift, drain_index
+=========== ======================================= ============= =============
+
+The tile pins outside these classes keep the tiles' mean as their aim. Of
+them, b_load and the a_valid branch into the tile's gates drive clock gate
+enables, drain_in comes from the tile to the west, and scan_in and scan_en
+serve the scan chains.
+
+The clock skew check pairs each tile register behind a tile input with each
+top register that launches into that input, in the flat design with both
+levels' parasitics, one corner per session. It reads each clock arrival
+midway between its early and late values and judges every pair against
+30 ps, scan hops included. The tiles' clock gates are left out.
+
+The balance reads late arrivals, as does ``TILE_CLOCK_INSERTION``, so
+``TILE_INPUT_INSERTION`` holds the class means at SS with the late derate of
+1.05 (220, 238 and 270 ps for 209, 227 and 257 ps). The classes scale from SS
+to FF by 0.58 to 0.61, close to the 0.6 of the top's BUFx12 stages, so a
+class balanced at SS stays within a few picoseconds of its aim at FF. A class
+behind a clock gate of the top (the operand class's A gate) is balanced as
+one group through its gate.
+
+Each W2 class aims at its tile registers plus ``DISTRIBUTION_LAG`` (10 ps),
+counted from the mean of its own row's tile pins. The lag spends a third of
+the 30 ps bound where there is slack to spare: the paths out of W2 into the
+tiles have about 170 ps of setup slack at SS, while the paths from the operand
+entries into the W2 B registers had 11 ps in release 1.0, and moving those
+registers 40 ps earlier takes that much from them. The lag leaves 20 ps of
+the bound for a W2 register that lands later than its aim, through the
+balance's half stage or the spread inside its group, and 40 ps for one that
+lands earlier.
+
+The output side has no bound in the specification. The drain registers of the
+east tiles feed the top's drain registers, which are balanced to the tiles'
+mean, so their offset is the drain registers' distance from that mean. In the
+release 1.0 layouts the top registers minus the tile registers that feed them
+read -41.7 to 19.4 ps at SS (mean 8.7 ps, 272 pairs with the scan hops), and
+the top's sign-off times hold on those paths through the tile's timing view.
 
 Derived figures
 ^^^^^^^^^^^^^^^
@@ -723,10 +805,11 @@ groups that hang on different nodes the uncommon part is longer, up to about
 0.05 x 2 x 450 = 45 ps at SS for two groups that part at the trunk's end,
 which is why scan hops between groups are hold repairs.
 
-Hold into the tiles. The tile's input registers lie at 244 to 298 ps after its
+Hold into the tiles. The tile's input registers lie at 207 to 265 ps after its
 clk pin at SS (the B shadow registers on the gated branch first, the valid and
-tag registers last), so a W2 register balanced to the tile's mean sees up to
-about 30 ps of offset in either direction before OCV. Hold into the tile is
+reset registers last). Each W2 class is balanced to its own registers plus
+10 ps, so a W2 register launches after the tile register that it feeds and
+hold into the tile gains that lag less the OCV above. Hold into the tile is
 checked by the top's sign-off through the tile's timing view and in the flat
 run.
 

@@ -78,7 +78,7 @@ $(TOP_INPUTS)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of top stage $(1) changed"; fi
 endef
 
-$(eval $(call top_inputs,eco,flow/top/eco.tcl $(TOP_ECO_SDC),$(TOP_DONT_USE)))
+$(eval $(call top_inputs,eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/clock_groups.tcl flow/top/config.mk $(TOP_ECO_SDC),$(TOP_DONT_USE)))
 
 # Extract the routed top as sign-off does
 # The main sign-off run reads the ECO's result, so the ECO's parasitics come from a run of the

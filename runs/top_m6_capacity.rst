@@ -192,3 +192,16 @@ the whole tile also covers those pins, whereas the view's own obstruction
 leaves them reachable, so the detailed router's pin access to them may fail
 under the cover. The cover then needs cut-outs around the M5 pins. That is
 untested, and it is why the change is not yet in the flow.
+
+In the flow
+-----------
+
+The fix above is now in the flow, with windows of 0.2 um on each side and
+0.6 um deep around the tile's five M5 signal pins in the top's M5 cover
+(``flow/top/pdn.tcl``); the supply stripes need none. The view without the
+M5 obstruction is written by ``flow/tile/abstract.tcl`` as
+``dpa_tile_top.lef``. On the top of ``runs/top_class_balance.rst`` the
+global-route step routed with no overflow in two extra iterations, the
+incremental routes of its repair and of the ECO ran with no allowed
+congestion, the detailed router found access to every tile pin, and M6 over
+the busiest tile carried 652 of 1,316 tracks.

@@ -24,9 +24,11 @@ name = "shift"
 sdc = ["constraints/dpa_top_shift.sdc"]
 
 # The hardened tile, from its own build
+# The top is laid out on the tile's view without its M5 obstruction, and covers the tiles on
+# M5 in its own block (flow/top/pdn.tcl).
 [[macro]]
 name = "dpa_tile"
-lef = "$tile_views/dpa_tile.lef"
+lef = "$tile_views/dpa_tile_top.lef"
 gds = "build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds"
 lib = { slow = "$tile_views/dpa_tile_slow.lib", typical = "$tile_views/dpa_tile_typical.lib", fast = "$tile_views/dpa_tile_fast.lib" }
 

@@ -346,7 +346,7 @@ proc add_pin_stages {iterm stages tag} {
 # fdad01d's flow spread over 56 ps against 16 ps estimated. Each early pin
 # gains tree buffers ahead of it, at its leaf buffer. With apply 0 the pins
 # are only reported. The pins' mean moves by about ::tile_pin_shift.
-proc balance_tile_pins {tag {apply 1}} {
+proc balance_tile_pins {tag {apply 1} {fit 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   set stage_delay 23.5
@@ -360,6 +360,20 @@ proc balance_tile_pins {tag {apply 1}} {
   set values [dict values $arrivals]
   set latest [tcl::mathfunc::max {*}$values]
   puts [format "Tile clock pins: %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] $latest]
+
+  # Choose the aim that leaves the pins closest together
+  # Each pin can only gain whole stages, so with fit set the aim is tried in
+  # 0.5 ps steps over the stage below the latest pin.
+  set best_spread 1e9
+  for {set step 0} {$fit && $step < 2 * $stage_delay} {incr step} {
+    set aim [expr {$latest - 0.5 * $step}]
+    set ends [lmap value $values {expr {$value + $stage_delay * max(0, round(($aim - $value) / $stage_delay))}}]
+    set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
+    if {$spread < $best_spread - 0.05} {
+      set best_spread $spread
+      set latest $aim
+    }
+  }
   set added 0
   set ::tile_pin_shift 0.0
   array unset ::row_pin_shift
@@ -367,7 +381,7 @@ proc balance_tile_pins {tag {apply 1}} {
     return 0
   }
   dict for {iterm arrival} $arrivals {
-    set stages [expr {round(($latest - $arrival) / $stage_delay)}]
+    set stages [expr {max(0, round(($latest - $arrival) / $stage_delay))}]
     set inst [$iterm getInst]
     regexp {gen_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile
     set row [expr {$tile / 4}]

@@ -97,7 +97,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
 export TILE_CLOCK_INSERTION = 261
 # The tile's input registers by class, in ps after its clk pin at SS with the late derate, as
 # TILE_CLOCK_INSERTION (doc/specification.rst)
-export TILE_INPUT_INSERTION = shadow 220 operand 238 control 270
+export TILE_INPUT_INSERTION = shadow 220 operand 238 control 270 scan 251
 # The distribution registers aim this much after the tile registers that they feed, inside the
 # 30 ps bound, since paths into W2 have little setup slack and paths out of it have much.
 export DISTRIBUTION_LAG = 10

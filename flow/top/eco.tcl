@@ -91,6 +91,16 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Balance the clock at the tile boundary
+# The constraints are read again afterwards, since their port budgets count
+# from reference registers chosen at the registers' mean clock arrival, which
+# the balance moves. Without it the pads on the operand inputs were sized
+# against the old reference, and sign-off read op_valid into W0 140 ps short
+# of setup at SS.
+source [file join [file dirname [info script]] eco_clock.tcl]
+read_sdc $::env(TOP_ECO_SDC)
+set_propagated_clock [all_clocks]
+
 # Upsize the clock drivers whose sinks break the clock slew limit at the typical corner
 # On the routed top of commit 7a2972a's flow, the BUFx12 that drives a leaf net spanning
 # 61 um of two channels gave 61.6 ps at TT against 60 ps. Each such driver takes the next

@@ -37,14 +37,40 @@ synthesis on the signed-off tile and repaired by `make top-eco` (run C of
 runs/top_eco.rst). Of the project's own checks, four-state, both target
 checks, slices, Vt mix at both levels, scan shift at both levels and the
 workload on the routed netlists pass in the release run. The clock offset at
-the tile boundary fails and stays open (in `signoff/pending` with its figure
-and cause). Flat timing failed in the release run at SS (-7.8 ps), where the
-check of commit f8768d2 counted the port budgets from a mean over the tiles'
-registers too; the check of commit 5d9b70d resolves them on the top's own
-registers, as the top's sign-off does, and on the release build's layouts it
-passes in all four sessions (runs/release.rst, runs/top_eco.rst). Release 1.0
-carries that check; its design, flow and constraints are those of commit
-f8768d2.
+the tile boundary failed in the release run (63.1 ps at SS). Flat timing
+failed in the release run at SS (-7.8 ps), where the check of commit f8768d2
+counted the port budgets from a mean over the tiles' registers too; the check
+of commit 5d9b70d resolves them on the top's own registers, as the top's
+sign-off does, and on the release build's layouts it passes in all four
+sessions (runs/release.rst, runs/top_eco.rst). The table below is that
+release's.
+
+**The main branch after release 1.0 does not sign off.** Its top flow
+changes the clock tree and the global route, and its one routed top so far
+(runs/top_class_balance.rst, a build folder run of commits 382cb98 and later,
+not a clean clone) gives:
+
+- Global route without overflow: the top reads the tile's view without its
+  M5 obstruction and covers the tiles on M5 in its own block, with windows
+  around the tile's five M5 pins. Overflow 0 (8,990 in release 1.0), no route
+  allows congestion, the incremental routes of repair and ECO pass, the
+  detailed router reaches every tile pin and ends with no violation, and M6
+  over the busiest tile carries 652 of 1,316 tracks (372 in release 1.0).
+- Clock offset at the tile boundary: the W2 registers are balanced by tile
+  row and input class in the tree, and the top's ECO balances the tile pins
+  and the launching registers on the extracted wires. 35.8 ps at SS (fails on
+  4 of 16 tiles) and 27.6 ps at FF (passes), against 63.1 and 46.0 ps in
+  release 1.0.
+- Sign-off of that top: setup at SS misses by 140.0 ps (TT by 20.3 ps) on
+  op_valid into W0, and flat timing misses by 138.5 ps on the same path
+  (`signoff/pending`). Every other check that ran passes except `macros`,
+  which compared the tile's hand-off LEF with the top's view of it; the top's
+  sign-off configuration now names the view that the layout was made with.
+- Hand-off: one SPEF per level from the sign-off extraction (the kit has one
+  RC model), GDS and SPEF written without the build's date, and project
+  paths in the records (doc/integration.rst).
+- The three surviving top mutants change no port in any reachable state
+  (runs/top_mutants.rst) and stay listed.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -79,16 +105,15 @@ record under `runs/` names its commit.
 
 Open:
 
-- The clock offset at the tile boundary cannot meet 30 ps while the tile's own
-  input registers spread over 54 ps in its tree (design review C1): 63.1 ps at
-  SS and 46.0 ps at FF.
-- The global router takes about half of M6 over each tile, because it halves
-  the layer above a macro's M5 obstruction (runs/top_m6_capacity.rst). A
-  cover of the top's own block gives no overflow at global route; it needs
-  cut-outs for the tile's 7 M5 pins and is not yet in the flow.
-- Three top mutants survive that no port can show (an infinite accumulator,
-  A beats during chunk 0 that the first beat overwrites, and a B swap that
-  copies an unchanged value).
+- The clock offset at the tile boundary: 35.8 ps at SS against 30 ps on the
+  top of runs/top_class_balance.rst (in `signoff/pending`). Every miss is a
+  W2 register that launches after its tile register; the record gives the
+  figures for a smaller lag.
+- Setup at SS on op_valid into W0 on the same top, in the top's sign-off and
+  in flat timing (in `signoff/pending`).
+- Release 1.1 needs one clean `make signoff` of the main branch with every
+  check passing. Until then release 1.0 is the signed-off state.
+- Three top mutants survive that no port can show (runs/top_mutants.rst).
 
 ## What you need
 
@@ -121,7 +146,9 @@ with an empty HOME, over the 20 minutes aimed at, most of it in the top bench
 of 12 runs and its mutants on 3 jobs. With 8 jobs for the top's function
 checks it passed in 19 minutes (1,162 s) in a clean clone of commit 0d44bd8,
 with an empty HOME, while a `make signoff` ran on the same 15 cores, and in
-17 minutes (1,032 s) in a clean clone of commit 1a0c7a1. The top's early check reads views of
+17 minutes (1,032 s) in a clean clone of commit 1a0c7a1, and in 20 minutes
+(1,219 s) in a clean clone of commit 382cb98 pinned to 5 cores beside a
+routing run of the top. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
