@@ -44,4 +44,4 @@ top_eco_c,dpa_top,"timing ECO routed from its guides, run C, sign-off (SIGNOFF P
 release_tile,dpa_tile,"make signoff of a clean clone of commit f8768d2, tile sign-off (SIGNOFF PASS, --release passes)",16.3,0.0,6.0,,0,4057.6,release.rst
 release_top,dpa_top,"make signoff of a clean clone of commit f8768d2, top sign-off (SIGNOFF PASS, --release passes)",7.7,0.0,1.1,,0,6107.3,release.rst
 top_class_grt,dpa_top,"W2 balanced by input class, tiles covered on M5, global route after repair",0.4,,3.6,0,,,top_class_balance.rst
-top_class_eco,dpa_top,"W2 balanced by input class, timing ECO with the clock balance on extracted wires, sign-off (slack, clocks and macros fail)",-140.0,-146.5,2.8,0,,,top_class_balance.rst
+top_class_eco,dpa_top,"W2 balanced by input class, timing ECO with the clock balance on extracted wires, sign-off (slack, clocks, macros and record fail)",-140.0,-146.5,2.8,0,0,6240.8,top_class_balance.rst

@@ -201,15 +201,30 @@ Sign-off
            fail slew/func/TT: 61.43 ps (at most 60), row_reset_n[1]$_DFF_P_/CLK; 1 of 7127 pins over
            fail slew/shift/TT: 61.43 ps (at most 60), row_reset_n[1]$_DFF_P_/CLK; 1 of 7127 pins over
 
+The run's verdict and figures::
+
+   PASS  drc          3 of 3 items passed, 4302 s
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 6240.8, recorded as 6107.3 (within 122)
+           fail setup_slack_ns: -0.14004, recorded as 0.007672 (within 0.02)
+           fail wire_length_um: 1.1293e+06, recorded as 1.2454e+06 (within 2.49e+04)
+   figures: bench_job_cycles=2331 synth_cells=32885 die_area_um2=1.548e+05 core_area_um2=1.5308e+05 cell_area_um2=6240.8 wire_length_um=1.1293e+06 power_mw=276.94 period_ns=1 setup_slack_ns=-0.14004 hold_slack_ns=0.002813 timed_endpoints=42316 exceptions=14 excepted_endpoints=204 max_delays_ns=1 die_ratio=1.0602
+   SIGNOFF FAIL dpa_top (not signed off): 26 passed; failed: macros, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC, LVS, routing, IR drop, power, equivalence, the bench, gate-level
+simulation, coverage and mutants pass. The DRC deck found no marker at the
+windows in the M5 cover. The record's misses are the new layout's figures
+against release 1.0's, to be recorded again by the next release run.
+
 The setup miss runs from op_valid through the input buffer, a HB4xp67 of
 231 ps that the flow's hold repair had put there, an AND3 and one ECO pad
-into ``w0_valid_q``. The port budget counts from the register nearest the
-mean clock arrival, which sign-off chose after the ECO's clock balance (a
-drain register at 666 ps, against W0's 611 ps). The ECO had read its
-constraints before that balance, so its own setup figure of +10.3 ps did not
-see the miss. The ECO now reads them again after the balance; that version
-is the run below. Hold passes at every corner (worst +2.8 ps at FF, op_data
-into W0).
+into ``w0_valid_q``. Sign-off counts the port budget from a drain register
+at 666 ps (the register nearest the mean clock arrival), while W0 is clocked
+at 611 ps. The ECO's own timing read +10.3 ps of setup at SS after its
+repairs, with the constraints read before its clock balance, and again in
+the run below, which reads them after it. The difference between the ECO's
+reading and sign-off's was not traced. Hold passes at every corner (worst
++2.8 ps at FF, op_data into W0).
 
 The port-skew miss is row 0's a_valid register, which is both a W2 control
 register and a port register. The ECO's balance aimed it at its tile

@@ -94,9 +94,7 @@ foreach inst [$block getInsts] {
 # Balance the clock at the tile boundary
 # The constraints are read again afterwards, since their port budgets count
 # from reference registers chosen at the registers' mean clock arrival, which
-# the balance moves. Without it the pads on the operand inputs were sized
-# against the old reference, and sign-off read op_valid into W0 140 ps short
-# of setup at SS.
+# the balance moves.
 source [file join [file dirname [info script]] eco_clock.tcl]
 read_sdc $::env(TOP_ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -61,11 +61,15 @@ not a clean clone) gives:
   and the launching registers on the extracted wires. 35.8 ps at SS (fails on
   4 of 16 tiles) and 27.6 ps at FF (passes), against 63.1 and 46.0 ps in
   release 1.0.
-- Sign-off of that top: setup at SS misses by 140.0 ps (TT by 20.3 ps) on
-  op_valid into W0, and flat timing misses by 138.5 ps on the same path
-  (`signoff/pending`). Every other check that ran passes except `macros`,
-  which compared the tile's hand-off LEF with the top's view of it; the top's
-  sign-off configuration now names the view that the layout was made with.
+- Sign-off of that top ends in SIGNOFF FAIL with 26 checks passed, DRC, LVS,
+  IR drop and power among them. Setup at SS misses by 140.0 ps (TT by
+  20.3 ps) on op_valid into W0, and flat timing misses by 138.5 ps on the
+  same path. The port-register skew misses by 3.3 ps on row 0's a_valid
+  register, which is both a W2 and a port register, and one clock pin reads
+  61.4 ps of slew at TT. The record's figures differ from release 1.0's. All
+  of these stand in `signoff/pending`. The `macros` check compared the tile's
+  hand-off LEF with the top's view of it; the top's sign-off configuration
+  now names the view that the layout was made with, and `macros` then passes.
 - Hand-off: one SPEF per level from the sign-off extraction (the kit has one
   RC model), GDS and SPEF written without the build's date, and project
   paths in the records (doc/integration.rst).
@@ -148,7 +152,8 @@ checks it passed in 19 minutes (1,162 s) in a clean clone of commit 0d44bd8,
 with an empty HOME, while a `make signoff` ran on the same 15 cores, and in
 17 minutes (1,032 s) in a clean clone of commit 1a0c7a1, and in 20 minutes
 (1,219 s) in a clean clone of commit 382cb98 pinned to 5 cores beside a
-routing run of the top. The top's early check reads views of
+routing run of the top, and in 23 minutes (1,363 s) in a clean clone of
+commit a5c21dd pinned to 9 cores beside a sign-off run. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
