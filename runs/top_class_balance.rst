@@ -223,7 +223,11 @@ at 666 ps (the register nearest the mean clock arrival), while W0 is clocked
 at 611 ps. The ECO's own timing read +10.3 ps of setup at SS after its
 repairs, with the constraints read before its clock balance, and again in
 the run below, which reads them after it. The difference between the ECO's
-reading and sign-off's was not traced. Hold passes at every corner (worst
+reading and sign-off's was not traced. One possible cause, not checked:
+the reference register is the one nearest the mean arrival at every corner
+loaded in a session, the ECO loads three corners where sign-off times one at
+a time, and the class balance has spread the top's registers into two groups
+of arrival, so the two sessions may pick references far apart at SS. Hold passes at every corner (worst
 +2.8 ps at FF, op_data into W0).
 
 The port-skew miss is row 0's a_valid register, which is both a W2 control
@@ -251,3 +255,30 @@ target, slice, Vt-mix, scan-shift and workload checks were not run on this
 top. The flow of the tree step and the global route is that of commit
 382cb98; the ECO's clock balance came later and was run from the working
 tree of the commit that adds this record.
+
+Second ECO with a lag of 4 ps (stopped)
+---------------------------------------
+
+A second ECO on the same routed base, as flow variant ``eco_lag4`` with
+``DISTRIBUTION_LAG=4`` on make's command line and the constraints read again
+after the clock balance, ran on cores 9 to 14 with 10 threads beside the
+sign-off run. Its lines::
+
+   Clock balance: 2628 launching registers on 219 leaf nets, -31.1 to 28.2 ps before their aims
+   Clock balance: 1 stages ahead of every tile pin and every other group, 38 delay buffers
+   Clock balance: 155 delay buffers ahead of leaf buffers, 0 ahead of single registers
+   Clock balance: 9 delay buffers ahead of single registers a stage early
+   Clock balance: launching registers -9.5 to 23.8 ps before their aims, new wires not extracted
+   eco padded slow: setup WNS 10.3 ps TNS 0.0 ps, hold WNS 15.2 ps TNS 0.0 ps
+   eco padded fast: setup WNS 141.7 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+
+Its detailed route ended with no violation after 4,418 s, and the run then
+stopped before writing its database::
+
+   Error: eco.tcl, 518 can't read "::del_index": no such variable
+
+``flow/top/eco.tcl`` had been edited (a comment shortened) while the run was
+reading it, and OpenROAD reads a script as it goes, so the line it read next
+began inside ``-ext_model_index``. Its layout was lost, and neither the
+clock skew check nor sign-off ran on it. The ECO's own timing with the
+constraints read after the balance still read +10.3 ps of setup at SS.
