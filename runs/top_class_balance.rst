@@ -217,18 +217,16 @@ windows in the M5 cover. The record's misses are the new layout's figures
 against release 1.0's, to be recorded again by the next release run.
 
 The setup miss runs from op_valid through the input buffer, a HB4xp67 of
-231 ps that the flow's hold repair had put there, an AND3 and one ECO pad
-into ``w0_valid_q``. Sign-off counts the port budget from a drain register
-at 666 ps (the register nearest the mean clock arrival), while W0 is clocked
-at 611 ps. The ECO's own timing read +10.3 ps of setup at SS after its
-repairs, with the constraints read before its clock balance, and again in
-the run below, which reads them after it. The difference between the ECO's
-reading and sign-off's was not traced. One possible cause, not checked:
-the reference register is the one nearest the mean arrival at every corner
-loaded in a session, the ECO loads three corners where sign-off times one at
-a time, and the class balance has spread the top's registers into two groups
-of arrival, so the two sessions may pick references far apart at SS. Hold passes at every corner (worst
-+2.8 ps at FF, op_data into W0).
+231 ps, an AND3 and one ECO pad into ``w0_valid_q``. The HB4xp67
+(``hold26471``) is one of the 314 that the ECO's hold repair inserted; it is
+not in the routed base. It drives the input's existing branch of 8.9 fF, and
+once routed and extracted its output slew is 218 ps. The ECO judges its
+new cells before their nets are routed, so it read +10.3 ps of setup at SS
+there. Whether the port budget's reference register explained the gap was
+checked and ruled out: a session with the SS corner alone picks
+``u_drain.merge_data[34]`` as sign-off does and reads -140.0 ps, and a session
+with the three corners picks a W2 register and reads -136.8 ps at SS. Hold
+passes at every corner (worst +2.8 ps at FF, op_data into W0).
 
 The port-skew miss is row 0's a_valid register, which is both a W2 control
 register and a port register. The ECO's balance aimed it at its tile
@@ -281,4 +279,5 @@ stopped before writing its database::
 reading it, and OpenROAD reads a script as it goes, so the line it read next
 began inside ``-ext_model_index``. Its layout was lost, and neither the
 clock skew check nor sign-off ran on it. The ECO's own timing with the
-constraints read after the balance still read +10.3 ps of setup at SS.
+constraints read after the balance read +10.3 ps of setup at SS, on the same
+unrouted estimate of its new cells.

@@ -64,7 +64,8 @@ not a clean clone) gives:
 - Sign-off of that top ends in SIGNOFF FAIL with 26 checks passed, DRC, LVS,
   IR drop and power among them. Setup at SS misses by 140.0 ps (TT by
   20.3 ps) on op_valid into W0, and flat timing misses by 138.5 ps on the
-  same path. The port-register skew misses by 3.3 ps on row 0's a_valid
+  same path, through a hold buffer that the ECO inserted and judged before
+  routing. The port-register skew misses by 3.3 ps on row 0's a_valid
   register, which is both a W2 and a port register, and one clock pin reads
   61.4 ps of slew at TT. The record's figures differ from release 1.0's. All
   of these stand in `signoff/pending`. The `macros` check compared the tile's
