@@ -99,8 +99,11 @@ export TILE_CLOCK_INSERTION = 261
 # TILE_CLOCK_INSERTION (doc/specification.rst)
 export TILE_INPUT_INSERTION = shadow 220 operand 238 control 270 scan 251
 # The distribution registers aim this much after the tile registers that they feed, inside the
-# 30 ps bound, since paths into W2 have little setup slack and paths out of it have much.
-export DISTRIBUTION_LAG = 10
+# 30 ps bound, since paths into W2 have little setup slack and paths out of it have much. On the
+# routed top of runs/top_class_balance.rst, a lag of 10 ps gave tile input offsets of -28.9 to
+# +20.5 ps at SS and -27.6 to +15.0 ps at FF once the registers that the ECO had trimmed are
+# counted without their trim (flow/top/eco_clock.tcl): 5 ps centres both corners.
+export DISTRIBUTION_LAG = 5
 export CTS_SETUP_SLACK_MARGIN = 20
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 

@@ -125,8 +125,61 @@ proc clock_net_slew {net scene} {
   }
   return $worst
 }
+# Split a leaf net that the largest buffer cannot drive within the limit
+# On the routed top of runs/top_class_balance.rst, the leaf of the west group of
+# row 1 read 62.8 ps at TT with a BUFx24 here and 61.4 ps in sign-off. The sinks
+# are cut at the median along the longer side of their box, and the half further
+# from the driver moves to a copy of the driver at its centre, fed from the
+# driver's input. Returns the new net.
+proc split_clock_net {net driver} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
+  set low_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+  set high_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+  set far [expr {abs($low_mean - $driver_at) > abs($high_mean - $driver_at) ? $low : $high}]
+  set name clock_split_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set split [odb::dbNet_create $block clk_$name]
+  $split setSigType CLOCK
+  set input [[$driver findITerm A] getNet]
+  foreach object [list $input $net] {
+    dict set kept $object [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $split
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split
+  }
+  dict for {object held} $kept {
+    $object setDoNotTouch $held
+  }
+  set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $far {lindex $sink 1}]] / [llength $far])}]
+  set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $far {lindex $sink 2}]] / [llength $far])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $split
+}
 set clock_sizes {BUFx12 BUFx12f BUFx16f BUFx24}
 set clock_resized 0
+set clock_split 0
 foreach name [dict keys $clocks_before] {
   set net [$block findNet $name]
   set slew [clock_net_slew $net $typical_scene]
@@ -154,12 +207,19 @@ foreach name [dict keys $clocks_before] {
   $driver setDoNotTouch $held
   puts [format "Clock net %s: %.1f ps at TT with %s, %.1f ps with %s" $name $slew $master $after \
     [[$driver getMaster] getName]]
+  incr clock_resized
+  if {$after > $clock_slew_target} {
+    set split [split_clock_net $net $driver]
+    set after [expr {max([clock_net_slew $net $typical_scene], [clock_net_slew $split $typical_scene])}]
+    puts [format "Clock net %s: split, %d pins on %s, %.1f ps at TT" $name \
+      [llength [$split getITerms]] [$split getName] $after]
+    incr clock_split
+  }
   if {$after > $clock_slew_limit} {
     puts "Clock net $name stays over the $clock_slew_limit ps limit"
   }
-  incr clock_resized
 }
-puts "Clock drivers upsized: $clock_resized"
+puts "Clock drivers upsized: $clock_resized, nets split: $clock_split"
 report_slack clock
 set clocks_before [clock_nets $block]
 
@@ -273,9 +333,48 @@ dict for {name inst} $guarded {
 # ECO, an op_data input that this repair left at +0.1 ps on those estimates read -3.3 ps in
 # sign-off and -9.6 ps in the flat timing.
 set eco_setup_margin 12.0
+
+# Keep hold repair off the nets from the inputs
+# On the routed top of runs/top_class_balance.rst, hold repair put a HB4xp67 on
+# op_valid's existing branch of 8.9 fF: it read +10.3 ps of setup at SS here,
+# with no wire on its new net, and -140.0 ps in sign-off once routed (231 ps
+# through the cell). The nets from the inputs to the first registers are held
+# while hold repair runs, and the pads below mend those inputs at the register,
+# where the new net is short. Each held net's pins are compared afterwards.
+set input_nets [dict create]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -flat] {
+  if {[$pin is_top_level_port]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    dict set input_nets [$net getName] $net
+  }
+}
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    dict set input_nets [$net getName] $net
+  }
+}
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set input_pins [dict create]
+dict for {name net} $input_nets {
+  dict set input_pins $name [net_pins $net]
+  $net setDoNotTouch 1
+}
+puts "Nets from the inputs held during hold repair: [dict size $input_nets]"
 set start [clock seconds]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_setup_margin -verbose
 puts "Hold repair took [expr {[clock seconds] - $start}] s"
+dict for {name net} $input_nets {
+  $net setDoNotTouch 0
+  if {[net_pins $net] ne [dict get $input_pins $name]} {
+    error "hold repair changed the pins of net $name, which was held"
+  }
+}
 report_slack repaired
 
 # Pad the input paths that hold repair left

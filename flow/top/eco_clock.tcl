@@ -81,6 +81,62 @@ proc capture_arrivals {net depth} {
   return $arrivals
 }
 
+# List the top's port registers of clk
+# Sign-off holds every register on a port path within 5% of the period (50 ps)
+# of their mean clock arrival. On the routed top of runs/top_class_balance.rst,
+# the balance aimed row 0's a_valid register, which also feeds op_ready, at its
+# tile registers and left it 53.3 ps after that mean. The ports are those of
+# scripts/clock_skew.tcl.
+set port_skew_limit 50.0
+set port_skew_guard 12.0
+set port_registers [dict create]
+foreach cell [concat \
+    [get_fanout -from [get_ports {op_valid op_data* res_ready}] -endpoints_only -flat -only_cells] \
+    [get_fanin -to [get_ports {op_ready res_valid res_data*}] -startpoints_only -flat -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    dict set port_registers [$inst getName] [$inst findITerm CLK]
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "no port registers found"
+}
+
+# Return each port register's room before the limit less a guard, in ps
+# The guard covers the new stages' wires, which are not extracted here.
+proc port_room {} {
+  global port_registers port_skew_limit port_skew_guard
+  set arrivals [dict create]
+  dict for {name iterm} $port_registers {
+    dict set arrivals $name [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set room [dict create]
+  dict for {name arrival} $arrivals {
+    dict set room $name [expr {$mean + $port_skew_limit - $port_skew_guard - $arrival}]
+  }
+  return $room
+}
+
+# Report the port registers' spread about their mean
+proc report_port_registers {stage} {
+  global port_registers port_skew_limit port_skew_guard
+  set offsets [lmap value [dict values [port_room]] {expr {$port_skew_limit - $port_skew_guard - $value}}]
+  puts [format "Clock balance %s: %d port registers, %.1f to %.1f ps from their mean" $stage \
+    [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+report_port_registers before
+
+# Return the whole stages that a register may gain
+# A port register may not pass its room; any other register is free.
+proc stage_room {name room} {
+  global stage_delay
+  if {![dict exists $room $name]} {
+    return 1000
+  }
+  return [expr {max(0, int(floor([dict get $room $name] / $stage_delay)))}]
+}
+
 # Find each launching register's shortfall against its aim
 # A register aims DISTRIBUTION_LAG after the middle of the tile registers that
 # it feeds, and its leaf net is found for it.
@@ -156,6 +212,8 @@ if {$earliest < -$stage_delay / 2} {
 
 set leaf_stages 0
 set register_stages 0
+set bounded 0
+set room [port_room]
 dict for {net_name entries} $leaves {
   set net [$block findNet $net_name]
   set sinks 0
@@ -173,32 +231,46 @@ dict for {net_name entries} $leaves {
   set shortfalls [lmap entry $entries {lindex $entry 1}]
   set mean [expr {[tcl::mathop::+ {*}$shortfalls] / [llength $shortfalls]}]
   set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-  if {$sinks == [llength $entries] && [string match BUF* $driver_master]} {
-    set stages [expr {round($mean / $stage_delay)}]
+  set stages [expr {round($mean / $stage_delay)}]
+  set allowed [tcl::mathfunc::min {*}[lmap entry $entries {stage_room [[[lindex $entry 0] getInst] getName] $room}]]
+  if {$sinks == [llength $entries] && [string match BUF* $driver_master] && $stages <= $allowed} {
     if {$stages > 0} {
       incr leaf_stages [add_stages_ahead [[$driver getInst] findITerm A] $stages eco]
     }
   } else {
-    puts "Clock balance: leaf $net_name has $sinks sinks, [llength $entries] launching, driven by $driver_master"
+    puts "Clock balance: leaf $net_name has $sinks sinks, [llength $entries] launching, driven by $driver_master, $allowed stages allowed"
     foreach entry $entries {
       lassign $entry clock shortfall
       set stages [expr {round($shortfall / $stage_delay)}]
+      set allowed [stage_room [[$clock getInst] getName] $room]
+      if {$stages > $allowed} {
+        puts "Clock balance: [[$clock getInst] getName] takes $allowed of $stages stages, as a port register"
+        set stages $allowed
+        incr bounded
+      }
       if {$stages > 0} {
         incr register_stages [add_stages_ahead $clock $stages eco]
       }
     }
   }
 }
-puts "Clock balance: $leaf_stages delay buffers ahead of leaf buffers, $register_stages ahead of single registers"
+puts "Clock balance: $leaf_stages delay buffers ahead of leaf buffers, $register_stages ahead of single registers, $bounded port registers bounded"
 
-# Delay each register still a whole stage early by its own stages
+# Delay each register still a stage and a guard early by its own stages
 # A trim at half a stage overshot: a buffer that drives one register adds
 # more than a stage, and the latest register moved from 9 to 19 ps after its aim.
+# The estimate after the leaf stages also runs early: on the routed top of
+# runs/top_class_balance.rst, the 68 registers trimmed at a whole stage
+# launched 20 ps after the other registers of their rows (tile input offsets
+# down to -35.8 ps at SS), and 10 ps later against this estimate than registers
+# without a trim. A trim therefore needs a shortfall of a stage and the guard.
+set trim_guard 20.0
 set trimmed 0
+set room [port_room]
 dict for {net_name entries} [measure_launches] {
   foreach entry $entries {
     lassign $entry clock shortfall
-    set stages [expr {int(floor($shortfall / $stage_delay))}]
+    set stages [expr {min(int(floor(($shortfall - $trim_guard) / $stage_delay)), [stage_room [[$clock getInst] getName] $room])}]
     if {$stages > 0} {
       incr trimmed [add_stages_ahead $clock $stages trim]
     }
@@ -210,3 +282,4 @@ puts "Clock balance: $trimmed delay buffers ahead of single registers a stage ea
 lassign [shortfall_range [measure_launches]] earliest latest count
 puts [format "Clock balance: launching registers %.1f to %.1f ps before their aims, new wires not extracted" \
   $earliest $latest]
+report_port_registers after
