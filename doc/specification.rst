@@ -672,7 +672,7 @@ Balance             Each group's mean arrival is measured at the slow corner
                     root until it lies within half a stage of the tiles'
                     flip-flops, counted at the tile pin plus 261 ps. A W2
                     group aims instead at its own class of tile register,
-                    counted from its own row's pins, plus 10 ps (below).
+                    counted from its own row's pins, plus 5 ps (below).
 Balance on the      After the first global route, the tile pins and the
 global routes       groups are measured again on the routed wires. Each early
                     tile pin gains BUFx12 stages at its leaf buffer up to the
@@ -684,13 +684,19 @@ extracted wires     the routed top's sign-off parasitics and, before any
                     repair, moves the tile pins together by whole stages at
                     their leaves, choosing the aim that leaves them closest.
                     Each register that launches into a tile then aims at the
-                    middle of the tile registers that it feeds plus 10 ps.
+                    middle of the tile registers that it feeds plus 5 ps.
                     When a register lies more than half a stage after its
                     aim, every tile pin and every other group's root gains
                     the stages that it lacks. Each leaf net of launching
                     registers then gains the stages of its registers' mean
                     shortfall ahead of its buffer, and a register still a
-                    whole stage early gains its own.
+                    stage and 20 ps early gains its own. No stage takes a
+                    port register more than 38 ps after the port registers'
+                    mean (the 50 ps of sign-off less 12 ps for the new
+                    wires); such a register's leaf is then delayed register
+                    by register. A leaf net that the largest buffer cannot
+                    drive within the clock slew limit at TT is split in two
+                    at the median of its sinks.
 =================== =========================================================
 
 The second balance exists because the router takes branches of the same
@@ -750,15 +756,18 @@ class balanced at SS stays within a few picoseconds of its aim at FF. A class
 behind a clock gate of the top (the operand class's A gate) is balanced as
 one group through its gate.
 
-Each W2 class aims at its tile registers plus ``DISTRIBUTION_LAG`` (10 ps),
-counted from the mean of its own row's tile pins. The lag spends a third of
-the 30 ps bound where there is slack to spare: the paths out of W2 into the
-tiles have about 170 ps of setup slack at SS, while the paths from the operand
+Each W2 class aims at its tile registers plus ``DISTRIBUTION_LAG`` (5 ps),
+counted from the mean of its own row's tile pins. The lag spends part of the
+30 ps bound where there is slack to spare: the paths out of W2 into the tiles
+have about 170 ps of setup slack at SS, while the paths from the operand
 entries into the W2 B registers had 11 ps in release 1.0, and moving those
-registers 40 ps earlier takes that much from them. The lag leaves 20 ps of
-the bound for a W2 register that lands later than its aim, through the
-balance's half stage or the spread inside its group, and 40 ps for one that
-lands earlier.
+registers 40 ps earlier takes that much from them. The lag was 10 ps until the
+routed top of ``runs/top_class_balance.rst`` showed the W2 registers landing
+later than the ECO's estimate: with the registers that the ECO had trimmed
+counted without their trim, the tile input offsets read -28.9 to +20.5 ps at
+SS and -27.6 to +15.0 ps at FF, and 5 ps less lag centres both corners. The
+lag leaves 25 ps of the bound for a W2 register that lands later than its aim
+and 35 ps for one that lands earlier.
 
 The output side has no bound in the specification. The drain registers of the
 east tiles feed the top's drain registers, which are balanced to the tiles'
@@ -808,15 +817,20 @@ which is why scan hops between groups are hold repairs.
 Hold into the tiles. The tile's input registers lie at 207 to 265 ps after its
 clk pin at SS (the B shadow registers on the gated branch first, the valid and
 reset registers last). Each W2 class is balanced to its own registers plus
-10 ps, so a W2 register launches after the tile register that it feeds and
+5 ps, so a W2 register launches after the tile register that it feeds and
 hold into the tile gains that lag less the OCV above. Hold into the tile is
 checked by the top's sign-off through the tile's timing view and in the flat
 run.
 
 Port-register skew. The port registers are W0 (648), the result output
-registers and a few control registers. Their groups are balanced to the same
+registers and a few control registers, among them each row's W2 a_valid
+register, which also feeds op_ready. Their groups are balanced to the same
 target at SS and track at FF, so their spread is that of the groups' own
-trees, within the 50 ps that sign-off allows around the mean.
+trees, within the 50 ps that sign-off allows around the mean. A W2 port
+register aims at its tile registers like the rest of its class, which put row
+0's a_valid 53.3 ps after the mean at SS in ``runs/top_class_balance.rst``;
+the ECO's balance therefore holds every port register within 38 ps of the
+mean on its estimate.
 
 Hold inside a tile is expected to read 4 to 6 ps worse in flat timing than in
 the tile alone, so the tile's own constraints use a hold uncertainty of 15 ps,
