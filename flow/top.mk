@@ -67,6 +67,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 TOP_ECO := $(TOP_BUILD)/results/asap7/dpa_top/eco
 TOP_INPUTS := $(TOP_BUILD)/inputs
 TOP_ECO_SDC := $(CURDIR)/constraints/dpa_top_func.sdc
+TOP_ECO_SHIFT_SDC := $(CURDIR)/constraints/dpa_top_shift.sdc
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
@@ -78,7 +79,7 @@ $(TOP_INPUTS)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of top stage $(1) changed"; fi
 endef
 
-$(eval $(call top_inputs,eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/clock_groups.tcl flow/top/config.mk $(TOP_ECO_SDC),$(TOP_DONT_USE)))
+$(eval $(call top_inputs,eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/clock_groups.tcl flow/top/config.mk $(TOP_ECO_SDC) $(TOP_ECO_SHIFT_SDC),$(TOP_DONT_USE)))
 
 # Extract the routed top as sign-off does
 # The main sign-off run reads the ECO's result, so the ECO's parasitics come from a run of the
@@ -97,7 +98,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS
 	rm -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
-		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_PAD_CELL=HB1xp67 TOP_ECO_PAD_SLOW_PS=31 \
+		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_SHIFT_SDC=$(TOP_ECO_SHIFT_SDC) TOP_ECO_PAD_CELL=HB1xp67 TOP_ECO_PAD_SLOW_PS=31 \
 		TOP_ECO_SLOW_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/SS.spef \
 		TOP_ECO_TYPICAL_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/TT.spef \
 		TOP_ECO_FAST_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/FF.spef run

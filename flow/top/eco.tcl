@@ -16,10 +16,10 @@ foreach corner $corners {
 
 # Read the functional constraints with the tree built
 # The port budgets count from the registers' mean clock arrival, so the constraints are read
-# after the parasitics, as sign-off reads them. Scan shift is not timed here: with scan_en
-# held high, OpenSTA passes no clock edge through the kit's clock gates, so the gated
-# registers would go untimed. Its hold misses lie on the same paths and port delays as the
-# functional mode's, which serves both.
+# after the parasitics, as sign-off reads them. Scan shift is timed only for the pads on the
+# scan inputs (below): with scan_en held high, OpenSTA passes no clock edge through the kit's
+# clock gates, so the gated registers would go untimed. Its other hold misses lie on the same
+# paths and port delays as the functional mode's, which serves both.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(TOP_ECO_SDC)
@@ -127,31 +127,37 @@ proc clock_net_slew {net scene} {
 }
 # Split a leaf net that the largest buffer cannot drive within the limit
 # On the routed top of runs/top_class_balance.rst, the leaf of the west group of
-# row 1 read 62.8 ps at TT with a BUFx24 here and 61.4 ps in sign-off. The sinks
-# are cut at the median along the longer side of their box, and the half further
-# from the driver moves to a copy of the driver at its centre, fed from the
-# driver's input. Returns the new net.
+# row 1 read 62.8 ps at TT with a BUFx24 here and 61.4 ps in sign-off: one
+# register lies 61 um from the driver, the other sinks within 25 um. The sinks
+# are sorted by their distance from the driver and cut at the widest gap
+# between neighbours; the far ones move to a copy of the driver at their
+# centre, fed from the driver's input. A cut at the median of the sinks, tried
+# first, moved the three registers at 22 to 24 um and left that one at
+# 62.9 ps in sign-off (run Y of runs/top_eco_inputs.rst). Returns the new net.
 proc split_clock_net {net driver} {
   set block [ord::get_db_block]
+  lassign [$driver getLocation] driver_x driver_y
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
+      lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$half - 1}]]
-  set high [lrange $sinks $half end]
-  set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
-  set low_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
-  set high_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
-  set far [expr {abs($low_mean - $driver_at) > abs($high_mean - $driver_at) ? $low : $high}]
+  if {[llength $sinks] < 2} {
+    return NULL
+  }
+  set sinks [lsort -integer -index 3 $sinks]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sinks]} {incr index} {
+    set gap [expr {[lindex $sinks $index 3] - [lindex $sinks [expr {$index - 1}] 3]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set far [lrange $sinks $cut end]
   set name clock_split_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
   set split [odb::dbNet_create $block clk_$name]
@@ -210,10 +216,12 @@ foreach name [dict keys $clocks_before] {
   incr clock_resized
   if {$after > $clock_slew_target} {
     set split [split_clock_net $net $driver]
-    set after [expr {max([clock_net_slew $net $typical_scene], [clock_net_slew $split $typical_scene])}]
-    puts [format "Clock net %s: split, %d pins on %s, %.1f ps at TT" $name \
-      [llength [$split getITerms]] [$split getName] $after]
-    incr clock_split
+    if {$split ne "NULL"} {
+      set after [expr {max([clock_net_slew $net $typical_scene], [clock_net_slew $split $typical_scene])}]
+      puts [format "Clock net %s: split, %d pins on %s, %.1f ps at TT, the old net's wire still counted" \
+        $name [llength [$split getITerms]] [$split getName] $after]
+      incr clock_split
+    }
   }
   if {$after > $clock_slew_limit} {
     puts "Clock net $name stays over the $clock_slew_limit ps limit"
@@ -391,7 +399,9 @@ report_slack repaired
 set pad_cell $::env(TOP_ECO_PAD_CELL)
 set pad_slow $::env(TOP_ECO_PAD_SLOW_PS)
 set pad_flavours {SL L R}
-set hold_margin 5.0
+# On the top of runs/top_eco_inputs.rst (run Y), the inputs padded to 5.0 ps
+# of hold at FF here read down to -0.28 ps in sign-off once routed.
+set hold_margin 10.0
 set setup_margin $eco_setup_margin
 proc pin_slacks {pin} {
   set hold 1e9
@@ -402,66 +412,97 @@ proc pin_slacks {pin} {
   }
   return [list $hold $setup]
 }
-set endpoints [dict create]
-foreach corner {fast typical slow} {
-  set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-    -group_path_count 20000 -endpoint_path_count 1]
-  foreach end $ends {
-    if {[string match */* [get_full_name [get_property $end startpoint]]]} continue
-    dict set endpoints [get_full_name [get_property $end endpoint]] 1
-  }
-}
+# Pad the inputs in the functional mode, then the scan inputs in shift mode
+# The scan inputs reach the first register of each chain only with scan_en high.
+# On the top of runs/top_eco_inputs.rst (run Y), the balance had moved the
+# capturing register of scan_in[4] two stages later and no step here timed
+# that path: flat timing read -3.7 ps of hold at FF in shift mode. The shift
+# constraints are read for the second pass (their exceptions are those of the
+# functional mode) and the functional ones again after it. The shift pass pads
+# only paths from scan_in, since a pad there leaves the functional paths alone,
+# while its setup is judged on the shift clock. With scan_en high the kit's clock
+# gates pass no clock edge in OpenSTA, so a chain that starts on a gated register
+# would go untimed here; such endpoints are listed in the log.
 set pads 0
 set short 0
 set pad_masters {}
-foreach pin_name [dict keys $endpoints] {
-  set pin [get_pins $pin_name]
-  lassign [pin_slacks $pin] hold setup
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  lassign [$inst getLocation] x y
-  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-  while {$hold < $hold_margin} {
-    if {$setup - $pad_slow < $setup_margin} {
-      incr short
-      break
-    }
-    insert_buffer -buffer_cell ${pad_cell}_ASAP7_75t_[lindex $pad_flavours 0] -load_pins $pin \
-      -location $location -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_net_$pads
-    incr pads
-    # The new pad is the driver of the register input's net; insert_buffer may add a
-    # number to the name that it was given.
-    set name {}
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set name [[$iterm getInst] getName]
+foreach pad_mode {func shift} {
+  if {$pad_mode eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc $::env(TOP_ECO_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set unclocked {}
+    foreach port [get_ports {scan_in[*]}] {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[llength [find_timing_paths -path_delay min -to $pin]] == 0} {
+          lappend unclocked [get_full_name $pin]
+        }
       }
     }
-    if {![string match eco_hold_pad_* $name]} {
-      error "no new pad drives $pin_name"
-    }
-    lassign [pin_slacks $pin] hold setup
-    set flavour [lindex $pad_flavours 0]
-    foreach larger [lrange $pad_flavours 1 end] {
-      if {$hold >= $hold_margin} break
-      replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$larger
-      lassign [pin_slacks $pin] larger_hold larger_setup
-      if {$larger_setup < $setup_margin} {
-        replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$flavour
-        lassign [pin_slacks $pin] hold setup
-        break
-      }
-      set flavour $larger
-      set hold $larger_hold
-      set setup $larger_setup
-    }
-    dict incr pad_masters ${pad_cell}_ASAP7_75t_$flavour
-    if {$flavour ne [lindex $pad_flavours end] && $hold < $hold_margin} {
-      incr short
-      break
+    puts "Scan input endpoints without a clock in shift mode, left unpadded: [llength $unclocked] $unclocked"
+  }
+  set endpoints [dict create]
+  foreach corner {fast typical slow} {
+    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 20000 -endpoint_path_count 1]
+    foreach end $ends {
+      set from [get_full_name [get_property $end startpoint]]
+      if {[string match */* $from] || ($pad_mode eq "shift" && ![string match scan_in* $from])} continue
+      dict set endpoints [get_full_name [get_property $end endpoint]] 1
     }
   }
+  foreach pin_name [dict keys $endpoints] {
+    set pin [get_pins $pin_name]
+    lassign [pin_slacks $pin] hold setup
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    while {$hold < $hold_margin} {
+      if {$setup - $pad_slow < $setup_margin} {
+        incr short
+        break
+      }
+      insert_buffer -buffer_cell ${pad_cell}_ASAP7_75t_[lindex $pad_flavours 0] -load_pins $pin \
+        -location $location -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_net_$pads
+      incr pads
+      # The new pad is the driver of the register input's net; insert_buffer may add a
+      # number to the name that it was given.
+      set name {}
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set name [[$iterm getInst] getName]
+        }
+      }
+      if {![string match eco_hold_pad_* $name]} {
+        error "no new pad drives $pin_name"
+      }
+      lassign [pin_slacks $pin] hold setup
+      set flavour [lindex $pad_flavours 0]
+      foreach larger [lrange $pad_flavours 1 end] {
+        if {$hold >= $hold_margin} break
+        replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$larger
+        lassign [pin_slacks $pin] larger_hold larger_setup
+        if {$larger_setup < $setup_margin} {
+          replace_cell [get_cells $name] ${pad_cell}_ASAP7_75t_$flavour
+          lassign [pin_slacks $pin] hold setup
+          break
+        }
+        set flavour $larger
+        set hold $larger_hold
+        set setup $larger_setup
+      }
+      dict incr pad_masters ${pad_cell}_ASAP7_75t_$flavour
+      if {$flavour ne [lindex $pad_flavours end] && $hold < $hold_margin} {
+        incr short
+        break
+      }
+    }
+  }
+  puts "Hold pads after the $pad_mode mode: $pads ([join [lmap {master count} $pad_masters {string cat $count " " $master}] {, }]), [dict size $endpoints] inputs in this mode, $short of them held short by setup"
 }
-puts "Hold pads: $pads ([join [lmap {master count} $pad_masters {string cat $count " " $master}] {, }]) on [dict size $endpoints] inputs, $short of them held short by setup"
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TOP_ECO_SDC)
+set_propagated_clock [all_clocks]
 report_slack padded
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
