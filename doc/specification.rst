@@ -696,7 +696,8 @@ extracted wires     the routed top's sign-off parasitics and, before any
                     wires); such a register's leaf is then delayed register
                     by register. A leaf net that the largest buffer cannot
                     drive within the clock slew limit at TT is split in two
-                    at the median of its sinks.
+                    at the widest gap in its sinks' distances from the
+                    driver, the far sinks on a copy of the driver.
 =================== =========================================================
 
 The second balance exists because the router takes branches of the same

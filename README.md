@@ -45,32 +45,33 @@ sign-off does, and on the release build's layouts it passes in all four
 sessions (runs/release.rst, runs/top_eco.rst). The table below is that
 release's.
 
-**The main branch after release 1.0 does not sign off.** Its top flow
-changes the clock tree and the global route, and its one routed top so far
-(runs/top_class_balance.rst, a build folder run of commits 382cb98 and later,
-not a clean clone) gives:
+**The main branch after release 1.0 has not been signed off by a clean
+run.** Its top flow changes the clock tree, the global route and the timing
+ECO. Its latest routed top (run Z of runs/top_eco_inputs.rst: the top built
+from synthesis with commit 4fe1e1f in a build folder of its own, not a clean
+clone, and its ECO run again with commit 2c32d46) gives:
 
 - Global route without overflow: the top reads the tile's view without its
   M5 obstruction and covers the tiles on M5 in its own block, with windows
-  around the tile's five M5 pins. Overflow 0 (8,990 in release 1.0), no route
-  allows congestion, the incremental routes of repair and ECO pass, the
-  detailed router reaches every tile pin and ends with no violation, and M6
-  over the busiest tile carries 652 of 1,316 tracks (372 in release 1.0).
+  around the tile's five M5 pins. Overflow 0 in 21 s (8,990 in release 1.0),
+  no route allows congestion, the incremental routes of repair and ECO pass,
+  the detailed router ends with no violation, and M6 over the busiest tile
+  carries 651 of 1,316 tracks (372 in release 1.0).
 - Clock offset at the tile boundary: the W2 registers are balanced by tile
-  row and input class in the tree, and the top's ECO balances the tile pins
-  and the launching registers on the extracted wires. 35.8 ps at SS (fails on
-  4 of 16 tiles) and 27.6 ps at FF (passes), against 63.1 and 46.0 ps in
-  release 1.0.
-- Sign-off of that top ends in SIGNOFF FAIL with 26 checks passed, DRC, LVS,
-  IR drop and power among them. Setup at SS misses by 140.0 ps (TT by
-  20.3 ps) on op_valid into W0, and flat timing misses by 138.5 ps on the
-  same path, through a hold buffer that the ECO inserted and judged before
-  routing. The port-register skew misses by 3.3 ps on row 0's a_valid
-  register, which is both a W2 and a port register, and one clock pin reads
-  61.4 ps of slew at TT. The record's figures differ from release 1.0's. All
-  of these stand in `signoff/pending`. The `macros` check compared the tile's
-  hand-off LEF with the top's view of it; the top's sign-off configuration
-  now names the view that the layout was made with, and `macros` then passes.
+  row and input class in the tree, and the ECO balances the tile pins and the
+  launching registers on the extracted wires. `make clock-skew` passes:
+  26.0 ps at SS and 22.3 ps at FF, against 63.1 and 46.0 ps in release 1.0.
+- Sign-off of that top: every check run so far passes except two that the
+  build folder decides. `levels` finds no sign-off run of the tile in that
+  folder (the tile was copied from the main build folder, and `make signoff`
+  signs it off first), and `record` compares with release 1.0's figures,
+  among them the top's power, which without the tile's own run counts the
+  top's cells only (31.9 mW). Setup, hold, port-register skew and clock slew
+  pass at every corner, as do LVS, IR drop and the rest.
+  DRC passes on run Y's layout, the same base before the last ECO; run Z's
+  DRC was still running when this was written (runs/top_eco_inputs.rst).
+- Flat timing passes in all four sessions (func SS setup +0.8 ps, func FF
+  hold +5.3 ps, shift FF hold +5.3 ps).
 - Hand-off: one SPEF per level from the sign-off extraction (the kit has one
   RC model), GDS and SPEF written without the build's date, and project
   paths in the records (doc/integration.rst).
@@ -110,14 +111,13 @@ record under `runs/` names its commit.
 
 Open:
 
-- The clock offset at the tile boundary: 35.8 ps at SS against 30 ps on the
-  top of runs/top_class_balance.rst (in `signoff/pending`). Every miss is a
-  W2 register that launches after its tile register; the record gives the
-  figures for a smaller lag.
-- Setup at SS on op_valid into W0 on the same top, in the top's sign-off and
-  in flat timing (in `signoff/pending`).
 - Release 1.1 needs one clean `make signoff` of the main branch with every
-  check passing. Until then release 1.0 is the signed-off state.
+  check passing, recorded beside release 1.0. Until then release 1.0 is the
+  signed-off state.
+- The record's figures of the top differ from release 1.0's (in
+  `signoff/pending`); the release run records them again.
+- Setup at SS has 0.8 ps to spare in run Z, on the ECO's own extraction and
+  in flat timing.
 - Three top mutants survive that no port can show (runs/top_mutants.rst).
 
 ## What you need
@@ -154,7 +154,9 @@ with an empty HOME, while a `make signoff` ran on the same 15 cores, and in
 17 minutes (1,032 s) in a clean clone of commit 1a0c7a1, and in 20 minutes
 (1,219 s) in a clean clone of commit 382cb98 pinned to 5 cores beside a
 routing run of the top, and in 23 minutes (1,363 s) in a clean clone of
-commit a5c21dd pinned to 9 cores beside a sign-off run. The top's early check reads views of
+commit a5c21dd pinned to 9 cores beside a sign-off run, and in 21 minutes
+(1,263 s) in a clean clone of commit 2c0fc50 with an empty HOME, pinned to
+5 cores beside a routing run. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
