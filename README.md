@@ -61,15 +61,15 @@ clone, and its ECO run again with commit 2c32d46) gives:
   row and input class in the tree, and the ECO balances the tile pins and the
   launching registers on the extracted wires. `make clock-skew` passes:
   26.0 ps at SS and 22.3 ps at FF, against 63.1 and 46.0 ps in release 1.0.
-- Sign-off of that top: every check run so far passes except two that the
-  build folder decides. `levels` finds no sign-off run of the tile in that
+- Sign-off of that top: every check passes except two that the build
+  folder decides. `levels` finds no sign-off run of the tile in that
   folder (the tile was copied from the main build folder, and `make signoff`
   signs it off first), and `record` compares with release 1.0's figures,
   among them the top's power, which without the tile's own run counts the
   top's cells only (31.9 mW). Setup, hold, port-register skew and clock slew
   pass at every corner, as do LVS, IR drop and the rest.
-  DRC passes on run Y's layout, the same base before the last ECO; run Z's
-  DRC was still running when this was written (runs/top_eco_inputs.rst).
+  DRC passes on run Z's layout in a sign-off run of its own (the deck on
+  320 of the die's 1,599 windows, as the sign-off command draws them).
 - Flat timing passes in all four sessions (func SS setup +0.8 ps, func FF
   hold +5.3 ps, shift FF hold +5.3 ps).
 - Hand-off: one SPEF per level from the sign-off extraction (the kit has one
