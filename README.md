@@ -156,7 +156,8 @@ with an empty HOME, while a `make signoff` ran on the same 15 cores, and in
 routing run of the top, and in 23 minutes (1,363 s) in a clean clone of
 commit a5c21dd pinned to 9 cores beside a sign-off run, and in 21 minutes
 (1,263 s) in a clean clone of commit 2c0fc50 with an empty HOME, pinned to
-5 cores beside a routing run. The top's early check reads views of
+5 cores beside a routing run, and in 18 minutes (1,069 s) in a clean clone of
+commit 871be5f with an empty HOME on an idle machine. The top's early check reads views of
 the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
