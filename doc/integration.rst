@@ -9,8 +9,8 @@ the east edge, and the APB, scan, clock and reset pins sit on the south edge.
 The ports, the beat layout and the registers are defined in the interface
 document, and the design behind them in the specification. This guide gives
 what you need to place, power, clock and time the block. Each measured figure
-names the run that made it. The top is not yet signed off, as described under
-`Open items`_.
+names the run that made it. Both levels are signed off in the release 1.1
+run (``runs/release11.rst``), as described under `Open items`_.
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ area of at most 154,805 um2 and a ratio of width to height from 1 to 1.25.
 Item                 Value
 ==================== =========================================================
 die                  405.12 by 382.12 um, 154,804 um2, ratio 1.06
-                     (``runs/signoff.csv``, top run of commit 7a2972a's flow)
+                     (``runs/signoff.csv``, release 1.1 run)
 tile                 84.24 by 84.24 um (7,096 um2, ``runs/signoff.csv``)
 strips               west 20 um, east 16 um, south 10 um, north 3 um,
                      core edge 1.08 um
@@ -123,14 +123,13 @@ full-rate workload runs under `Power`_.
 ============ ================================ ====== ===========================
 Level        Path                             Share  Measured
 ============ ================================ ====== ===========================
-``dpa_tile`` tile pins to the tile's cells    1%     passed, figure not recorded
-``dpa_top``  bump sites to the tile pins and  2%     1.64% on VDD, 1.64% on VSS
+``dpa_tile`` tile pins to the tile's cells    1%     0.28% on VDD, 0.23% on VSS
+``dpa_top``  bump sites to the tile pins and  2%     1.65% on VDD, 1.72% on VSS
              the top's cells
 ============ ================================ ====== ===========================
 
-The tile's drop passed in the sign-off run of its ECO variant, whose figure is
-not recorded in ``runs/``. The top's figures come from the top run of commit
-7a2972a's flow (``runs/top_clock_rebalance.rst``).
+Both levels' figures come from their sign-off runs in the release 1.1 run
+(``runs/release11.rst``).
 
 Clocks and timing
 -----------------
@@ -160,12 +159,16 @@ A buffered trunk runs from the pin to an H-tree over the tile array, and each
 group of the top's registers hangs on a node of that H-tree by a buffered
 spoke. Delay stages bring every group's mean arrival at the slow corner to
 within about half a stage (12 ps) of the tiles' flip-flops, counted at the
-tile pin plus 261 ps (``TILE_CLOCK_INSERTION``). The specification's clock
-tree section gives the structure and its figures. On the placement's
-estimates the top's registers lie at about 667 ps at SS and 404 ps at FF. On
-the routed layout the clk port registers lie at 591 to 703 ps at SS (mean
-662 ps) and 362 to 459 ps at FF (mean 423 ps), read in the flat run by
-``make clock-skew``. The Liberty views
+tile pin plus 261 ps (``TILE_CLOCK_INSERTION``). The registers that feed the
+tiles (W2) are grouped by tile row and by the class of tile register that
+they feed, and each group aims at its own class plus 5 ps, so that each tile
+flip-flop lies within 30 ps of the registers that feed it. The top's timing
+ECO balances the tile pins and these registers again on the extracted wires.
+The specification's clock tree section gives the structure and its figures.
+On the routed layout of the release 1.1 run, the clk port registers lie at
+581.7 to 649.9 ps at SS (mean 632.7 ps) and 361.6 to 401.5 ps at FF (mean
+390.5 ps), and the worst offset at the tile boundary is 26.0 ps at SS and
+22.3 ps at FF, read in the flat run by ``make clock-skew``. The Liberty views
 are written with the tree built and the clocks propagated from the clock pins
 (``flow/top/abstract.tcl``), so their arcs include it.
 
@@ -320,19 +323,18 @@ Chain t runs from ``scan_in[t]`` to ``scan_out[t]``.
 ======== ======= ============================================ ============
 Chain t  Clock   Flip-flops                                   Length
 ======== ======= ============================================ ============
-0 to 15  clk     a top flip-flop, tile t's 3,123, a top       3,125
+0 to 15  clk     a top flip-flop, tile t's 3,132, a top       3,134
                  flip-flop
-16       clk     east strip, then south strip                 2,609
-17       clk     outer half of the west strip                 not recorded
-18       clk     inner half of the west strip                 not recorded
+16       clk     east strip, then south strip                 2,572
+17       clk     outer half of the west strip                 2,183
+18       clk     inner half of the west strip                 2,183
 19       pclk    APB side                                     157
 ======== ======= ============================================ ============
 
-The lengths come from the scan shift simulation on the routed top of commit
-9f3c328's flow (``runs/top_route.rst``), which shifted 3,189 cycles through
-every chain. A full load of the longest chain takes 3,125 shift cycles, or
-31.25 us at 100 MHz. The same simulation passed on the top of commit fdad01d's flow, whose
-longest chain is 3,134 flip-flops (3,198 shift cycles).
+The lengths come from the scan shift simulation on the routed netlists of the
+release 1.1 run (``make scan-shift-top``, ``runs/release11.rst``), which
+traced every chain and shifted 3,198 cycles through each. A full load of the
+longest chain takes 3,134 shift cycles, or 31.34 us at 100 MHz.
 
 Power
 -----
@@ -343,16 +345,16 @@ held high for a job of K = 4,096.
 ============================== =========== ====================================
 Level                          Power       Run
 ============================== =========== ====================================
-``dpa_top`` with its 16 tiles  274.2 mW    top bench ``+test=workload``,
-                                           top run of commit 7a2972a's flow
+``dpa_top`` with its 16 tiles  276.3 mW    top bench ``+test=workload``,
+                                           release 1.1 run
 ``dpa_tile``, one copy         15.28 mW    tile bench run workload, ECO
-                                           variant, commit 4845439
+                                           variant, release 1.1 run
 ============================== =========== ====================================
 
 Both figures are in ``runs/signoff.csv``. In the top's run each tile counts at
-the power of its own sign-off run, which was that of the tile's base variant
-(15.26 mW, ``runs/tile_route.rst``). Over the die, 274.2 mW is 1.77 W/mm2,
-below the 2 W/mm2 for which the bump pitch was chosen.
+the power of the tile's own sign-off run in the same build (16 x 15.28 mW =
+244.4 mW), and the top's own cells add 31.9 mW. Over the die, 276.3 mW is
+1.79 W/mm2, below the 2 W/mm2 for which the bump pitch was chosen.
 
 Hand-off views
 --------------
@@ -400,8 +402,9 @@ command's extraction, as described under `Parasitics`_.
      - The planned sites of the sliced registers, the script that places
        them, and the check of the routed tile against the plan.
 
-The hand-off views of the top after its timing ECO (run C, variant eco_c) are built on the
-tile's ECO variant, which is signed off.
+The hand-off views of the release 1.1 run are the top after its timing ECO
+(variant eco), built on the tile's ECO variant. Both are signed off in that
+run, and its ``views.txt`` is quoted in ``runs/release11.rst``.
 
 Parasitics
 ~~~~~~~~~~
@@ -419,7 +422,7 @@ capacitance, and ``$PDK_ROOT/asap7`` has corner models for its transistors
 only (``models/hspice/7nm_SS.pm``, ``7nm_TT.pm`` and ``7nm_FF.pm``). The
 sign-off command therefore extracts once with these rules and times SS, TT and
 FF on the same parasitics, as ``signoff help timing`` states for ASAP7. In the
-release run its three files were the same, and the flow's own extraction
+release 1.0 and 1.1 runs its three files were the same, and the flow's own extraction
 (``6_final.spef``) differed from them only in its ``*DATE`` line, at both
 levels. The RC is neither a worst case nor a best case, so the slow and fast
 corners of your chip timing differ only in the cells.
@@ -440,17 +443,21 @@ the date out. The rest of the SPEF is the extraction as written.
 Open items
 ----------
 
-Release 1.0 (tag ``v1.0``): ``make signoff`` from a clean clone of commit
-f8768d2 gives SIGNOFF PASS at the tile (26 checks) and at the top (29 checks,
-after its timing ECO), and ``signoff run --release`` passes on each
-(``runs/release.rst``). The hand-off views come from that run.
-Flat timing of the top with its 16 tiles passes in both modes at SS and FF
-(func at SS setup +4.7 ps, at FF hold +0.8 ps). One of the project's own
-checks stands in ``signoff/pending`` with its figure, and the README lists it
-with its cause:
+Release 1.1: ``make signoff`` from a clean clone of commit cec1446 into an
+empty build folder, with an empty HOME, gives SIGNOFF PASS at the tile (26
+checks) and at the top (29 checks, after its timing ECO), and every one of the
+project's own checks passes in the same run (``runs/release11.rst``). The
+hand-off views come from that run. ``signoff/pending`` is empty. Figures that
+matter at integration:
 
-- The tiles' flip-flops lie up to 63.1 ps from the W2 registers that feed
-  them, against the 30 ps that the plan set; setup and hold across the tile
-  boundary are met in sign-off and in the flat run.
+- Flat timing of the top with its 16 tiles passes in both modes at SS and FF
+  (func at SS setup +0.8 ps, at FF hold +5.3 ps; shift at FF hold +5.3 ps).
+- The tiles' flip-flops lie within 26.0 ps at SS and 22.3 ps at FF of the
+  top registers that feed them, against 30 ps (``make clock-skew``).
+- The port registers of clk lie within 46.8 ps of their mean at SS, against
+  the 50 ps that the port budgets assume.
 
-A chip timing run with the hand-off views will show the same figures.
+The margins are thin: setup at SS has 0.8 ps to spare on a path into a W2 B
+register (``runs/release11_worst_paths.txt``), hold at FF 3.4 ps on an
+operand input, and the port-register skew 3.2 ps. A chip timing run with the
+hand-off views will show the same figures.

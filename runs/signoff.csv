@@ -12,17 +12,17 @@ dpa_tile,synth_cells,28565
 dpa_tile,timed_endpoints,12814
 dpa_tile,wire_length_um,172349
 dpa_top,bench_job_cycles,2331
-dpa_top,cell_area_um2,6107.28
+dpa_top,cell_area_um2,6241.7
 dpa_top,core_area_um2,153076
 dpa_top,die_area_um2,154804
 dpa_top,die_ratio,1.06019
 dpa_top,excepted_endpoints,204
 dpa_top,exceptions,14
-dpa_top,hold_slack_ns,0.001085
+dpa_top,hold_slack_ns,0.003419
 dpa_top,max_delays_ns,1
 dpa_top,period_ns,1
-dpa_top,power_mw,274.392
-dpa_top,setup_slack_ns,0.007672
+dpa_top,power_mw,276.33
+dpa_top,setup_slack_ns,0.00078
 dpa_top,synth_cells,32885
 dpa_top,timed_endpoints,42316
-dpa_top,wire_length_um,1.24543e+06
+dpa_top,wire_length_um,1.12998e+06
