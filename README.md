@@ -24,9 +24,8 @@ align and accumulate registers.
 
 ## Status
 
-**Release 1.1** is not tagged yet: it waits for the top's `--release` run
-below. `make signoff` ran from a
-clean clone of commit cec1446 into an empty build folder, with an empty HOME,
+**Release 1.1** is tag `v1.1`. Its build inputs are those of commit cec1446,
+with the figures that the run recorded. `make signoff` ran from a clean clone of commit cec1446 into an empty build folder, with an empty HOME,
 in 5 h 2 min (runs/release11.rst). Both levels end in **SIGNOFF PASS**: the
 tile with 26 checks passed, the top with 29 (`levels` included, which reads
 the tile's run). All 20 steps of the run pass, and with them every one of the
@@ -38,7 +37,8 @@ top, the `--release` run started beside the top's sign-off read
 runs/signoff.csv before that run had recorded the new figures, and failed on
 `record` alone (cell area 6,241.7 against release 1.0's 6,107.3 um2, wire
 length 1.130e6 against 1.245e6 um); its other 29 checks passed. A second
-`--release` run of the top on the same build, after the record, is running.
+`--release` run of the top on the same build, after the record, passes with
+30 checks.
 `signoff/pending` is empty. The run's figures were recorded with `--record`
 (runs/signoff.csv), and the commit of the release adds that file; the
 hand-off list says "with uncommitted changes" for that reason alone.
@@ -105,8 +105,6 @@ Open:
   operand input into W0, and the port-register skew 3.2 ps, on row 0's
   a_valid register. All pass; a change on either level can use them up.
 - Three top mutants survive that no port can show (runs/top_mutants.rst).
-- The top's second `signoff run --release` on the release build; tag
-  `v1.1` follows it.
 ## What you need
 
 - The `signoff` command installed on this machine. It is the project's
@@ -134,7 +132,9 @@ test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile
 through placement with the flow's own checks and the floorplan and scan target
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It passed in 20 minutes (1,208 s) in a clean clone of
+synthesized netlist. It passed in 19 minutes (1,155 s) in a clean clone of
+commit ab04b71 with an empty HOME, pinned to 5 cores beside the top's second
+`--release` run, in 20 minutes (1,208 s) in a clean clone of
 commit cec1446 with an empty HOME, pinned to 6 cores beside the tile's build
 in the release 1.1 run, and in 18 minutes (1,069 s) in a clean clone of
 commit 871be5f with an empty HOME on an idle machine. Its earlier runs took
