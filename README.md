@@ -24,7 +24,7 @@ align and accumulate registers.
 
 ## Status
 
-**Release 1.1** is tag `v1.1`. Its build inputs are those of commit cec1446,
+**Release 1.1** is commit 905f822 (tag `v1.1`). Its build inputs are those of commit cec1446,
 with the figures that the run recorded. `make signoff` ran from a clean clone of commit cec1446 into an empty build folder, with an empty HOME,
 in 5 h 2 min (runs/release11.rst). Both levels end in **SIGNOFF PASS**: the
 tile with 26 checks passed, the top with 29 (`levels` included, which reads
