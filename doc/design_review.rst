@@ -559,3 +559,108 @@ recorded in ``runs/top_class_balance.rst``.
        bound its move by the port-register skew.
      - The top's sign-off (``clocks``, port skew at SS), in
        ``signoff/pending``.
+
+Review of the NONFINITE change
+------------------------------
+
+STATUS.NONFINITE was added to the routed top as a functional ECO
+(``eco/``, ``flow/eco/``). Before its tests were written, the change was
+reviewed against the requirements and the plan with only the changed sections
+of this specification and of the interface document in hand. The cases worked
+were the flag against the job-done toggle in every pclk phase, a set against a
+clear, each reset in each phase of the crossing, back-to-back jobs and a
+stalled last beat. Those that the documents then described correctly were the
+flag against the toggle, the JOBS-then-STATUS read order, the held flag's
+lifetime between jobs, the stalled last beat and the count enable shared by
+JOBS and NONFINITE. The faults found were in the documents, and each was
+fixed there. The bench runs named below are parts of the run
+``+test=registers+nonfinite+nonfinite_reset`` of
+``designs/dpa_top_nonfinite.json``, on the patched bench (``eco/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The interface said that ``presetn`` clears the APB side of the
+       crossing. If the done toggle's synchronizer were cleared while the
+       toggle stood at 1 after an odd number of jobs, the pclk side would see a
+       change after the reset and count a job that never ran, with NONFINITE
+       taken from the last job's stale flag.
+     - high
+     - The specification states that the synchronizer and the delay register
+       have no reset, so ``presetn`` never makes a count. The RTL had none.
+     - ``+test=apb_reset`` and the ``presetn`` cases of ``nonfinite_reset``,
+       which read JOBS after each reset and after the next job.
+   * - N2
+     - The interface said that a job completing during the internal APB reset
+       is counted nowhere. A job whose last beat comes 2.5 ns before the reset
+       ends is counted after it, since the count follows the beat by four to
+       six pclk cycles.
+     - medium
+     - The interface gives the count's delay and states the rule by the
+       counting cycle: inside the reset the job is lost, after it the job is
+       counted from zero, and NONFINITE follows JOBS.
+     - The ``presetn`` cases of ``nonfinite_reset`` (a job that runs through
+       the reset counts from zero, with its flag). A count that falls on the
+       last cycle of the internal reset is not aimed at by any test.
+   * - N3
+     - The documents did not say how the core reset's own change of the
+       toggle is kept out of JOBS. A build that masks the count with a later
+       copy of the resetting level counts a phantom job and sets NONFINITE
+       from a stale flag.
+     - medium
+     - The specification states the rule that the RTL follows: the core reset
+       clears the toggle at the edge that raises the resetting level, and the
+       count enable lags the synchronizer by one pclk cycle and is held low
+       while the synchronized level is high.
+     - ``nonfinite_reset`` (``rst_n`` at 16 points around a job's last beat,
+       JOBS and NONFINITE compared each time) and ``+test=reset_exchange``.
+   * - N4
+     - The per-beat OR was underspecified. A build that ORs beats that were
+       not transferred, that loads the held flag without the last beat, or
+       that keeps the OR across a core reset each gives a wrong flag.
+     - medium
+     - The specification states that only transferred beats count, that the
+       OR is cleared by the core reset and at the load, and that the load
+       takes the last beat's own flag.
+     - ``nonfinite``: two generated jobs whose only infinity is in the low or
+       the high half of beat 255, a finite job after a non-finite one, and
+       ``res_ready`` held low for 60 cycles on a last beat. ``nonfinite_reset``:
+       a finite job after one aborted among its NaN results.
+   * - N5
+     - "Within a few cycles of rst_n falling" gave no number, so a bench
+       could neither accept a correct count nor reject a lost one.
+     - medium
+     - The interface states that a job whose last beat comes 16 or more clk
+       cycles before ``rst_n`` falls is counted, and that NONFINITE follows
+       JOBS for the later ones.
+     - ``nonfinite_reset``. The bench excuses a missing count only within
+       16 ns of the fall of ``rst_n``.
+   * - N6
+     - The suggested read-then-clear sequence dropped the report of a job
+       counted between the STATUS read and the clearing write.
+     - medium
+     - The interface says so, and suggests clearing before a batch or while
+       BUSY is low.
+     - Documentation only.
+   * - N7
+     - "Counts in the setup cycle of a write" could be read as a count one
+       edge before the write's edge, where the bit is cleared.
+     - low
+     - The interface gives the outcome in a table by counting cycle.
+     - ``nonfinite``: the same job is repeated while one access is swept over
+       the pclk edges after its last beat, once as a JOBS read and once as a
+       clearing write; the flag must survive exactly where the read still
+       returns the old count.
+   * - N8
+     - The specification used job_done for the pulse and for the toggle in
+       one paragraph.
+     - low
+     - Reworded: the pulse is job_done and the toggle is the job-done toggle.
+     - Documentation only.

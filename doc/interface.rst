@@ -235,10 +235,43 @@ Bit   Name       Access  Meaning
 1     PENDING    R       A start was accepted and the core has not taken its descriptor yet.
 2     ABORTED    R/W1C   A core reset cancelled a pending start or a job in flight.
 3     CORE_RESET R       The core is in reset, or left it less than 32 ``clk`` cycles ago (seen through a synchronizer).
+4     NONFINITE  R/W1C   A job counted in JOBS since the bit was last cleared returned a NaN or an infinity.
 ===== ========== ======= ==============================================================
 
 A job is complete, and JOBS counts it, when its last result beat has been
 transferred on ``res_*``.
+
+NONFINITE tells software whether any job returned a NaN or an infinity without
+reading back its 512 results. A result is non-finite when its exponent field is
+all ones: ``res_data[30:23]`` for the low half of a beat and ``res_data[62:55]``
+for the high half. Only beats transferred on ``res_*`` count. NONFINITE is set
+in the same ``pclk`` cycle in which JOBS counts a job with at least one
+non-finite result in either half of any of its 256 beats. A read of JOBS
+followed by a read of STATUS therefore never shows a job in the count without
+its flag. A job without non-finite results leaves the bit as it was.
+
+Writing STATUS with bit 4 high clears NONFINITE at the end of the write's setup
+cycle, and bit 4 low leaves it unchanged. ABORTED (bit 2) is cleared the same
+way, and a write may clear both. A write to STATUS is never an error, and the
+other bits ignore writes.
+
+JOBS and NONFINITE change at the end of the counting cycle, the ``pclk`` cycle
+in which the count takes effect. A clear and a count meet as follows:
+
+======================================= ==================================
+Setup cycle of the clearing write       NONFINITE afterwards
+======================================= ==================================
+before the counting cycle               set (the count sets it again)
+the counting cycle itself               set, so that no report is lost
+after the counting cycle                clear
+======================================= ==================================
+
+A read whose setup cycle is the counting cycle returns JOBS and STATUS as they
+were before the count. NONFINITE reports every job counted since it was last
+cleared, so a clear also drops the report of a job counted between your read
+of STATUS and your write. To check a batch of jobs, write 0x10 to STATUS
+before you start the batch, or while BUSY is low, and read STATUS once JOBS
+has reached the batch's count.
 
 Errors
 ~~~~~~
@@ -312,14 +345,26 @@ CORE_RESET is high for a short time. The operand source must restart at beat 0
 of a job before software writes START again, because any beats of the aborted
 job that the source still holds would otherwise be taken as the new job's
 first beats. A START written while CORE_RESET is set is refused with
-``apb_pslverr``. A job whose last result beat is transferred within a few
-cycles of ``rst_n`` falling may or may not be counted in JOBS.
+``apb_pslverr``. A job whose last result beat is transferred 16 or more clk
+cycles before ``rst_n`` falls is counted in JOBS. One whose last beat comes
+later, but before the internal core reset begins, may or may not be counted.
+NONFINITE is set for such a job exactly when JOBS counts it. A job that
+``rst_n`` aborts before its last result beat is not counted and sets nothing,
+even if some of its results were transferred and non-finite, and the next
+job's flag starts clear. ``rst_n`` leaves NONFINITE as it was.
 
 After ``presetn`` alone, the core finishes its running and waiting jobs with
 the descriptors it has already taken, and returns their results. A START whose
 descriptor was being taken by the core during the reset either runs or is
 lost, and the descriptor it runs with is exactly the one written before the
 reset. Software that needs to know reads STATUS and JOBS after the reset.
+``presetn`` clears NONFINITE with JOBS. JOBS counts a job four to six
+``pclk`` cycles after its last result beat is transferred. A job whose counting
+cycle falls inside the internal APB reset is lost, and one whose counting
+cycle comes after it is counted from zero. NONFINITE follows JOBS: it is set
+for a job with a non-finite result exactly when JOBS counts that job. The
+job-done synchronizer has no reset, so ``presetn`` never makes JOBS count a job
+that did not complete.
 
 An APB access may begin in the first ``pclk`` cycle after ``presetn`` rises. If
 the internal reset ends while ``apb_psel`` and ``apb_penable`` are already high,

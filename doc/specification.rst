@@ -354,6 +354,10 @@ busy             clk to pclk    level, feeds STATUS.BUSY
 core resetting   clk to pclk    level, high in the core's reset and for 32 clk
                                 cycles after it, feeds STATUS.CORE_RESET
 job done         clk to pclk    toggle, one change per completed job, feeds JOBS
+job non-finite   clk to pclk    held in a clk register without reset, loaded one
+                                clk cycle before the job-done toggle changes,
+                                sampled only when that toggle counts the job,
+                                feeds STATUS.NONFINITE
 ================ ============== =================================================
 
 An accepted START loads the descriptor registers and raises req at the same
@@ -363,6 +367,31 @@ first synchronizer flop has caught req, at least 2 ns after req rose, so the
 descriptor has settled by then. The descriptor registers change only on the
 next accepted START, which needs PENDING clear, and PENDING clears only on the
 acknowledge of the current request.
+
+The job-done toggle changes once for each job, one clk edge after the result
+FIFO's job_done pulse. On the pclk side it passes the two-flop synchronizer and
+one delay register, and the count enable is the difference of the last two.
+The enable is held low while the synchronized core-resetting level is high. A
+core reset returns the toggle to 0 at the same clk edge at which it raises the
+resetting level, and the enable lags the synchronizer by one pclk cycle, so the
+reset's own change of the toggle is never counted. The synchronizer and the
+delay register have no reset, so ``presetn`` never makes a count either.
+
+The job's non-finite flag is qualified by the same enable. The result FIFO
+registers, for each clk cycle, whether either half of ``res_data`` has an
+all-ones exponent, and ORs that flag over the beats that are transferred
+(``res_valid`` and ``res_ready`` high). The OR is cleared by the core reset and
+when the job's flag is loaded. At the clk edge that raises job_done, the job's
+flag is loaded into a held register from the OR and the last beat's own flag,
+one clk edge before the toggle changes. The APB side samples the held flag
+only in the counting cycle, through the enable that increments JOBS. The flag
+has then been stable for at least two pclk cycles, and it is constrained to
+arrive within 1.0 ns. It holds until the next job's last beat, at least 256
+clk cycles later, so no second value can overtake a count in flight. The held
+register has no reset: a core reset that falls between its load and the count
+would otherwise clear the flag of a job that JOBS still counts. A separate
+level synchronizer was not used, since its value could not be tied to a
+particular count.
 
 Resets
 ~~~~~~

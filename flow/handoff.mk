@@ -7,6 +7,7 @@ TILE_SIGNOFF ?= build/signoff/dpa_tile
 TOP_VARIANT ?= eco
 TOP_FINAL := $(CURDIR)/build/dpa_top/results/asap7/dpa_top/$(TOP_VARIANT)
 TOP_SIGNOFF ?= build/signoff/dpa_top
+TOP_SDC_DIR ?= constraints
 
 # The kit has one RC model, so the sign-off command's SS extraction serves every corner.
 # Its *DATE line is replaced, so that two builds of one layout give the same file.
@@ -40,7 +41,7 @@ top-abstract: $(TOP_FINAL)/6_final.odb
 	rm -rf $(HANDOFF)/dpa_top
 	mkdir -p $(HANDOFF)/dpa_top
 	for corner in slow fast typical; do \
-		TOP_CORNER=$$corner TOP_DB=$< TOP_SDC=constraints/dpa_top_func.sdc TOP_VIEW=1 SIGNOFF_MODE=func \
+		TOP_CORNER=$$corner TOP_DB=$< TOP_SDC=$(TOP_SDC_DIR)/dpa_top_func.sdc TOP_VIEW=1 SIGNOFF_MODE=func \
 			TILE_ABSTRACT=$(TILE_FINAL_VIEWS) TOP_OUT=$(HANDOFF)/dpa_top \
 			taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/abstract.tcl || exit 1; \
 	done
@@ -53,7 +54,7 @@ handoff-top: top-abstract
 	head -n 20 $(HANDOFF)/dpa_top/dpa_top.spef | grep -x '\*DATE "$(SPEF_DATE)"'
 	NETLIST_DB=$(TOP_FINAL)/6_final.odb NETLIST_OUT=$(HANDOFF)/dpa_top/dpa_top_power.v \
 		openroad -exit -no_init flow/common/power_netlist.tcl
-	cp constraints/dpa_top_func.sdc constraints/dpa_top_shift.sdc $(HANDOFF)/dpa_top/
+	cp $(TOP_SDC_DIR)/dpa_top_func.sdc $(TOP_SDC_DIR)/dpa_top_shift.sdc $(HANDOFF)/dpa_top/
 	ls -l $(HANDOFF)/dpa_top
 
 # List the views with the commit that made them
@@ -61,7 +62,7 @@ handoff-top: top-abstract
 handoff-list:
 	{ echo "Hand-off views of Lovebug-DPA, written by make handoff"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with uncommitted changes')"; \
-	  echo "tile layout: $(TILE_VARIANT) variant; top layout: $(TOP_VARIANT) variant"; \
+	  echo "tile layout: $(TILE_VARIANT) variant; top layout: $(TOP_VARIANT) variant, constraints from $(TOP_SDC_DIR)"; \
 	  echo "every view comes from a routed and extracted layout; none rests on an estimate"; \
 	  echo "dpa_*.spef is the sign-off command's extraction with the kit's one RC model, for every corner"; \
 	  echo "the GDS files are written without timestamps and each SPEF's *DATE reads \"$(SPEF_DATE)\", so no view carries the build's date"; \

@@ -133,10 +133,11 @@ clock-skew-fault:
 WORKLOAD_TOP_NETLIST ?= build/dpa_top/results/asap7/dpa_top/eco/6_final.v
 WORKLOAD_TILE_NETLIST ?= build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 WORKLOAD_DIR ?= build/workload_netlist
+WORKLOAD_BENCH ?= tb/dpa_top_tb.sv
 
 .PHONY: workload-netlist workload-netlist-fault
 workload-netlist:
-	scripts/workload_netlist.sh -o $(WORKLOAD_DIR) $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_TILE_NETLIST)
+	scripts/workload_netlist.sh -o $(WORKLOAD_DIR) -b $(WORKLOAD_BENCH) $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_TILE_NETLIST)
 
 # Show the workload run failing on a copy of the cases with one bit of result beat 99 flipped
 # The run reuses the build of workload-netlist while the netlists and the bench are unchanged.

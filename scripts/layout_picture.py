@@ -1,7 +1,8 @@
 # Layout picture from cell outlines
 #
 # Run as: klayout -zz -r scripts/layout_picture.py with PICTURE_CSV, PICTURE_PNG
-# and optionally PICTURE_SLICES (the slice plan) in the environment.
+# and optionally PICTURE_SLICES (the slice plan) and PICTURE_MARK (a list of
+# cell names, one per line, such as an ECO's new cells) in the environment.
 
 import csv
 import os
@@ -16,6 +17,14 @@ if os.environ.get("PICTURE_SLICES"):
         if not line.startswith("#") and not line.startswith("instance,"):
             sliced.add(line.split(",")[0].replace("\\", ""))
 
+# Read the cells to mark
+# A marked cell is drawn at least MARK_SIZE um wide, so that a single gate
+# shows on the whole die.
+marked = set()
+if os.environ.get("PICTURE_MARK"):
+    marked = {line.strip().replace("\\", "") for line in open(os.environ["PICTURE_MARK"]) if line.strip()}
+MARK_SIZE = 3.0
+
 # Sort cells into groups, drawn in this order
 groups = [
     ("logic", 0x9ab0c8),
@@ -24,6 +33,7 @@ groups = [
     ("sliced registers", 0xe05020),
     ("clock gates", 0x20a040),
     ("tiles", 0xf0c040),
+    ("marked", 0xd01010),
 ]
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -33,6 +43,8 @@ outline_layer = layout.layer(100, 0)
 
 
 def group_of(name, master):
+    if name.replace("\\", "") in marked:
+        return "marked"
     if master == "dpa_tile":
         return "tiles"
     if name.replace("\\", "") in sliced:
@@ -51,7 +63,10 @@ for name, master, x0, y0, x1, y1 in rows:
     if name == "die":
         top.shapes(outline_layer).insert(box)
         continue
-    top.shapes(layers[group_of(name, master)]).insert(box)
+    group = group_of(name, master)
+    if group == "marked":
+        box = box.enlarged(max(0.0, (MARK_SIZE - box.width()) / 2), max(0.0, (MARK_SIZE - box.height()) / 2))
+    top.shapes(layers[group]).insert(box)
 
 # Draw the groups with solid colours
 view = pya.LayoutView()

@@ -3,17 +3,19 @@
 
 set -u
 
-usage="usage: scripts/workload_netlist.sh [-d CASES] [-r RUN] [-o OUTDIR] [-j JOBS] TOP_NETLIST TILE_NETLIST"
+usage="usage: scripts/workload_netlist.sh [-d CASES] [-r RUN] [-o OUTDIR] [-j JOBS] [-b BENCH] TOP_NETLIST TILE_NETLIST"
 cases_dir=""
 run_name=workload
 out_dir=build/workload_netlist
 jobs=2
-while getopts "d:r:o:j:h" option; do
+bench=""
+while getopts "d:r:o:j:b:h" option; do
   case $option in
     d) cases_dir=$OPTARG ;;
     r) run_name=$OPTARG ;;
     o) out_dir=$OPTARG ;;
     j) jobs=$OPTARG ;;
+    b) bench=$OPTARG ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -22,7 +24,7 @@ shift $((OPTIND - 1))
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases_dir=${cases_dir:-$root/tests/cases}
 liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-bench=$root/tb/dpa_top_tb.sv
+bench=${bench:-$root/tb/dpa_top_tb.sv}
 build_limit=${WORKLOAD_NETLIST_BUILD_TIMEOUT:-5400}
 run_limit=${WORKLOAD_NETLIST_TIMEOUT:-1800}
 source "$root/scripts/netlist_models.sh"
