@@ -309,7 +309,15 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
    // Check that the array is idle and JOBS is right
    task automatic check_quiet(input logic [31:0] expected_status);
      pclk_wait(4);
-@@ -946,9 +1098,10 @@
+@@ -851,6 +1003,7 @@
+   task automatic start_up();
+     rst_n = 1'b0;
+     presetn = 1'b0;
++    apb_reset_fall_time = $realtime;
+     pclk_wait(10);
+     #(0.3 + 2.5 * random_fraction());
+     if ((random_word() & 1) != 0) begin
+@@ -946,9 +1099,10 @@
      read_check(ADDR_CONTROL, 32'h0, "CONTROL after presetn");
      read_check(ADDR_ID, ID_VALUE, "ID after presetn");
      apb_read(ADDR_STATUS, status);
@@ -321,7 +329,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
      check_jobs_register();
    endtask
  
-@@ -1238,9 +1391,10 @@
+@@ -1238,9 +1392,10 @@
        read_check(ADDR_STATUS, STATUS_ABORTED, "STATUS after rst_n cancelled work");
      end else begin
        apb_read(ADDR_STATUS, status);
@@ -333,7 +341,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
      end
  
      // Clear ABORTED, which only a one in bit 2 does
-@@ -1402,9 +1556,10 @@
+@@ -1402,9 +1557,10 @@
        pclk_wait(4);
        apb_read(ADDR_STATUS, status);
        $display("%t  STATUS %h after both resets", $realtime, status);
@@ -345,7 +353,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
        apb_write(ADDR_STATUS, STATUS_ABORTED);
        check_registers_after_apb_reset(variant[0]);
        start_job(CASE_SMALL_C);
-@@ -1591,7 +1746,10 @@
+@@ -1591,7 +1747,10 @@
          end
          model_jobs_floor = data[15:0];
        end
@@ -357,7 +365,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
        5: if (data !== 32'h0) report($sformatf("CONTROL reads %h", data));
        6: if (data !== 32'h0 || !error) report($sformatf("read of unmapped %02h returned %h, apb_pslverr %0d", address, data, error));
        7: if (!error) model_k = {16'h0, value[15:4], 4'h0};
-@@ -1821,9 +1979,10 @@
+@@ -1821,9 +1980,10 @@
          read_check(ADDR_STATUS, STATUS_ABORTED, "STATUS after rst_n cancelled work");
        end else begin
          apb_read(ADDR_STATUS, data);
@@ -369,7 +377,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
        end
        apb_write(ADDR_STATUS, STATUS_ABORTED);
        check_quiet(32'h0);
-@@ -2138,14 +2297,494 @@
+@@ -2138,14 +2298,494 @@
        wait_jobs_done(5000.0);
        pclk_wait(4);
        apb_read(ADDR_STATUS, status);
@@ -865,7 +873,7 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
    // Select the test, run it under the watchdog and give the verdict
    initial begin : main
      $timeformat(-9, 2, " ns", 12);
-@@ -2161,41 +2800,64 @@
+@@ -2161,44 +2801,164 @@
      end
      $display("%t  test %s, seed %0d", $realtime, test_name, seed);
      load_cases();
@@ -944,23 +952,123 @@ diff -ruN a/tb/dpa_top_tb.sv b/tb/dpa_top_tb.sv
 +    foreach (tests[index]) begin
 +      $display("%t  running %s", $realtime, tests[index]);
 +      case (tests[index])
-+        "workload": test_workload();
-+        "stalls": test_stalls();
-+        "special": test_special();
-+        "back_to_back": test_back_to_back();
-+        "registers": test_registers();
-+        "window": test_window();
-+        "core_reset": test_core_reset();
-+        "apb_reset": test_apb_reset();
-+        "both_reset": test_both_reset();
-+        "start_sweep": test_start_sweep();
-+        "reset_traffic": test_reset_traffic();
-+        "reset_exchange": test_reset_exchange();
-+        "nonfinite": test_nonfinite();
-+        "nonfinite_reset": test_nonfinite_reset();
++        "workload": run_apart(1);
++        "stalls": run_apart(2);
++        "special": run_apart(3);
++        "back_to_back": run_apart(4);
++        "registers": run_apart(5);
++        "window": run_apart(6);
++        "core_reset": run_apart(7);
++        "apb_reset": run_apart(8);
++        "both_reset": run_apart(9);
++        "start_sweep": run_apart(10);
++        "reset_traffic": run_apart(11);
++        "reset_exchange": run_apart(12);
++        "nonfinite": run_apart(13);
++        "nonfinite_reset": run_apart(14);
 +        default: ;
 +      endcase
 +    end
      finish_run();
    end
  
++  // Run each test in a process of its own
++  // The Verilator build copies every task that a process calls into that process's code. With
++  // all tests in the main process, the NONFINITE tests doubled its code and took four times as
++  // long to compile.
++  int apart_test = 0;
++  int apart_done = 0;
++
++  task automatic run_apart(int code);
++    apart_test = code;
++    wait (apart_done == code);
++    apart_test = 0;
++  endtask
++
++  initial begin : workload_process
++    wait (apart_test == 1);
++    test_workload();
++    apart_done = 1;
++  end
++
++  initial begin : stalls_process
++    wait (apart_test == 2);
++    test_stalls();
++    apart_done = 2;
++  end
++
++  initial begin : special_process
++    wait (apart_test == 3);
++    test_special();
++    apart_done = 3;
++  end
++
++  initial begin : back_to_back_process
++    wait (apart_test == 4);
++    test_back_to_back();
++    apart_done = 4;
++  end
++
++  initial begin : registers_process
++    wait (apart_test == 5);
++    test_registers();
++    apart_done = 5;
++  end
++
++  initial begin : window_process
++    wait (apart_test == 6);
++    test_window();
++    apart_done = 6;
++  end
++
++  initial begin : core_reset_process
++    wait (apart_test == 7);
++    test_core_reset();
++    apart_done = 7;
++  end
++
++  initial begin : apb_reset_process
++    wait (apart_test == 8);
++    test_apb_reset();
++    apart_done = 8;
++  end
++
++  initial begin : both_reset_process
++    wait (apart_test == 9);
++    test_both_reset();
++    apart_done = 9;
++  end
++
++  initial begin : start_sweep_process
++    wait (apart_test == 10);
++    test_start_sweep();
++    apart_done = 10;
++  end
++
++  initial begin : reset_traffic_process
++    wait (apart_test == 11);
++    test_reset_traffic();
++    apart_done = 11;
++  end
++
++  initial begin : reset_exchange_process
++    wait (apart_test == 12);
++    test_reset_exchange();
++    apart_done = 12;
++  end
++
++  initial begin : nonfinite_process
++    wait (apart_test == 13);
++    test_nonfinite();
++    apart_done = 13;
++  end
++
++  initial begin : nonfinite_reset_process
++    wait (apart_test == 14);
++    test_nonfinite_reset();
++    apart_done = 14;
++  end
++
+   // Stop a run that hangs
+   initial begin : watchdog
+     wait (setup_done);
