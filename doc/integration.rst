@@ -302,6 +302,14 @@ Every APB access takes exactly two pclk cycles, and ``apb_prdata``,
 ``apb_penable`` or ``apb_paddr[1:0]``. The register map, the STATUS bits and
 the error cases are given in the interface document under APB registers.
 
+The register map changed in one bit from release 1.1. STATUS bit 4,
+NONFINITE (R/W1C, reset 0), is set when JOBS counts a job that returned a NaN
+or an infinity on ``res_data``, so that software can check a batch of jobs
+without reading back their results. Bit 4 read 0 before and ignored writes,
+so software written for release 1.1 still works if it masks STATUS or writes
+0 to bit 4. No port and no other bit changed. The bit was added to the routed
+top as a functional ECO (``eco/``, ``flow/eco/``, ``runs/eco_nonfinite.rst``).
+
 Scan
 ----
 
@@ -325,15 +333,17 @@ Chain t  Clock   Flip-flops                                   Length
 ======== ======= ============================================ ============
 0 to 15  clk     a top flip-flop, tile t's 3,132, a top       3,134
                  flip-flop
-16       clk     east strip, then south strip                 2,572
+16       clk     east strip, then south strip                 2,575
 17       clk     outer half of the west strip                 2,183
 18       clk     inner half of the west strip                 2,183
-19       pclk    APB side                                     157
+19       pclk    APB side                                     158
 ======== ======= ============================================ ============
 
 The lengths come from the scan shift simulation on the routed netlists of the
-release 1.1 run (``make scan-shift-top``, ``runs/release11.rst``), which
-traced every chain and shifted 3,198 cycles through each. A full load of the
+top after the NONFINITE ECO (run E of ``runs/eco_nonfinite.rst``, ``make
+scan-shift-top``), which traced every chain and shifted 3,198 cycles through
+each. The ECO put its three clk flip-flops into chain 16 and its pclk
+flip-flop into chain 19; release 1.1 had 2,572 and 157 there. A full load of the
 longest chain takes 3,134 shift cycles, or 31.34 us at 100 MHz.
 
 Power
@@ -402,9 +412,11 @@ command's extraction, as described under `Parasitics`_.
      - The planned sites of the sliced registers, the script that places
        them, and the check of the routed tile against the plan.
 
-The hand-off views of the release 1.1 run are the top after its timing ECO
-(variant eco), built on the tile's ECO variant. Both are signed off in that
-run, and its ``views.txt`` is quoted in ``runs/release11.rst``.
+The hand-off views are the top after the NONFINITE ECO (variant
+nonfinite), with the constraints of the ECO's patched copy, built on the
+tile's ECO variant; ``make signoff`` collects them with ``TOP_VARIANT=nonfinite``.
+The views of the release 1.1 run were the top after its timing ECO (variant
+eco), and its ``views.txt`` is quoted in ``runs/release11.rst``.
 
 Parasitics
 ~~~~~~~~~~

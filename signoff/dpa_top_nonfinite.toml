@@ -79,3 +79,32 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte offset is not decoded, and every selected cycle with pready low is a setup cycle, so penable is not looked at (doc/interface.rst)"
 
+
+# The ECO against the signed-off top of the frozen design
+# Only the cells and nets of the patch may change. The four added registers join the clock tree
+# at existing leaves, and the gates that fed the old next state of apb_prdata[4] alone are swept.
+[frozen]
+start = "build/dpa_top/results/asap7/dpa_top/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_34881_", "_34882_", "_34883_", "_34884_", "_34885_", "u_apb_regs.nonfinite_q$_SDFFE_PN0P_", "u_result_fifo.beat_nonfinite_q$_DFF_P_", "u_result_fifo.job_nonfinite$_DFFE_PP_", "u_result_fifo.job_seen_q$_SDFFE_PP0P_"]
+reason = "the five gates fed only the old next state of apb_prdata[4] and are swept by the ECO; the four registers of STATUS.NONFINITE are added on existing clock leaves"
+
+# Size of the change, from the patched netlist's cones (flow/eco/cones.py): 4 registers and 86
+# gates added and 5 gates removed. Added cells allow a third more for repeaters on the flag's
+# crossing and hold pads; nets allow the cones' 90 new nets, the nets that gain a load or a scan
+# or clock pin, and the same third.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200

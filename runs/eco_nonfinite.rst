@@ -1,0 +1,111 @@
+Functional ECO: STATUS.NONFINITE on the signed-off top
+======================================================
+
+The ECO adds STATUS bit 4, NONFINITE, to the top of release 1.1 without
+rebuilding it. Its start is the top's signed-off database after the timing
+ECO (``build/dpa_top/results/asap7/dpa_top/eco/6_final.odb``), which make
+still rebuilds from the frozen scripts. The RTL, bench and constraint changes
+are the patches in ``eco/``. ``make eco-source`` applies them to a copy in
+``build/eco/nonfinite``, ``make eco-synth`` synthesizes the patched top as the
+frozen top was synthesized, ``make eco-cones`` lists the changed registers and
+their cones, and ``make eco-top`` runs ``flow/eco/apply.tcl`` on the start.
+The runs below used the build folder of the release 1.1 run, whose top is the
+start, with the flow of commits eafe85b to 1d6214f. Run E is the result.
+
+Size of the patch
+-----------------
+
+``flow/eco/cones.py`` compares the netlists of the frozen and the patched RTL
+register by register. A register counts as changed when it is new, when its
+fan-in cone reads a new register, or when its cone's leaves differ. The
+sign-off equivalence check then proves that no other register changed.
+Synthesis restructured the cones of 3,689 unchanged registers, so a structural
+comparison lists far too much.
+
+=============================== ==============================================
+Registers added                 ``u_apb_regs.nonfinite_q`` (pclk),
+                                ``u_result_fifo.beat_nonfinite_q``,
+                                ``u_result_fifo.job_seen_q``,
+                                ``u_result_fifo.job_nonfinite`` (clk)
+Register changed                ``u_apb_regs.apb_prdata[4]``
+Gates in the cones              86 (37 INVx1, 14 AND3, 10 BUFx2, 25 others)
+Leaves of the cones             39 register outputs, 9 input ports
+Gates swept                     5, the old cone of ``apb_prdata[4]``
+=============================== ==============================================
+
+These figures set the ECO configuration's goals in
+``signoff/dpa_top_nonfinite.toml``: at most 120 cells added (the 90 cells of
+the cones and a third more for repeaters and hold pads), 10 removed, none
+moved and 200 nets routed again (the cones' 90 new nets, the nets that gain a
+load, a clock or a scan pin, and a third more).
+
+Runs
+----
+
+Run A placed each new cell at the centre of the cells it connects to. The job's
+flag register, which drives logic in the APB strip, settled 138 um from the
+result FIFO, so the nearest clock leaf was a W2 leaf of a shadow channel. The
+chain insertion also put ``nonfinite_q`` behind the first stage of a busy
+synchronizer. The script now places each new register at the centre of the
+old cells in its fan-in cone, and skips chain neighbours whose output feeds
+another register's data pin. In run E the registers stand 0.4 to 1.7 um from
+those centres and their leaf drivers 2.6 to 6.3 um away.
+
+Runs B, C and D reached the detailed router and were stopped in its first
+pass, each with over 460,000 violations at a fifth of the die and 24 GB of
+memory::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 460539 violations.
+    Completing 30% with 710439 violations.
+
+Run B left the guides of the incremental global route on every net, run C
+kept guides only on the 164 changed nets, and run D gave every unchanged net
+its own guides back. None changed the count, so the guides were not the cause.
+The router's own checker (``drt::check_drc``) then found the cause:
+
+=============================================== ==========================
+Database                                        Violations, drt::check_drc
+=============================================== ==========================
+start, as loaded                                432 (whole die)
+start after ``global_route -start_incremental`` 34 (40 x 40 um corner)
+start after ``extract_parasitics``              over 31,000 (40 x 40 um
+                                                corner; shorts to VSS on M2)
+run D's legalized database                      over 77,000 (whole die)
+=============================================== ==========================
+
+The extraction at the start of the session, made to time the start, reorders
+the wires of every net, and the router then reads them as shorts and spacing
+violations. A detailed route of the untouched start with one net routed again
+showed 102 violations at a fifth of the die. The script now times the start on
+the parasitics of its final report and extracts only the routed result. The
+432 start violations are the router's own rules beside the fill cells; the
+sign-off DRC deck finds none there.
+
+Run E routed the 164 changed nets with the other nets' wires and guides kept.
+The router's passes ended with 783, 450, 437, 3 and 0 violations in 50
+minutes on 8 threads; most of that time is the first two passes, which visit
+the whole die.
+
+============================== ================== ==================
+Figure                         Start (release 1.1) Run E
+============================== ================== ==================
+cells added / removed / moved  -                  102 / 5 / 0
+of them: cones, repeaters      -                  90, 12 (on 4 nets)
+nets routed again              -                  164
+fill cells taken out, placed   -                  6,501, 6,577
+setup WNS at SS, flow          +0.8 ps            +0.3 ps
+hold WNS at FF, flow           +5.3 ps            +5.1 ps
+router violations              0                  0
+antenna violations             0                  0
+sign-off                       SIGNOFF PASS       SIGNOFF_RESULT
+============================== ================== ==================
+
+The new paths keep wide margins: the flag's crossing into ``nonfinite_q``
+arrives 331 ps inside its 1.0 ns bound at SS, and the new registers' data and
+scan inputs keep 15.6 ps or more of hold at FF. The setup loss of 0.5 ps is on
+the start's worst path (operand capture's read pointer into
+``gen_row[1].u_distribution.b_data_q[459]``), whose cells the ECO does not
+touch. Where the 0.5 ps went was not traced.
+
+SIGNOFF_DETAILS

@@ -9,18 +9,35 @@ accumulator bank) is hardened once and placed 16 times in the top (`dpa_top`),
 which captures and distributes the operands, runs the jobs and scales and
 drains the results.
 
+The ports and registers are those of release 1.1 with one bit added. STATUS
+bit 4, NONFINITE, reports that a job counted in JOBS returned a NaN or an
+infinity on `res_data`, so that software can check a batch of jobs without
+reading back their 512 results each. It was added as a functional ECO on the
+routed and signed-off top: the frozen design's RTL, bench and scripts are
+unchanged and make still rebuilds its database, the RTL, bench and constraint
+changes are patches in `eco/` that make applies to a copy, and
+`flow/eco/apply.tcl` copies the changed registers' cones into the routed top,
+places and routes them incrementally, and writes the final views. The ECO has
+its own sign-off configuration, `signoff/dpa_top_nonfinite.toml`, with the
+same locked limits, a `[frozen]` table against the start and its own goals.
+The tile does not change.
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 findings with the tests that cover them are in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The ECO's runs are recorded in
+[runs/eco_nonfinite.rst](runs/eco_nonfinite.rst).
 
-![routed top](runs/release11_top.png)
+![top after the ECO](runs/eco_nonfinite_top.png)
 
-The picture shows M2 to M5 of the routed top with its 16 tiles, from the
-release 1.1 run's GDS after the top's timing ECO (`flow/tile/picture.py`).
-`runs/tile_routed.png` shows the routed tile with its four column bands, and
-`runs/tile_placed.png` the placed tile with the fixed slices of the scale,
-align and accumulate registers.
+The picture shows the cells of the routed top after the ECO, with its 102 new
+cells in red and drawn at least 3 um wide (`make eco-picture`): the flag logic
+beside the result FIFO on the east edge, the APB register file in the south
+strip, and the repeaters of the flag's crossing along the channels. The
+routed top of release 1.1 is in `runs/release11_top.png`, the routed tile with
+its four column bands in `runs/tile_routed.png`, and the placed tile with the
+fixed slices of the scale, align and accumulate registers in
+`runs/tile_placed.png`.
 
 ## Status
 
