@@ -10,7 +10,9 @@ are the patches in ``eco/``. ``make eco-source`` applies them to a copy in
 frozen top was synthesized, ``make eco-cones`` lists the changed registers and
 their cones, and ``make eco-top`` runs ``flow/eco/apply.tcl`` on the start.
 The runs below used the build folder of the release 1.1 run, whose top is the
-start, with the flow of commits eafe85b to 1d6214f. Run E is the result.
+start. Run E, the result, ran the ECO script and patches of commit eafe85b on
+8 threads; its sign-off and the project's checks used the bench patch of
+commit 1d6214f.
 
 Size of the patch
 -----------------
@@ -98,7 +100,7 @@ setup WNS at SS, flow          +0.8 ps            +0.3 ps
 hold WNS at FF, flow           +5.3 ps            +5.1 ps
 router violations              0                  0
 antenna violations             0                  0
-sign-off                       SIGNOFF PASS       SIGNOFF_RESULT
+sign-off                       SIGNOFF PASS       FAIL on goals and record
 ============================== ================== ==================
 
 The new paths keep wide margins: the flag's crossing into ``nonfinite_q``
@@ -108,4 +110,70 @@ the start's worst path (operand capture's read pointer into
 ``gen_row[1].u_distribution.b_data_q[459]``), whose cells the ECO does not
 touch. Where the 0.5 ps went was not traced.
 
-SIGNOFF_DETAILS
+Checks on run E
+---------------
+
+``signoff run signoff/dpa_top_nonfinite.toml -j 8`` on run E's layout, with
+the bench patch of commit 1d6214f, gave the verdict below. Its
+``[frozen]`` table was written from this run's own failure, which listed the
+five swept gates under ``placement`` and the four added registers under
+``clock_tree``; those nine names now stand under ``except``, and a second run
+of ``frozen`` and ``goals`` alone checked them (below).
+
+::
+
+    PASS  equiv        ...    PASS  crossings  ...    PASS  slack  30 of 30
+    PASS  clocks       16 of 16 items passed, 780 s
+    PASS  drc          3 of 3 items passed, 2708 s
+    FAIL  frozen       4 of 6 items passed, 156 s
+            fail placement: 5 changes: _34881_ (removed), ... _34885_ (removed)
+            fail clock_tree: 4 changes: u_apb_regs.nonfinite_q$_SDFFE_PN0P_ (added), ...
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 395 (at most 200)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dpa_top_nonfinite: run once with --record, and commit it
+    SIGNOFF FAIL dpa_top_nonfinite (not signed off): 28 passed; failed: frozen, goals, record;
+    not applicable: antenna, rebuilt, faults
+
+Every other check passed, among them equivalence with the patched RTL's
+netlist, the crossing of the job's flag under its ``qualified`` scheme, the
+bench on RTL and on both netlists, coverage, IR drop, LVS and routing. With
+the nine names under ``except``, ``frozen`` passes (run of ``--only
+frozen,goals``). Two items stay open and stand in ``signoff/pending``:
+
+- ``goals``: 395 nets were routed again, against the 200 that the patch's size
+  allows. The ECO routed 164; the other 231 are unchanged nets that the
+  router's repair passes rerouted near its own rule markers, of which the
+  start already held 432. Run F keeps guides on the changed nets only, so
+  that the router cannot take the others up.
+- ``record``: the run was made without ``--record``, and ``runs/signoff.csv``
+  has no row for the ECO yet. The release run records it.
+
+Sign-off's figures for run E, against the release 1.1 top: setup slack
++0.28 ps (+0.78), hold slack +5.1 ps (+3.4), cell area 6,250.2 um2 (6,241.7),
+wire length 1.132e6 um (1.130e6), power 276.34 mW (276.33), 32,919 cells at
+synthesis (32,885).
+
+Of the mutants drawn on the patched RTL, 28 of 30 and 19 of 20 were caught.
+Two of them lie in the new logic, the exponent test of ``res_data_q[62]`` and
+the last-beat compare, and both were caught. The three survivors are those of
+release 1.1, which no port can show (``runs/top_mutants.rst``).
+
+The project's own checks on run E's netlists and layout:
+
+==================================== ==========================================
+Check                                Result
+==================================== ==========================================
+flat timing, func SS                 setup +0.3 ps, hold +15.4 ps
+flat timing, func FF                 setup +124.8 ps, hold +5.0 ps
+flat timing, shift SS and FF         hold +7.9 ps and +5.1 ps
+clock offset at the tile boundary    25.8 ps at SS, 22.5 ps at FF (limit 30)
+scan shift, 20 chains                pass; chain 16 2,575, chain 19 158
+four-state, patched RTL              pass, no unknown control output
+Vt mix                               15.6% SLVT (limit 28%)
+workload on the routed netlists      2,331 cycles, 512 results bit-exact
+==================================== ==========================================
+
+Not run on run E: ``make top-targets`` (it reads the placed frozen top, which
+the ECO does not change) and the hand-off views, which the release run
+writes from the ECO'd top.

@@ -41,6 +41,33 @@ fixed slices of the scale, align and accumulate registers in
 
 ## Status
 
+**Release 1.2 is in progress.** This commit holds the NONFINITE ECO and its
+sign-off configuration. The ECO's layout and figures below come from run E of
+runs/eco_nonfinite.rst, made on the top of the release 1.1 build with the
+ECO script and patches of commit eafe85b (the bench patch of 1d6214f), not
+from a clean `make signoff`. The clean run that builds and signs off all three
+configurations (`dpa_tile`, the frozen `dpa_top` and `dpa_top_nonfinite`) has
+not been made yet, so tag `v1.2` is not set and the targets table below is
+still release 1.1's, with the ECO's figures added in rows of their own.
+
+On run E's layout the ECO's sign-off run is **not signed off**: 28 checks pass,
+among them equivalence with the patched RTL's netlist, the flag's crossing,
+the bench on RTL and both netlists, coverage, mutants, slack (setup +0.28 ps,
+hold +5.1 ps), clocks, IR drop, LVS and DRC. `frozen` failed only for want of
+its `except` list, which now holds the five swept gates and the four added
+registers and passes on its own. Two items stay open in `signoff/pending`:
+`goals` (395 nets routed again against the 200 that the patch's size allows;
+the router's repair passes took up 231 unchanged nets) and `record` (the run
+was not recorded). The project's own checks pass on it: flat timing in all four sessions (func SS setup +0.3 ps,
+func FF hold +5.0 ps, shift FF hold +5.1 ps), the clock offset at the tile
+boundary (25.8 ps at SS, 22.5 ps at FF, against 30 ps), scan shift through
+all 20 chains (chain 16 now 2,575 flip-flops and chain 19 158), the
+four-state simulation of the patched RTL, the Vt mix (15.6% SLVT), and the
+workload on the routed netlists of the ECO'd top and its 16 tiles with the
+patched bench (2,331 cycles, 512 results bit-exact). The ECO added 102 cells
+(the cones' 90 and 12 repeaters on the flag's crossing), swept 5, moved none
+and routed 164 nets again, with no router or antenna violation.
+
 **Release 1.1** is commit 905f822 (tag `v1.1`). Its build inputs are those of commit cec1446,
 with the figures that the run recorded. `make signoff` ran from a clean clone of commit cec1446 into an empty build folder, with an empty HOME,
 in 5 h 2 min (runs/release11.rst). Both levels end in **SIGNOFF PASS**: the
