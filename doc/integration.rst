@@ -455,6 +455,14 @@ the date out. The rest of the SPEF is the extraction as written.
 Open items
 ----------
 
+The top with STATUS.NONFINITE (the functional ECO) has not yet been through a
+clean ``make signoff``. On its run E (``runs/eco_nonfinite.rst``) every
+project check passes and the sign-off command passes all but two items: the
+ECO's own goal on nets routed again (395 against 200) and the run's record.
+Until the release run, the hand-off views of release 1.1 below describe the
+block without the new bit; the ports, pins, outline, grid and clock tree are
+the same in both.
+
 Release 1.1: ``make signoff`` from a clean clone of commit cec1446 into an
 empty build folder, with an empty HOME, gives SIGNOFF PASS at the tile (26
 checks) and at the top (29 checks, after its timing ECO), and every one of the

@@ -150,7 +150,8 @@ frozen,goals``). Two items stay open and stand in ``signoff/pending``:
   has no row for the ECO yet. The release run records it.
 
 Sign-off's figures for run E, against the release 1.1 top: setup slack
-+0.28 ps (+0.78), hold slack +5.1 ps (+3.4), cell area 6,250.2 um2 (6,241.7),
++0.28 ps (+0.78), hold slack +5.1 ps (+3.4), port-register skew 46.7 ps at
+SS (46.8), clock-pin slew 56.7 ps at TT (56.7), cell area 6,250.2 um2 (6,241.7),
 wire length 1.132e6 um (1.130e6), power 276.34 mW (276.33), 32,919 cells at
 synthesis (32,885).
 

@@ -4,14 +4,16 @@ design = "designs/dpa_top_nonfinite.json"
 patience = 3
 
 # Folder of the tile's views; CI points it at the placed tile's estimated views
+# The flow variant of the ECO's layout
 [vars]
 tile_views = "build/dpa_tile/abstract"
+eco_variant = "nonfinite"
 
 # The patched RTL's netlist, and the routed top after the ECO (flow/eco.mk)
 [files]
 synth = "build/dpa_top_nonfinite/results/asap7/dpa_top/base/1_2_yosys.v"
-odb = "build/dpa_top/results/asap7/dpa_top/nonfinite/6_final.odb"
-gds = "build/dpa_top/results/asap7/dpa_top/nonfinite/6_final.gds"
+odb = "build/dpa_top/results/asap7/dpa_top/$eco_variant/6_final.odb"
+gds = "build/dpa_top/results/asap7/dpa_top/$eco_variant/6_final.gds"
 
 # Functional mode and scan shift
 [[mode]]

@@ -111,6 +111,9 @@ release 1.0 it brings:
 Release 1.0 is commit c42d773 (tag `v1.0`), from a clean `make signoff` of
 commit f8768d2 (runs/release.rst, unchanged). It left the clock offset open.
 
+The rows up to the outline channels are release 1.1's, from its run of
+commit cec1446; the ECO's rows come from run E.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload`, release 1.1 run |
@@ -138,17 +141,37 @@ commit f8768d2 (runs/release.rst, unchanged). It left the clock offset open.
 | SLVT share of cells | at most 28% | 16.9% tile, 15.6% top | `make vt-mix`, release 1.1 run |
 | top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | release 1.1 run (runs/signoff.csv) |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
+| top after the NONFINITE ECO, sign-off setup / hold | 0 ps | +0.28 ps / +5.1 ps | run E (runs/eco_nonfinite.rst) |
+| ECO cells added / removed / moved | at most 120 / 10 / 0 | 102 / 5 / 0 | run E |
+| ECO nets routed again | at most 200 | 395, open | run E |
+| ECO top, flat timing with the 16 tiles | setup and hold met | func SS setup +0.3 ps, func FF hold +5.0 ps, shift FF hold +5.1 ps | run E |
+| ECO top, tile flops against the W2 registers | within 30 ps | 25.8 ps at SS, 22.5 ps at FF | run E |
+| ECO top, workload on the routed netlists | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | run E |
+| ECO top, mutants on the patched RTL | 85% of 30 and 70% of 20 | 93.3% and 95.0% | run E's sign-off |
+| ECO top, power at full rate | reported | 276.34 mW | run E's sign-off |
+| ECO top coverage on the patched RTL, lines and branches | at least 90% | 100% and 99.6% | run E's sign-off, and in CI |
 
 The worst setup and hold paths of the release 1.1 run are in
 runs/release11_worst_paths.txt. Each record under `runs/` names its commit.
 
 Open:
 
-- Setup at SS has 0.8 ps to spare, on a path from the operand capture's
-  read pointer into a W2 B register of row 1. Hold at FF has 3.4 ps, on an
-  operand input into W0, and the port-register skew 3.2 ps, on row 0's
-  a_valid register. All pass; a change on either level can use them up.
-- Three top mutants survive that no port can show (runs/top_mutants.rst).
+- Release 1.2: the clean `make signoff` of all three configurations has not
+  run, so the ECO is not signed off and tag `v1.2` is not set.
+- The ECO's goal `nets_rerouted`: 395 against at most 200 on run E, since the
+  detailed router's repair passes also rerouted 231 unchanged nets. Run F
+  keeps guides on the changed nets only (runs/eco_nonfinite.rst). Listed in
+  `signoff/pending`, with the ECO's missing `record` row.
+- Setup at SS has 0.8 ps to spare on the frozen top and 0.28 ps on run E of
+  the ECO, on a path from the operand capture's read pointer into a W2 B
+  register of row 1, which the ECO does not touch. Hold at FF has 3.4 ps on
+  the frozen top (5.1 ps on run E), on an operand input into W0, and the
+  port-register skew 3.2 ps, on row 0's a_valid register. All pass; a change
+  on either level can use them up. A copy of the read pointer register per
+  tile row, placed at its row, is the fix that the path's report suggests.
+- Three top mutants survive that no port can show (runs/top_mutants.rst), on
+  the frozen and on the patched RTL.
+
 ## What you need
 
 - The `signoff` command installed on this machine. It is the project's
@@ -161,30 +184,36 @@ Open:
 
     make ci
 
-`make signoff` builds both levels to GDS, each with its timing ECO,
-runs the sign-off command on each and the project's own checks (scan shift,
-four-state, flat timing, clock offset, slices, Vt mix, targets, the workload
-on the routed netlists), and writes the hand-off views (`make handoff`). It
-runs outside CI. The thread counts are fixed in the Makefile (tile 6 threads
-on cores 0 to 5, its ECO 3, the top 10 on cores 5 to 14), because results
-repeat exactly only at the same counts. From a clean clone of commit cec1446
-it took 5 h 2 min (runs/release11.rst), and of commit f8768d2 5 h 7 min
-(runs/release.rst).
+`make signoff` builds both levels to GDS, each with its timing ECO, applies
+the NONFINITE ECO to the routed top (`make eco-source eco-synth eco-cones
+eco-top`), runs the sign-off command on the tile, on the frozen top and on the
+ECO'd top, runs the project's own checks on the ECO'd top (scan shift,
+four-state of the patched RTL, flat timing, clock offset, Vt mix, the workload
+on the routed netlists with the patched bench) and on the tile (slices, Vt
+mix, scan shift, targets), and writes the hand-off views of the ECO'd top
+(`make handoff`). It runs outside CI. The thread counts are fixed in the
+Makefile (tile 6 threads on cores 0 to 5, its ECO 3, the top 10 on cores 5 to
+14, the functional ECO 8 on cores 7 to 14), because results repeat exactly
+only at the same counts. The frozen top's sign-off runs on cores 0 to 6 beside
+the functional ECO. From a clean clone of commit cec1446 the build without the
+functional ECO took 5 h 2 min (runs/release11.rst). Run E of the ECO took
+about an hour, 50 minutes of it in detailed routing, and its sign-off 53
+minutes, 45 of them in DRC (runs/eco_nonfinite.rst), so a clean run of all
+three configurations is expected to take about 6 hours; the tile and top
+builds (3 h 50 min) and the ECO's detailed route are what take the time.
 
 This is what `.ci/run` calls. It checks the reference model and the committed
 test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, takes the tile
-through placement with the flow's own checks and the floorplan and scan target
-check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It passed in 19 minutes (1,155 s) in a clean clone of
-commit ab04b71 with an empty HOME, pinned to 5 cores beside the top's second
-`--release` run, in 20 minutes (1,208 s) in a clean clone of
-commit cec1446 with an empty HOME, pinned to 6 cores beside the tile's build
-in the release 1.1 run, and in 18 minutes (1,069 s) in a clean clone of
-commit 871be5f with an empty HOME on an idle machine. Its earlier runs took
-17 to 30 minutes, the longest before the top's function checks had 8 jobs.
-The top's early check reads views of
-the placed tile (`make tile-abstract-placed`), which are estimates.
+both levels and on the ECO's configuration (after `make eco-source` applies
+the patches to a copy), takes the tile through placement with the flow's own
+checks and the floorplan and scan target check, and runs `signoff run
+--early` on the placed tile and on the top's synthesized netlist. With the
+ECO's checks it passed in 26 minutes (1,575 s) in a clean clone of commit
+f912d58 with an empty HOME, pinned to 6 cores beside the ECO's sign-off and
+the project's checks on its layout. Before the ECO it passed in 18 to 20
+minutes (1,069 to 1,208 s, commits 871be5f, cec1446 and ab04b71). The top's
+early check reads views of the placed tile (`make tile-abstract-placed`),
+which are estimates.
 
 ## Layout of the repository
 
