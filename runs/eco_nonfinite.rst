@@ -144,8 +144,7 @@ frozen,goals``). Two items stay open and stand in ``signoff/pending``:
 - ``goals``: 395 nets were routed again, against the 200 that the patch's size
   allows. The ECO routed 164; the other 231 are unchanged nets that the
   router's repair passes rerouted near its own rule markers, of which the
-  start already held 432. Run F keeps guides on the changed nets only, so
-  that the router cannot take the others up.
+  start already held 432.
 - ``record``: the run was made without ``--record``, and ``runs/signoff.csv``
   has no row for the ECO yet. The release run records it.
 
@@ -178,3 +177,25 @@ workload on the routed netlists      2,331 cycles, 512 results bit-exact
 Not run on run E: ``make top-targets`` (it reads the placed frozen top, which
 the ECO does not change) and the hand-off views, which the release run
 writes from the ECO'd top.
+
+Run F: guides on the changed nets only
+--------------------------------------
+
+Run F repeated run E with guides on the 164 changed nets alone, so that the
+router could not take up the others, and without the start's extraction. Its
+placement and repair were those of run E. The router kept the unchanged
+nets, but it could then no longer repair the markers beside them::
+
+    Completing 100% with 820 violations.      (pass 0)
+    Completing 100% with 445 violations.      (pass 1)
+    Completing 100% with 429 violations.      (pass 2)
+    Completing 100% with 418 violations.      (pass 3)
+    Completing 50% with 418 violations.       (pass 4, stopped)
+
+The 418 that stay are about the 432 markers of the start, which only a
+reroute of unchanged nets removes, and the router would have spent its
+remaining 60 passes on them. Run F was stopped after 58 minutes, and the
+script was returned to run E's. Two ways remain for the goal: end the router
+after the pass that clears the ECO's own violations and compare the markers
+left with the start's, or hold the unchanged nets as special nets in a
+separate routing session, so that only the changed nets are routed.

@@ -61,7 +61,22 @@ report_slack start
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-# Start the incremental global route ahead of any edit
+# Record every net's routing guides, then start the incremental global route ahead of any edit
+# The detailed router takes each net that has a guide, and the incremental global route gives
+# every net a guide of its own, which need not follow the net's wires. Routed so, the start
+# nets gave over 400,000 violations in a fifth of the first pass, and so did start nets left
+# without a guide. The start nets therefore get their own guides back before detailed routing.
+set start_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set start_guides [$net getName] $guides
+}
 global_route -start_incremental
 
 # Find the registers by the names that synthesis gave them
@@ -601,20 +616,27 @@ foreach net [$block getNets] {
 }
 puts "Nets to route: [llength $rerouted]"
 
-# Keep the guides of the changed nets only
-# The detailed router works on every net that has a guide. With the start's own guides given
-# back to the unchanged nets, run E of runs/eco_nonfinite.rst routed the 164 changed nets
-# clean, but its repair passes also rerouted 231 unchanged nets near the router's own rule
-# markers. Without a guide, an unchanged net keeps its wires.
+# Give every unchanged net its own guides back
 set kept_guides 0
+set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getName] in $rerouted} {
     incr kept_guides
-  } else {
-    $net clearGuides
+    continue
+  }
+  $net clearGuides
+  foreach guide [dict get $start_guides [$net getName]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $created setIsConnectedToTerm $to_term
+    $created setIsJumper $jumper
+    incr restored
   }
 }
+puts "Guides restored on the unchanged nets: $restored"
 puts "Nets with guides: $kept_guides"
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -159,9 +159,12 @@ Open:
 - Release 1.2: the clean `make signoff` of all three configurations has not
   run, so the ECO is not signed off and tag `v1.2` is not set.
 - The ECO's goal `nets_rerouted`: 395 against at most 200 on run E, since the
-  detailed router's repair passes also rerouted 231 unchanged nets. Run F
-  keeps guides on the changed nets only (runs/eco_nonfinite.rst). Listed in
-  `signoff/pending`, with the ECO's missing `record` row.
+  detailed router's repair passes also rerouted 231 unchanged nets near its
+  own rule markers, 432 of which the start already held. Run F, with guides
+  on the changed nets only, could not repair those markers and was stopped
+  at 418 (runs/eco_nonfinite.rst). Listed in `signoff/pending`, with the
+  ECO's missing `record` row, which the release run writes; that row must
+  leave `signoff/pending` before the release run.
 - Setup at SS has 0.8 ps to spare on the frozen top and 0.28 ps on run E of
   the ECO, on a path from the operand capture's read pointer into a W2 B
   register of row 1, which the ECO does not touch. Hold at FF has 3.4 ps on
