@@ -9,8 +9,11 @@ are the patches in ``eco/``. ``make eco-source`` applies them to a copy in
 ``build/eco/nonfinite``, ``make eco-synth`` synthesizes the patched top as the
 frozen top was synthesized, ``make eco-cones`` lists the changed registers and
 their cones, and ``make eco-top`` runs ``flow/eco/apply.tcl`` on the start.
-The runs below used the build folder of the release 1.1 run, whose top is the
-start. Run E, the result, ran the ECO script and patches of commit eafe85b on
+Against tag v1.1, ``git diff`` shows no change under ``rtl/``, ``tb/``,
+``constraints/``, ``flow/tile``, ``flow/top``, ``flow/common``, their make
+files, ``designs/dpa_top.json``, ``designs/dpa_tile.json`` and the two frozen
+sign-off configurations, so make rebuilds the start as before. The runs below
+used the build folder of the release 1.1 run, whose top is the start. Run E, the result, ran the ECO script and patches of commit eafe85b on
 8 threads; its sign-off and the project's checks used the bench patch of
 commit 1d6214f.
 
