@@ -106,6 +106,12 @@ antenna violations             0                  0
 sign-off                       SIGNOFF PASS       FAIL on goals and record
 ============================== ================== ==================
 
+The incremental global route ran without ``-allow_congestion`` and wrote no
+congestion report; the flow reads no overflow figure from it, and sign-off's
+``routing`` check found every net routed without an open or a short.
+``check_antennas`` found no violation on the routed result, so no antenna
+repair was needed.
+
 The new paths keep wide margins: the flag's crossing into ``nonfinite_q``
 arrives 331 ps inside its 1.0 ns bound at SS, and the new registers' data and
 scan inputs keep 15.6 ps or more of hold at FF. The setup loss of 0.5 ps is on
