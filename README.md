@@ -211,9 +211,10 @@ both levels and on the ECO's configuration (after `make eco-source` applies
 the patches to a copy), takes the tile through placement with the flow's own
 checks and the floorplan and scan target check, and runs `signoff run
 --early` on the placed tile and on the top's synthesized netlist. With the
-ECO's checks it passed in 26 minutes (1,575 s) in a clean clone of commit
-f912d58 with an empty HOME, pinned to 6 cores beside the ECO's sign-off and
-the project's checks on its layout. Before the ECO it passed in 18 to 20
+ECO's checks it passed in 23 minutes (1,366 s) in a clean clone of commit
+ef5ae55 with an empty HOME, pinned to 8 cores of an otherwise idle machine,
+and in 26 minutes (1,575 s) in a clean clone of commit f912d58, pinned to 6
+cores beside the ECO's sign-off and the project's checks on its layout. Before the ECO it passed in 18 to 20
 minutes (1,069 to 1,208 s, commits 871be5f, cec1446 and ab04b71). The top's
 early check reads views of the placed tile (`make tile-abstract-placed`),
 which are estimates.
