@@ -33,7 +33,7 @@ findings with the tests that cover them are in
 The picture shows the cells of the routed top after the ECO, with its 102 new
 cells in red and drawn at least 3 um wide (`make eco-picture`): the flag logic
 beside the result FIFO on the east edge, the APB register file in the south
-strip, and the repeaters of the flag's crossing along the channels. The
+strip, and the repeaters and gates of the new long nets along the channels. The
 routed top of release 1.1 is in `runs/release11_top.png`, the routed tile with
 its four column bands in `runs/tile_routed.png`, and the placed tile with the
 fixed slices of the scale, align and accumulate registers in
@@ -58,15 +58,17 @@ its `except` list, which now holds the five swept gates and the four added
 registers and passes on its own. Two items stay open in `signoff/pending`:
 `goals` (395 nets routed again against the 200 that the patch's size allows;
 the router's repair passes took up 231 unchanged nets) and `record` (the run
-was not recorded). The project's own checks pass on it: flat timing in all four sessions (func SS setup +0.3 ps,
-func FF hold +5.0 ps, shift FF hold +5.1 ps), the clock offset at the tile
+was not recorded). The project's own checks pass on it: flat timing in all
+four sessions (func SS setup +0.3 ps, func FF hold +5.0 ps, shift FF hold
++5.1 ps), the clock offset at the tile
 boundary (25.8 ps at SS, 22.5 ps at FF, against 30 ps), scan shift through
 all 20 chains (chain 16 now 2,575 flip-flops and chain 19 158), the
 four-state simulation of the patched RTL, the Vt mix (15.6% SLVT), and the
 workload on the routed netlists of the ECO'd top and its 16 tiles with the
 patched bench (2,331 cycles, 512 results bit-exact). The ECO added 102 cells
-(the cones' 90 and 12 repeaters on the flag's crossing), swept 5, moved none
-and routed 164 nets again, with no router or antenna violation.
+(the cones' 90 and 12 repeaters on four long new nets), swept 5 and moved
+none. It routed the 164 nets whose pins changed, with no router or antenna
+violation; sign-off counts 395 nets whose wires changed.
 
 **Release 1.1** is commit 905f822 (tag `v1.1`). Its build inputs are those of commit cec1446,
 with the figures that the run recorded. `make signoff` ran from a clean clone of commit cec1446 into an empty build folder, with an empty HOME,
