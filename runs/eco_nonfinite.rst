@@ -13,9 +13,9 @@ Against tag v1.1, ``git diff`` shows no change under ``rtl/``, ``tb/``,
 ``constraints/``, ``flow/tile``, ``flow/top``, ``flow/common``, their make
 files, ``designs/dpa_top.json``, ``designs/dpa_tile.json`` and the two frozen
 sign-off configurations, so make rebuilds the start as before. The runs below
-used the build folder of the release 1.1 run, whose top is the start. Run E, the result, ran the ECO script and patches of commit eafe85b on
-8 threads; its sign-off and the project's checks used the bench patch of
-commit 1d6214f.
+used the build folder of the release 1.1 run, whose top is the start. Run E,
+the result, ran the ECO script and patches of commit eafe85b on 8 threads;
+its sign-off and the project's checks used the bench patch of commit 1d6214f.
 
 Size of the patch
 -----------------
@@ -33,7 +33,7 @@ Registers added                 ``u_apb_regs.nonfinite_q`` (pclk),
                                 ``u_result_fifo.job_seen_q``,
                                 ``u_result_fifo.job_nonfinite`` (clk)
 Register changed                ``u_apb_regs.apb_prdata[4]``
-Gates in the cones              86 (37 INVx1, 14 AND3, 10 BUFx2, 25 others)
+Gates in the cones              86 (38 inverters, 10 AND3, 10 BUFx2, 28 others)
 Leaves of the cones             39 register outputs, 9 input ports
 Gates swept                     5, the old cone of ``apb_prdata[4]``
 =============================== ==============================================
@@ -84,27 +84,27 @@ the wires of every net, and the router then reads them as shorts and spacing
 violations. A detailed route of the untouched start with one net routed again
 showed 102 violations at a fifth of the die. The script now times the start on
 the parasitics of its final report and extracts only the routed result. The
-432 start violations are the router's own rules beside the fill cells; the
-sign-off DRC deck finds none there.
+432 start violations are of the router's own rules (end-of-line keep-out,
+metal and corner spacing); sign-off's DRC check passed on the start.
 
 Run E routed the 164 changed nets with the other nets' wires and guides kept.
 The router's passes ended with 783, 450, 437, 3 and 0 violations in 50
 minutes on 8 threads; most of that time is the first two passes, which visit
 the whole die.
 
-============================== ================== ==================
+============================== =================== ========================
 Figure                         Start (release 1.1) Run E
-============================== ================== ==================
-cells added / removed / moved  -                  102 / 5 / 0
-of them: cones, repeaters      -                  90, 12 (on 4 nets)
-nets routed again              -                  164
-fill cells taken out, placed   -                  6,501, 6,577
-setup WNS at SS, flow          +0.8 ps            +0.3 ps
-hold WNS at FF, flow           +5.3 ps            +5.1 ps
-router violations              0                  0
-antenna violations             0                  0
-sign-off                       SIGNOFF PASS       FAIL on goals and record
-============================== ================== ==================
+============================== =================== ========================
+cells added / removed / moved  -                   102 / 5 / 0
+of them: cones, repeaters      -                   90, 12 (on 4 nets)
+nets routed again              -                   164 (sign-off: 395)
+fill cells taken out, placed   -                   6,501, 6,577
+setup WNS at SS, flow          +0.8 ps             +0.3 ps
+hold WNS at FF, flow           +5.3 ps             +5.1 ps
+router violations              0                   0
+antenna violations             0                   0
+sign-off                       SIGNOFF PASS        FAIL on goals and record
+============================== =================== ========================
 
 The incremental global route ran without ``-allow_congestion`` and wrote no
 congestion report; the flow reads no overflow figure from it, and sign-off's
@@ -131,18 +131,19 @@ of ``frozen`` and ``goals`` alone checked them (below).
 
 ::
 
-    PASS  equiv        ...    PASS  crossings  ...    PASS  slack  30 of 30
+    PASS  equiv        6 of 6 items passed, 92 s
+    PASS  slack        30 of 30 items passed, 111 s
+    PASS  crossings    7 of 7 items passed, 125 s
+    FAIL  frozen       4 of 6 items passed, 156 s
+            fail placement: 5 changes: _34881_ (removed), _34882_ (removed), _34883_ (removed), _34884_ (removed), _34885_ (removed)
+            fail clock_tree: 4 changes: u_apb_regs.nonfinite_q$_SDFFE_PN0P_ (added), ...
     PASS  clocks       16 of 16 items passed, 780 s
     PASS  drc          3 of 3 items passed, 2708 s
-    FAIL  frozen       4 of 6 items passed, 156 s
-            fail placement: 5 changes: _34881_ (removed), ... _34885_ (removed)
-            fail clock_tree: 4 changes: u_apb_regs.nonfinite_q$_SDFFE_PN0P_ (added), ...
     FAIL  goals        7 of 8 items passed, 0 s
             fail nets_rerouted: 395 (at most 200)
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for dpa_top_nonfinite: run once with --record, and commit it
-    SIGNOFF FAIL dpa_top_nonfinite (not signed off): 28 passed; failed: frozen, goals, record;
-    not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL dpa_top_nonfinite (not signed off): 28 passed; failed: frozen, goals, record; not applicable: antenna, rebuilt, faults
 
 Every other check passed, among them equivalence with the patched RTL's
 netlist, the crossing of the job's flag under its ``qualified`` scheme, the
