@@ -20,16 +20,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 15 [get_clocks clk]
 
 # Scan enable by mode
-# Sign-off holds scan_en in each mode. The flow leaves it free, so that its
-# repair sees both the capture and the shift paths.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  if {$mode eq "shift"} {
-    # Shift holds every scan flop on SI and every clock gate open
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    # Capture runs the function with scan off
-    set_case_analysis 0 [get_ports scan_en]
-  }
+# Capture in the function holds scan_en at 0 in sign-off. In shift mode it is
+# timed from its port like every other input, so that its paths to the scan
+# multiplexers and the clock gates' test enables meet the shift budget, and the
+# registers behind clock gates are clocked. The flow leaves it free, so that
+# its repair sees both the capture and the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
