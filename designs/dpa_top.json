@@ -64,7 +64,7 @@
       "+test=stalls +seed=1",
       "+test=special",
       "+test=back_to_back",
-      "+test=registers",
+      "+test=registers+nonfinite+nonfinite_reset +seed=1",
       "+test=window",
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",

@@ -23,7 +23,8 @@ module dpa_apb_regs
   input  logic        busy_sync,
   input  logic        busy_recent,
   input  logic        resetting_sync,
-  input  logic        done_event
+  input  logic        done_event,
+  input  logic        job_nonfinite
 );
 
   localparam logic [31:0] IDENTIFIER = {16'h4C42, 8'(COLUMNS), 8'h01};
@@ -35,6 +36,7 @@ module dpa_apb_regs
   logic [31:0] scale_q;
   logic        pending_q;
   logic        aborted_q;
+  logic        nonfinite_q;
   logic [15:0] jobs_q;
   logic [1:0]  outstanding_q;
   logic        setup;
@@ -46,13 +48,14 @@ module dpa_apb_regs
   logic        write_k;
   logic        write_scale;
   logic        clear_aborted;
+  logic        clear_nonfinite;
   logic        abort;
 
   // Take any selected cycle with pready low as the setup cycle
   assign setup = apb_psel & ~pready_q;
   assign word = apb_paddr[7:2];
   assign mapped = word <= 6'd5;
-  assign status = {28'd0, resetting_sync, aborted_q, pending_q, pending_q | busy_sync};
+  assign status = {27'd0, nonfinite_q, resetting_sync, aborted_q, pending_q, pending_q | busy_sync};
 
   // Check the access for errors
   always_comb begin
@@ -85,6 +88,7 @@ module dpa_apb_regs
   assign write_k = setup & apb_pwrite & (word == 6'd2) & ~error;
   assign write_scale = setup & apb_pwrite & (word == 6'd3) & ~error;
   assign clear_aborted = setup & apb_pwrite & (word == 6'd1) & apb_pwdata[2];
+  assign clear_nonfinite = setup & apb_pwrite & (word == 6'd1) & apb_pwdata[4];
   assign abort = resetting_sync & (pending_q | busy_recent | (outstanding_q != 2'd0));
 
   // Register the response in the setup cycle
@@ -158,6 +162,20 @@ module dpa_apb_regs
   end
 
   assign pending = pending_q;
+
+  // Flag a counted job that returned a NaN or an infinity
+  // job_nonfinite is a clk register, read only when done_event counts its job. It was
+  // loaded one clk cycle before the job-done toggle, which reaches done_event through
+  // three pclk registers, and holds until the next job's last result beat.
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      nonfinite_q <= 1'b0;
+    end else if (done_event && job_nonfinite) begin
+      nonfinite_q <= 1'b1;
+    end else if (clear_nonfinite) begin
+      nonfinite_q <= 1'b0;
+    end
+  end
 
   // Count completed jobs
   always_ff @(posedge pclk) begin

@@ -12,7 +12,8 @@ module dpa_result_fifo
   output logic [63:0] res_data,
   input  logic        res_ready,
   output logic        credit_return,
-  output logic        job_done
+  output logic        job_done,
+  output logic        job_nonfinite
 );
 
   logic [63:0] entry_data [RESULT_ENTRIES];
@@ -32,6 +33,10 @@ module dpa_result_fifo
   logic [7:0]  beat_q;
   logic        credit_return_q;
   logic        job_done_q;
+  logic        last_pop;
+  logic        beat_nonfinite_q;
+  logic        job_seen_q;
+  logic        job_nonfinite_q;
 
   // Write every result to an entry, and read it back at once when nothing waits
   // The entry gates and the output gate then open on registers alone, because
@@ -114,7 +119,7 @@ module dpa_result_fifo
     end else begin
       pop_q <= pop;
       credit_return_q <= pop;
-      job_done_q <= pop_q & (beat_q == 8'd255);
+      job_done_q <= last_pop;
       if (pop_q) begin
         beat_q <= beat_q + 8'd1;
       end
@@ -123,5 +128,33 @@ module dpa_result_fifo
 
   assign credit_return = credit_return_q;
   assign job_done = job_done_q;
+
+  // Flag the job's results that are NaN or infinite
+  // Each beat's flag is registered beside pop_q, and the job's flag is loaded at the
+  // edge that raises job_done. It has no reset and holds until the next job's last beat,
+  // so the APB side can sample it behind the synchronized job-done toggle.
+  assign last_pop = pop_q & (beat_q == 8'd255);
+
+  always_ff @(posedge clk) begin
+    beat_nonfinite_q <= (&res_data_q[30:23]) | (&res_data_q[62:55]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_seen_q <= 1'b0;
+    end else if (last_pop) begin
+      job_seen_q <= 1'b0;
+    end else if (pop_q && beat_nonfinite_q) begin
+      job_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && last_pop) begin
+      job_nonfinite_q <= job_seen_q | beat_nonfinite_q;
+    end
+  end
+
+  assign job_nonfinite = job_nonfinite_q;
 
 endmodule

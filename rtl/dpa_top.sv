@@ -51,6 +51,7 @@ module dpa_top
   logic                          accept;
   logic                          core_busy;
   logic                          job_done;
+  logic                          job_nonfinite;
 
   logic                          job_start;
   logic [15:0]                   job_beats;
@@ -159,7 +160,8 @@ module dpa_top
     .busy_sync        (busy_sync),
     .busy_recent      (busy_recent),
     .resetting_sync   (resetting_sync),
-    .done_event       (done_event)
+    .done_event       (done_event),
+    .job_nonfinite    (job_nonfinite)
   );
 
   // Crossing between pclk and clk
@@ -362,7 +364,8 @@ module dpa_top
     .res_data      (res_data),
     .res_ready     (res_ready),
     .credit_return (credit_return),
-    .job_done      (job_done)
+    .job_done      (job_done),
+    .job_nonfinite (job_nonfinite)
   );
 
   // Tie the chains of the top's own registers until they are stitched

@@ -54,6 +54,12 @@ scheme = "qualified"
 from = ["u_crossing.request_chunks", "u_crossing.request_scale"]
 reason = "loaded only by an accepted START and held while the request is high; the clk side reads it only behind the synchronized request"
 
+# The job's non-finite flag into pclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.job_nonfinite*"]
+reason = "loaded one clk edge before the job-done toggle changes and held until the next job's last result beat; the pclk side reads it only through the enable that counts the job behind the synchronized toggle"
+
 # Raw resets in functional mode
 [[crossing]]
 scheme = "reset"
