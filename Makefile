@@ -9,7 +9,6 @@ all: tile-place top-place
 include tb/bench.mk
 include flow/tile.mk
 include flow/top.mk
-include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 

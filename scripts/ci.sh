@@ -1,9 +1,9 @@
 #!/bin/bash
 # Continuous integration steps
 #
-# Runs the function checks of both levels and of the top's ECO on its patched
-# copy, the tile's flow through placement with its own checks, and the early
-# constraint checks of both levels, side by side. Each step writes a log under build/ci/; the script fails if any fails.
+# Runs the function checks of both levels, the tile's flow through placement
+# with its own checks, and the early constraint checks of both levels, side by
+# side. Each step writes a log under build/ci/; the script fails if any fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -30,8 +30,7 @@ diff -rq tests/cases build/ci/cases || { echo "ci: tests/cases differ from the m
 
 start_step four_state make four-state
 start_step tile_function signoff run signoff/dpa_tile.toml -j 2 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
-start_step top_function signoff run signoff/dpa_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/top_function
-start_step eco_function bash -c 'make eco-source && signoff run signoff/dpa_top_nonfinite.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/eco_function'
+start_step top_function signoff run signoff/dpa_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/top_function
 start_step flow bash -c 'make tile-place && make tile-targets && make tile-early && make tile-abstract-placed \
   && make top-synth TOP_ORFS_ARGS=TILE_ABSTRACT=$PWD/build/dpa_tile/abstract_placed && make top-early-synth TILE_VIEWS=build/dpa_tile/abstract_placed'
 

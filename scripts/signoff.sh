@@ -2,12 +2,11 @@
 # Full build and sign-off of both levels
 #
 # Builds the tile to GDS with its timing ECO, writes its views, builds the top
-# to GDS on them with its own timing ECO, applies the functional ECO to that
-# top, runs the sign-off command on the tile, the frozen top and the top after
-# the functional ECO, then the project's own checks on the latter. A failing
-# step is reported and the later steps still run where their inputs exist. The
-# script fails if any step fails. Each sign-off run goes on in the background
-# beside the next steps, which read only its inputs.
+# to GDS on them with its own timing ECO, runs the sign-off command on both
+# levels, then the project's own checks. A failing step is reported and the
+# later steps still run where their inputs exist. The script fails if any step
+# fails. Each level's sign-off run goes on in the background beside the next
+# steps, which read only its inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/signoff_logs
@@ -62,38 +61,30 @@ start_step tile_signoff taskset -c 0-2 signoff run signoff/dpa_tile.toml -j 3 --
 # Build the top on the tile's views
 step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_final'/6_final.gds'
 step top_eco make top-eco TILE_GDS=$PWD/$tile_final/6_final.gds
+top_final=build/dpa_top/results/asap7/dpa_top/eco
 step top_bumps make top-bumps
+start_step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
 
-# Sign off the frozen top beside the functional ECO, which starts from its database
-start_step top_signoff taskset -c 0-6 signoff run signoff/dpa_top.toml -j 6 --record
-step eco_build bash -c 'make eco-synth && make eco-cones && make eco-top TILE_GDS=$PWD/'$tile_final'/6_final.gds'
-eco_final=build/dpa_top/results/asap7/dpa_top/nonfinite
-start_step eco_signoff taskset -c 7-14 signoff run signoff/dpa_top_nonfinite.toml -j 6 --record
-
-# Run the project's own checks, on the top after the functional ECO
+# Run the project's own checks
 step four_state make four-state
-step four_state_eco make four-state-nonfinite
 step tile_targets make tile-targets
 step top_targets make top-targets
 step slices make slices SLICE_ODB=$tile_final/6_final.odb
 step vt_mix_tile make vt-mix VT_ODB=$tile_final/6_final.odb
-step vt_mix_top make vt-mix VT_ODB=$eco_final/6_final.odb
+step vt_mix_top make vt-mix VT_ODB=$top_final/6_final.odb
 step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=$tile_final/6_final.v
-step scan_shift_top make scan-shift-top SCAN_TOP_NETLIST=$eco_final/6_final.v SCAN_TILE_NETLIST=$tile_final/6_final.v
-step flat_timing make flat-timing FLAT_TOP_NETLIST=$eco_final/6_final.v FLAT_TOP_SPEF=$eco_final/6_final.spef \
-  FLAT_TILE_NETLIST=$tile_final/6_final.v FLAT_TILE_SPEF=$tile_final/6_final.spef
-step clock_skew make clock-skew FLAT_TOP_NETLIST=$eco_final/6_final.v FLAT_TOP_SPEF=$eco_final/6_final.spef \
-  FLAT_TILE_NETLIST=$tile_final/6_final.v FLAT_TILE_SPEF=$tile_final/6_final.spef
-step workload_netlist taskset -c 0-1 make workload-netlist WORKLOAD_TOP_NETLIST=$eco_final/6_final.v \
-  WORKLOAD_TILE_NETLIST=$tile_final/6_final.v WORKLOAD_BENCH=build/eco/nonfinite/tb/dpa_top_tb.sv
+step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=$tile_final/6_final.v
+step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
+  FLAT_TILE_SPEF=$tile_final/6_final.spef
+step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
+  FLAT_TILE_SPEF=$tile_final/6_final.spef
+step workload_netlist taskset -c 0-1 make workload-netlist WORKLOAD_TILE_NETLIST=$tile_final/6_final.v
 finish_step tile_signoff
 finish_step top_signoff
-finish_step eco_signoff
 
-# Collect the hand-off views of the tile and of the top after the functional ECO
-step handoff make handoff TOP_VARIANT=nonfinite TOP_SIGNOFF=build/signoff/dpa_top_nonfinite \
-  TOP_SDC_DIR=build/eco/nonfinite/constraints
+# Collect the hand-off views, which take each level's sign-off parasitics
+step handoff make handoff
 
 echo "signoff: $passed passed, $failed failed"
-grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log "$log_dir"/eco_signoff.log 2>/dev/null
+grep -h "^SIGNOFF" "$log_dir"/tile_signoff.log "$log_dir"/top_signoff.log 2>/dev/null
 [ "$failed" -eq 0 ]
