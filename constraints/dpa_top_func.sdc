@@ -17,9 +17,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Scan enable
-# Sign-off holds scan_en low, and high in shift. The flow leaves it free, so that repair builds a
-# buffer tree for its 7,000 loads, and drops its paths, which no sign-off mode times. The scan
-# inputs of the flip-flops keep their checks in both cases.
+# Sign-off holds scan_en low in the function, and shift mode times it. The flow leaves it free, so
+# that repair builds a buffer tree for its 7,000 loads, and drops its paths at the functional
+# clock. The scan inputs of the flip-flops keep their checks in both cases.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

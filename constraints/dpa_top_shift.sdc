@@ -16,10 +16,6 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Scan enable
-# Hold scan_en high, so that every chain shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -45,6 +41,18 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan enable
+# scan_en switches between shift and capture with both clocks at the shift rate, so it is timed
+# from its port to every scan multiplexer and clock-gate test enable against each clock's
+# budget. Its arrival on one clock is not a crossing into the other clock's registers.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 4000 $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$apb_outside -max 4000 -add_delay $scan_enable
+set_input_delay {*}$apb_outside -min 0 -add_delay $scan_enable
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 # Raw resets
 # Each pin reaches only the first stage of its two-flop reset synchronizer, which takes it as asynchronous data.
