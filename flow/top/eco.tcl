@@ -419,10 +419,10 @@ proc pin_slacks {pin} {
 # that path: flat timing read -3.7 ps of hold at FF in shift mode. The shift
 # constraints are read for the second pass (their exceptions are those of the
 # functional mode) and the functional ones again after it. The shift pass pads
-# only paths from scan_in, since a pad there leaves the functional paths alone,
-# while its setup is judged on the shift clock. With scan_en high the kit's clock
-# gates pass no clock edge in OpenSTA, so a chain that starts on a gated register
-# would go untimed here; such endpoints are listed in the log.
+# only paths from scan_in and scan_en, since a pad there leaves the functional
+# paths alone, while its setup is judged on the shift clock. The functional
+# mode holds scan_en at 0, and the flow cuts its paths, so its hold is judged
+# here alone. Scan input endpoints that no clock reaches are listed in the log.
 set pads 0
 set short 0
 set pad_masters {}
@@ -447,7 +447,7 @@ foreach pad_mode {func shift} {
       -group_path_count 20000 -endpoint_path_count 1]
     foreach end $ends {
       set from [get_full_name [get_property $end startpoint]]
-      if {[string match */* $from] || ($pad_mode eq "shift" && ![string match scan_in* $from])} continue
+      if {[string match */* $from] || ($pad_mode eq "shift" && ![string match scan_in* $from] && $from ne "scan_en")} continue
       dict set endpoints [get_full_name [get_property $end endpoint]] 1
     }
   }
