@@ -66,7 +66,7 @@
       "+test=back_to_back",
       "+test=registers+nonfinite+nonfinite_reset +seed=1",
       "+test=window",
-      "+test=core_reset +seed=1",
+      "+test=core_reset+reset_after_last_beat +seed=1",
       "+test=apb_reset +seed=1",
       "+test=both_reset +seed=1",
       "+test=start_sweep +seed=1",

@@ -211,8 +211,9 @@ the START.
      - Covered by
    * - rst_n alone in mid-traffic, at a random cycle or during an operand or
        a result stall, with a running, a waiting and a pending job.
-     - op_ready and res_valid are low from the first cycle of the internal
-       reset. The jobs are dropped, PENDING clears and ABORTED is set. The
+     - op_ready and res_valid are low from the second cycle of the internal
+       core reset (the fifth or sixth clk cycle after rst_n falls). The jobs
+       are dropped, PENDING clears and ABORTED is set. The
        next job runs from beat 0.
      - ``+test=core_reset``, with no APB access in flight at the fall
    * - rst_n alone while operands stream, while results drain, and while
@@ -346,8 +347,8 @@ covers each is the top run of commit fdad01d's flow (``runs/top_route.rst``).
        of 15 ps or less in the tile's own tree, with its mean stated, and W2
        is then balanced to that mean. This changes the signed-off tile and is
        open.
-     - ``make clock-skew`` on the routed top. Open in ``signoff/pending``
-       (key clock_offset).
+     - ``make clock-skew`` on the routed top, closed in the release 1.1 run
+       at 26.0 ps at SS and 22.3 ps at FF.
    * - C2
      - Groups must lie within half a stage (11.75 ps) of the tiles'
        flip-flops, and a late group cannot be mended by delay. The tree step
@@ -555,10 +556,10 @@ recorded in ``runs/top_class_balance.rst``.
        balance, it lies 53.3 ps after the port registers' mean at SS, against
        the 50 ps that sign-off allows.
      - medium
-     - Open. Such a register must meet both aims, so the balance has to
-       bound its move by the port-register skew.
-     - The top's sign-off (``clocks``, port skew at SS), in
-       ``signoff/pending``.
+     - The ECO's clock balance moves no port register more than 38 ps after
+       the port registers' mean (50 ps less 12 ps for the stage wires).
+     - The top's sign-off (``clocks``, port skew at SS), closed in the
+       release 1.1 run at 46.8 of 50 ps.
 
 Review of the NONFINITE change
 ------------------------------
@@ -600,8 +601,8 @@ fixed there. The bench runs named below are parts of the run
    * - N2
      - The interface said that a job completing during the internal APB reset
        is counted nowhere. A job whose last beat comes 2.5 ns before the reset
-       ends is counted after it, since the count follows the beat by four to
-       six pclk cycles.
+       ends is counted after it, since the count comes at the fourth or fifth
+       pclk edge after the beat.
      - medium
      - The interface gives the count's delay and states the rule by the
        counting cycle: inside the reset the job is lost, after it the job is

@@ -102,7 +102,7 @@ top-bumps`` writes the file from the routed grid
 ===== ======= ========================== ====================================
 Rail  Sites   Centres, x                 Centres, y
 ===== ======= ========================== ====================================
-VDD   90      9.08 um + 43.2 um x i,     20 um + 40 um x j, j = 0 to 8
+VDD   90      9.48 um + 43.2 um x i,     20 um + 40 um x j, j = 0 to 8
               i = 0 to 9
 VSS   81      28.68 um + 43.2 um x i,    40 um + 40 um x j, j = 0 to 8
               i = 0 to 8
@@ -190,15 +190,16 @@ operands         ``op_valid``, ``op_data``, ``op_ready`` clk   0.65 ns 0.32 ns 4
 results          ``res_ready``, ``res_valid``,           clk   0.45 ns 0.52 ns 4.0 ns
                  ``res_data``
 APB              ``apb_*``                               pclk  2.0 ns  1.88 ns 4.0 ns
-scan, chains 0   ``scan_en``, ``scan_in[18:0]``,         clk   0.5 ns  0.47 ns 4.0 ns
-to 18            ``scan_out[18:0]``
-scan, chain 19   ``scan_in[19]``, ``scan_out[19]``       pclk  0.5 ns  3.38 ns 4.0 ns
+scan enable      ``scan_en``                             clk,  not     not     4.0 ns
+                                                         pclk  timed   timed
+chains 0 to 18   ``scan_in[18:0]``, ``scan_out[18:0]``   clk   0.5 ns  0.47 ns 4.0 ns
+chain 19         ``scan_in[19]``, ``scan_out[19]``       pclk  0.5 ns  3.38 ns 4.0 ns
 ================ ======================================= ===== ======= ======= =======
 
-In shift mode the inside budget is 5.97 ns on the clk ports and 5.88 ns on the
-pclk ports. No path runs from an input port to an output port, because
-``op_ready``, ``res_valid``, ``res_data`` and every APB output come straight
-from registers.
+In func, sign-off holds ``scan_en`` at 0, so it is not timed. In shift mode
+the inside budget is 5.97 ns on the clk ports and 5.88 ns on the pclk ports.
+No path runs from an input port to an output port, because ``op_ready``,
+``res_valid``, ``res_data`` and every APB output come straight from registers.
 
 Reading the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,19 +260,20 @@ After ``rst_n`` alone, the core holds no job. A pending START is cancelled,
 STATUS.ABORTED is set if a start was pending or a job was in flight, and
 STATUS.CORE_RESET stays high in the reset and for 32 clk cycles after it. A
 START written while CORE_RESET is set is refused with ``apb_pslverr``.
-``op_ready`` and ``res_valid`` are low from the first cycle of the internal
-reset, and beats transferred between the fall of ``rst_n`` and the end of the
-transfer window are dropped. The operand source must return to beat 0 of a
-job before software writes the next START, because beats of the aborted job
-that the source still holds would otherwise be taken as the first beats of
-the new job.
+``op_ready`` and ``res_valid`` are low from the second cycle of the internal
+core reset (the fifth or sixth clk cycle after ``rst_n`` falls), and beats
+transferred between the fall of ``rst_n`` and the end of the transfer window
+are dropped. The operand source must return to beat 0 of a job before software
+writes the next START, because beats of the aborted job that the source still
+holds would otherwise be taken as the first beats of the new job.
 
 After ``presetn`` alone, the core finishes its running and waiting jobs with
 the descriptors it has already taken and returns their results. A START whose
 descriptor was being taken during the reset either runs with exactly that
-descriptor or is lost, so software should read STATUS and JOBS after the
-reset. An APB access may begin in the first pclk cycle after ``presetn``
-rises.
+descriptor or is lost. STATUS and JOBS cannot tell which, because a job
+counted during the reset is lost from JOBS too. A START that ran returns its
+256 result beats on ``res_*``. An APB access may begin in the first pclk cycle
+after ``presetn`` rises.
 
 Transfers
 ---------

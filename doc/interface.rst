@@ -29,6 +29,10 @@ pclk       in    1     APB clock, 250 MHz, asynchronous to ``clk``.
 presetn    in    1     APB reset, active low, asynchronous at the pin.
 ========== ===== ===== ============================================================
 
+The figures in clk and pclk cycles hold for clk at 1.0 GHz and pclk at
+250 MHz, at any phase between them. Other frequencies are not supported in
+functional mode.
+
 Operands (west edge)
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -88,26 +92,26 @@ Ports of dpa_tile
 Every input of the tile is sampled by a register of the tile on the rising
 edge of ``clk``, and every output comes straight from a register.
 
-============= ===== ===== ==========================================================
-Port          Dir   Width Description
-============= ===== ===== ==========================================================
-clk           in    1     Core clock.
-rst_n         in    1     Synchronous reset, active low, already synchronized in the top.
-a_valid       in    1     The A field and tags below are valid this cycle.
-a_first       in    1     The beat belongs to chunk 0, so the accumulator starts from +0.
-a_row         in    3     Accumulator row that the beat updates.
-a_data        in    72    A micro-block: elements ``[63:0]``, scale ``[71:64]``.
-b_load        in    1     Load ``b_data`` into the B shadow register.
-b_data        in    288   B micro-blocks of four columns, column c at ``[72c+71:72c]``.
-drain_load    in    1     Load the pair that ``drain_index`` gave one cycle earlier into the drain register.
-drain_shift   in    1     Load ``drain_in`` into the drain register.
-drain_index   in    4     Pair q of the next load: row ``q >> 1``, columns ``2(q & 1)`` and ``2(q & 1) + 1``.
-drain_in      in    64    Drain register of the tile to the west.
-drain_out     out   64    Drain register. Lower column in ``[31:0]``.
-scan_en       in    1     Scan shift enable, and test enable of the tile's clock gates.
-scan_in       in    1     Chain input.
-scan_out      out   1     Chain output.
-============= ===== ===== ==========================================================
+============= ===== ======================= ==========================================================
+Port          Dir   Width                   Description
+============= ===== ======================= ==========================================================
+clk           in    1                       Core clock.
+rst_n         in    1                       Synchronous reset, active low, already synchronized in the top.
+a_valid       in    1                       The A field and tags below are valid this cycle.
+a_first       in    1                       The beat belongs to chunk 0, so the accumulator starts from +0.
+a_row         in    3                       Accumulator row that the beat updates.
+a_data        in    72                      A micro-block: elements ``[63:0]``, scale ``[71:64]``.
+b_load        in    1                       Load ``b_data`` into the B shadow register.
+b_data        in    72 x COLUMNS            B micro-blocks, column c at ``[72c+71:72c]``.
+drain_load    in    1                       Load the pair that ``drain_index`` gave one cycle earlier into the drain register.
+drain_shift   in    1                       Load ``drain_in`` into the drain register.
+drain_index   in    ceil(log2(4 x COLUMNS)) Pair q of the next load. Pair q holds accumulators 2q and 2q + 1, numbered row by row (row x COLUMNS + column).
+drain_in      in    64                      Drain register of the tile to the west.
+drain_out     out   64                      Drain register. Accumulator 2q in ``[31:0]``.
+scan_en       in    1                       Scan shift enable, and test enable of the tile's clock gates.
+scan_in       in    1                       Chain input.
+scan_out      out   1                       Chain output.
+============= ===== ======================= ==========================================================
 
 ``drain_load`` and ``drain_shift`` are never high together. When both are low
 the drain register holds its value.
@@ -220,11 +224,13 @@ Address   Name    Access Reset        Content
 ========= ======= ====== ============ ===========================================
 0x00      CONTROL W      0x0000_0000  Bit 0: START. Writing 1 starts a job. Reads 0.
 0x04      STATUS  R/W1C  0x0000_0000  Bits below.
-0x08      K       R/W    0x0000_0000  Bits 15:4 hold N. Bits 3:0 read 0 and ignore writes.
+0x08      K       R/W    0x0000_0000  Bits 15:4 hold N. Bits 31:16 and 3:0 read 0 and ignore writes.
 0x0C      SCALE   R/W    0x3F80_0000  Per-tensor scale, FP32.
 0x10      JOBS    R      0x0000_0000  Bits 15:0 count completed jobs, modulo 65,536.
 0x14      ID      R      0x4C42_0401  Constant. Bits 15:8 hold COLUMNS.
 ========= ======= ====== ============ ===========================================
+
+Bits that the tables do not name read 0 and ignore writes.
 
 STATUS bits:
 
@@ -266,6 +272,8 @@ the counting cycle itself               set, so that no report is lost
 after the counting cycle                clear
 ======================================= ==================================
 
+A set and a clear of ABORTED in the same ``pclk`` cycle leave it set.
+
 A read whose setup cycle is the counting cycle returns JOBS and STATUS as they
 were before the count. NONFINITE reports every job counted since it was last
 cleared, so a clear also drops the report of a job counted between your read
@@ -289,20 +297,20 @@ Writing CONTROL with bit 0 low does nothing and is no error.
 Where requests meet
 -------------------
 
-A START sets PENDING at the end of its setup cycle, so a STATUS read in the
-very next access returns BUSY and PENDING. The core takes the descriptor (K and
-SCALE as they were at START) as soon as it holds no other waiting job, and
-PENDING then clears. The core keeps one waiting and one running job, so a
-START while a job runs is accepted, and its descriptor stays in the core until
-that job's results have drained.
+A START sets PENDING at the end of its setup cycle, so a STATUS read that begins
+in the cycle after the START's access cycle returns BUSY and PENDING. The core
+takes the descriptor (K and SCALE as they were at START) as soon as it holds no
+other waiting job, and PENDING then clears. The core keeps one waiting and one
+running job, so a START while a job runs is accepted, and its descriptor stays
+in the core until that job's results have drained.
 
 K and SCALE can be written while a job runs, as long as PENDING is clear. The
 running job, and its results, keep the values of their own START.
 
 Reads during a job return the current register values. BUSY is the OR of
 PENDING and the core's busy flag, which reaches ``pclk`` through a
-synchronizer, so BUSY can stay high for up to three ``pclk`` cycles after the
-last result beat.
+synchronizer. BUSY falls at the second or third ``pclk`` edge after the last
+result beat, and JOBS counts the job one or two edges after BUSY falls.
 
 ``res_ready`` can fall in any cycle, also during the drain. A beat on
 ``res_data`` stays unchanged while ``res_valid`` is high and ``res_ready`` is
@@ -332,39 +340,47 @@ Each reset pin passes through a two-flop synchronizer, and the core's reset
 through one more register, so the internal core reset begins three or four clk
 cycles after ``rst_n`` falls and ends three cycles after it rises. The APB
 side's internal reset begins two or three pclk cycles after ``presetn`` falls
-and ends two cycles after it rises. ``op_ready`` and ``res_valid`` are low from the first cycle of the
-internal core reset until a job runs or a result is ready after it. Beats
+and ends two cycles after it rises. ``op_ready`` and ``res_valid`` are low from
+the second cycle of the internal core reset (the fifth or sixth clk cycle after
+``rst_n`` falls) until a job runs or a result is ready after it. Beats
 transferred between the fall of ``rst_n`` and the end of the transfer window
 belong to the aborted job and are dropped. ``apb_pready`` is low during the
-internal APB reset, and an access that is in progress when ``presetn`` falls
-may complete or be lost.
+internal APB reset, and an access that is in progress when ``presetn`` falls may
+complete or be lost.
 
 After ``rst_n`` alone, the core has no job. A pending START is cancelled, the
-ABORTED bit is set if a start was pending or a job was in flight, and
-CORE_RESET is high for a short time. The operand source must restart at beat 0
-of a job before software writes START again, because any beats of the aborted
-job that the source still holds would otherwise be taken as the new job's
-first beats. A START written while CORE_RESET is set is refused with
-``apb_pslverr``. A job whose last result beat is transferred 16 or more clk
-cycles before ``rst_n`` falls is counted in JOBS. One whose last beat comes
-later, but before the internal core reset begins, may or may not be counted.
-NONFINITE is set for such a job exactly when JOBS counts it. A job that
-``rst_n`` aborts before its last result beat is not counted and sets nothing,
-even if some of its results were transferred and non-finite, and the next
-job's flag starts clear. ``rst_n`` leaves NONFINITE as it was.
+ABORTED bit is set if a start was pending or a job was in flight, and CORE_RESET
+is high for a short time. PENDING clears one ``pclk`` cycle, and ABORTED is set
+within two ``pclk`` cycles, after CORE_RESET rises, so read them once CORE_RESET
+has cleared. The operand source must restart at beat 0 of a job before software
+writes START again, because any beats of the aborted job that the source still
+holds would otherwise be taken as the new job's first beats. A START written
+while CORE_RESET is set is refused with ``apb_pslverr``. A job whose last result
+beat is transferred 16 or more clk cycles before ``rst_n`` falls is counted in
+JOBS. One whose last beat comes later, but before the internal core reset
+begins, may or may not be counted. ABORTED is set for such a job exactly when
+JOBS does not count it. NONFINITE is set for such a job exactly when JOBS counts
+it. A job that ``rst_n`` aborts before its last result beat is not counted and
+does not set NONFINITE, even if some of its results were transferred and
+non-finite, and the next job's flag starts clear. ``rst_n`` leaves NONFINITE as
+it was.
 
-After ``presetn`` alone, the core finishes its running and waiting jobs with
-the descriptors it has already taken, and returns their results. A START whose
-descriptor was being taken by the core during the reset either runs or is
-lost, and the descriptor it runs with is exactly the one written before the
-reset. Software that needs to know reads STATUS and JOBS after the reset.
-``presetn`` clears NONFINITE with JOBS. JOBS counts a job four to six
-``pclk`` cycles after its last result beat is transferred. A job whose counting
-cycle falls inside the internal APB reset is lost, and one whose counting
-cycle comes after it is counted from zero. NONFINITE follows JOBS: it is set
-for a job with a non-finite result exactly when JOBS counts that job. The
-job-done synchronizer has no reset, so ``presetn`` never makes JOBS count a job
-that did not complete.
+After ``presetn`` alone, the core finishes its running and waiting jobs with the
+descriptors it has already taken, and returns their results. A START whose
+descriptor was being taken by the core during the reset either runs or is lost,
+and the descriptor it runs with is exactly the one written before the reset.
+STATUS and JOBS cannot tell which, because a job counted during the reset is
+lost from JOBS too. A START that ran returns its 256 result beats on ``res_*``.
+``presetn`` clears NONFINITE with JOBS. JOBS counts a job at the fourth or fifth
+``pclk`` edge after the ``clk`` edge at which its last result beat is
+transferred. A job whose counting cycle falls inside the internal APB reset is
+lost, and one whose counting cycle comes after it is counted from zero.
+NONFINITE follows JOBS: it is set for a job with a non-finite result exactly
+when JOBS counts that job. The job-done synchronizer has no reset, so
+``presetn`` never makes JOBS count a job that did not complete.
+
+When ``rst_n`` and ``presetn`` overlap, ABORTED may read either value
+afterwards.
 
 An APB access may begin in the first ``pclk`` cycle after ``presetn`` rises. If
 the internal reset ends while ``apb_psel`` and ``apb_penable`` are already high,

@@ -350,7 +350,7 @@ req              pclk to clk    level of a 4-phase handshake
 N and SCALE      pclk to clk    held in pclk registers without reset, sampled
                                 while the synchronized req is high
 ack              clk to pclk    level of a 4-phase handshake
-busy             clk to pclk    level, feeds STATUS.BUSY
+busy             clk to pclk    level, feeds STATUS.BUSY and ABORTED
 core resetting   clk to pclk    level, high in the core's reset and for 32 clk
                                 cycles after it, feeds STATUS.CORE_RESET
 job done         clk to pclk    toggle, one change per completed job, feeds JOBS
@@ -371,11 +371,12 @@ acknowledge of the current request.
 The job-done toggle changes once for each job, one clk edge after the result
 FIFO's job_done pulse. On the pclk side it passes the two-flop synchronizer and
 one delay register, and the count enable is the difference of the last two.
-The enable is held low while the synchronized core-resetting level is high. A
-core reset returns the toggle to 0 at the same clk edge at which it raises the
-resetting level, and the enable lags the synchronizer by one pclk cycle, so the
-reset's own change of the toggle is never counted. The synchronizer and the
-delay register have no reset, so ``presetn`` never makes a count either.
+A core reset leaves the toggle as it is at its first edge, and clears it 17
+clk cycles before the resetting level falls. The enable is held low while the
+synchronized resetting level, delayed by three pclk cycles, is high, so that a
+toggle that moved before the reset is still counted and the clearing change
+never is. The synchronizer and the delay register have no reset, so
+``presetn`` never makes a count either.
 
 The job's non-finite flag is qualified by the same enable. The result FIFO
 registers, for each clk cycle, whether either half of ``res_data`` has an
@@ -450,8 +451,8 @@ other side keeps working.
      - clk side
    * - rst_n alone
      - On the synchronized core-resetting level, it clears PENDING and req, and
-       sets ABORTED if a start was pending or the core was busy. It refuses
-       START while CORE_RESET is set.
+       sets ABORTED if a start was pending or the core held a job at the
+       reset's first edge. It refuses START while CORE_RESET is set.
      - Its ack resets low. After the reset it takes no request until it has
        seen the synchronized req low once after its resetting level ended, so
        a request from before or during the reset is never taken.
@@ -464,6 +465,59 @@ other side keeps working.
 
 After a core reset alone, the operand source must restart at beat 0 of a job
 before you write START again, as the interface document states.
+
+Counting across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset sets ABORTED exactly when it cancels a pending START or a job
+that JOBS does not count. The clk side decides which jobs are counted, and the
+pclk side reads that decision only once it has settled.
+
+At the first edge E of the internal core reset, the crossing's busy register
+takes the sequencer's busy flag from the cycle before E, and the job-done
+toggle keeps its value. A job whose job_done pulse falls in that cycle loses
+both its toggle change and its decrement at E, so it shows as busy. Every job
+that the core has taken is therefore either counted, because its toggle moved
+before E, or cancelled and shown in the busy register, never both. Both
+registers hold until 17 clk cycles before the resetting level falls, which is
+at least 16 clk cycles after E.
+
+Times on the pclk side count from the first pclk edge that can capture a
+change, s(X) for a change at clk edge X. A synchronizer shows the new value
+after edge s(X) + 1, or after s(X) + 2 if its first flop resolves to the old
+value. Each of the following holds for either resolution of each of the
+busy, resetting and job-done synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - pclk edges
+   * - resetting level first seen (cycle R)
+     - after s(E) + 1 or s(E) + 2
+   * - PENDING read for ABORTED, then cleared
+     - in cycle R
+   * - busy read for ABORTED
+     - in cycle R + 1, which shows busy as sampled at edge R, at least one
+       pclk period after E and before the registers clear
+   * - count of a toggle that moved at G before E
+     - at edge s(G) + 3 or s(G) + 4, at most s(E) + 4
+   * - count enable held low
+     - from the cycle after s(E) + 4 at the earliest, until at least 3 cycles
+       after the clearing change could first be counted
+
+Since s(G) is never later than s(E), a toggle from before E is counted, and it
+is counted even while CORE_RESET reads high. A START is refused from cycle R
+on, and the clk side takes no request from before the reset, so a START that
+is pending in cycle R never runs. A START whose descriptor the core took
+before E is a job in the busy register, so ABORTED is set for it whether
+PENDING had cleared by cycle R or not.
+
+Neither decision reads a count that the APB side keeps. After ``presetn``
+alone, which clears PENDING, ABORTED and JOBS but leaves the core and the
+crossing's clk side running, a later core reset still sets ABORTED exactly
+for the jobs that the core held at E.
 
 RTL freeze
 ----------
@@ -935,9 +989,11 @@ Cycle budget
 
 The throughput figure runs from the cycle in which the first operand beat is
 transferred to the cycle in which the last result beat is transferred, with
-op_valid and res_ready held high, for K = 4,096. The top bench run
-``+test=workload`` measures it (``FIGURE job_cycles``) at 2,331 cycles, and the
-steps below add up to that figure.
+op_valid and res_ready held high, for K = 4,096 and a job that starts with the
+array idle. In a stream of back-to-back jobs, one job ends every 2,320 cycles.
+The top bench run ``+test=workload`` measures a job from idle
+(``FIGURE job_cycles``) at 2,331 cycles, and the steps below add up to that
+figure.
 
 ================================================================ ======== ========
 Step                                                             Cycles   Cycle
@@ -1040,8 +1096,9 @@ a_*, b_*, drain_load,  0.55 ns        0.42 ns        W2 clock to output 0.06,
 drain_shift,                                         300 um wire with repeaters
 drain_index                                          0.15, clock offset 0.03,
                                                      total 0.24 ns
-rst_n, scan_en,        0.55 ns        0.42 ns        not estimated
-scan_in
+rst_n, scan_in         0.55 ns        0.42 ns        not estimated
+scan_en                not timed      not timed      held at 0 in func, 4.0 ns
+                                                     outside in shift
 drain_in               0.45 ns        0.52 ns        neighbour's drain_out inside
                                                      0.37 at most, channel 0.01,
                                                      offset between tiles 0.06,

@@ -20,9 +20,10 @@ module dpa_apb_regs
   output logic [31:0] start_scale,
   output logic        pending,
   input  logic        descriptor_taken,
-  input  logic        busy_sync,
-  input  logic        busy_recent,
+  input  logic        busy_status,
   input  logic        resetting_sync,
+  input  logic        resetting_start,
+  input  logic        cancelled,
   input  logic        done_event,
   input  logic        job_nonfinite
 );
@@ -38,7 +39,6 @@ module dpa_apb_regs
   logic        aborted_q;
   logic        nonfinite_q;
   logic [15:0] jobs_q;
-  logic [1:0]  outstanding_q;
   logic        setup;
   logic [5:0]  word;
   logic        mapped;
@@ -55,7 +55,7 @@ module dpa_apb_regs
   assign setup = apb_psel & ~pready_q;
   assign word = apb_paddr[7:2];
   assign mapped = word <= 6'd5;
-  assign status = {27'd0, nonfinite_q, resetting_sync, aborted_q, pending_q, pending_q | busy_sync};
+  assign status = {27'd0, nonfinite_q, resetting_sync, aborted_q, pending_q, pending_q | busy_status};
 
   // Check the access for errors
   always_comb begin
@@ -89,7 +89,9 @@ module dpa_apb_regs
   assign write_scale = setup & apb_pwrite & (word == 6'd3) & ~error;
   assign clear_aborted = setup & apb_pwrite & (word == 6'd1) & apb_pwdata[2];
   assign clear_nonfinite = setup & apb_pwrite & (word == 6'd1) & apb_pwdata[4];
-  assign abort = resetting_sync & (pending_q | busy_recent | (outstanding_q != 2'd0));
+  // A core reset aborts a start that is pending when its resetting level arrives, and a job
+  // that the core held at the reset's first edge, which never reaches JOBS
+  assign abort = (resetting_start & pending_q) | cancelled;
 
   // Register the response in the setup cycle
   always_ff @(posedge pclk) begin
@@ -133,7 +135,6 @@ module dpa_apb_regs
     if (!apb_reset_n) begin
       pending_q <= 1'b0;
       aborted_q <= 1'b0;
-      outstanding_q <= 2'd0;
     end else begin
       if (resetting_sync) begin
         pending_q <= 1'b0;
@@ -146,17 +147,6 @@ module dpa_apb_regs
         aborted_q <= 1'b1;
       end else if (clear_aborted) begin
         aborted_q <= 1'b0;
-      end
-      if (resetting_sync) begin
-        outstanding_q <= 2'd0;
-      end else if (descriptor_taken && !done_event) begin
-        if (outstanding_q != 2'd3) begin
-          outstanding_q <= outstanding_q + 2'd1;
-        end
-      end else if (done_event && !descriptor_taken) begin
-        if (outstanding_q != 2'd0) begin
-          outstanding_q <= outstanding_q - 2'd1;
-        end
       end
     end
   end

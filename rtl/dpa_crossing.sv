@@ -8,9 +8,10 @@ module dpa_crossing (
   input  logic [31:0] start_scale,
   input  logic        pending,
   output logic        descriptor_taken,
-  output logic        busy_sync,
-  output logic        busy_recent,
+  output logic        busy_status,
   output logic        resetting_sync,
+  output logic        resetting_start,
+  output logic        cancelled,
   output logic        done_event,
   input  logic        clk,
   input  logic        core_reset_n,
@@ -26,8 +27,10 @@ module dpa_crossing (
   logic [31:0] copy_scale_q;
   logic        req_q;
   logic        ack_sync;
-  logic        busy_delay1_q;
-  logic        busy_delay2_q;
+  logic        busy_sync;
+  logic        resetting_delay1_q;
+  logic        resetting_delay2_q;
+  logic        resetting_delay3_q;
   logic        done_sync;
   logic        done_delay1_q;
   logic        done_delay2_q;
@@ -88,18 +91,25 @@ module dpa_crossing (
     .data_out (done_sync)
   );
 
-  // Delay busy and done behind the resetting level
-  // The core reset moves busy, done and resetting at one clk edge, and the delays keep
-  // busy visible and the reset's done toggle hidden for one pclk cycle of synchronizer skew.
+  // Delay the resetting level and the done toggle
+  // busy_q and done_toggle_q hold from the first edge of the core reset until 17 clk cycles
+  // before the resetting level ends, so the pclk side reads them one cycle after the resetting
+  // level arrives, when both have settled whichever way each synchronizer resolved.
   always_ff @(posedge pclk) begin
-    busy_delay1_q <= busy_sync;
-    busy_delay2_q <= busy_delay1_q;
+    resetting_delay1_q <= resetting_sync;
+    resetting_delay2_q <= resetting_delay1_q;
+    resetting_delay3_q <= resetting_delay2_q;
     done_delay1_q <= done_sync;
     done_delay2_q <= done_delay1_q;
   end
 
-  assign busy_recent = busy_sync | busy_delay1_q | busy_delay2_q;
-  assign done_event = ~resetting_sync & (done_delay1_q ^ done_delay2_q);
+  // A core reset cancels a job when the core held one at its first edge
+  assign resetting_start = resetting_sync & ~resetting_delay1_q;
+  assign cancelled = resetting_delay1_q & ~resetting_delay2_q & busy_sync;
+  assign busy_status = busy_sync & ~resetting_sync & ~resetting_delay1_q;
+
+  // Count every toggle that moved before the core reset, and hide the one that ends the reset
+  assign done_event = ~resetting_delay3_q & (done_delay1_q ^ done_delay2_q);
 
   // Synchronize the request into clk
   dpa_sync u_req_sync (
@@ -128,20 +138,28 @@ module dpa_crossing (
   assign request_scale = copy_scale_q;
 
   // Report busy, resetting and done to pclk
+  // At the first edge of the core reset, busy_q takes the core's busy flag as it was before
+  // the reset, and done_toggle_q keeps its value, so that a job is counted exactly when its
+  // toggle moved before the reset. Both hold until 17 cycles before the resetting level
+  // ends, then clear, and the toggle that this may make is hidden on the pclk side.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      busy_q <= 1'b0;
       resetting_q <= 1'b1;
       resetting_count_q <= 5'd0;
-      done_toggle_q <= 1'b0;
+      if (!resetting_q) begin
+        busy_q <= core_busy;
+      end
+    end else if (resetting_q) begin
+      resetting_count_q <= resetting_count_q + 5'd1;
+      if (resetting_count_q == 5'd14) begin
+        busy_q <= 1'b0;
+        done_toggle_q <= 1'b0;
+      end
+      if (resetting_count_q == 5'd31) begin
+        resetting_q <= 1'b0;
+      end
     end else begin
       busy_q <= core_busy;
-      if (resetting_q) begin
-        resetting_count_q <= resetting_count_q + 5'd1;
-        if (resetting_count_q == 5'd31) begin
-          resetting_q <= 1'b0;
-        end
-      end
       if (job_done) begin
         done_toggle_q <= ~done_toggle_q;
       end

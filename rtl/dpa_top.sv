@@ -40,8 +40,9 @@ module dpa_top
   logic [31:0]                   start_scale;
   logic                          pending;
   logic                          descriptor_taken;
-  logic                          busy_sync;
-  logic                          busy_recent;
+  logic                          busy_status;
+  logic                          resetting_start;
+  logic                          cancelled;
   logic                          resetting_sync;
   logic                          done_event;
 
@@ -157,9 +158,10 @@ module dpa_top
     .start_scale      (start_scale),
     .pending          (pending),
     .descriptor_taken (descriptor_taken),
-    .busy_sync        (busy_sync),
-    .busy_recent      (busy_recent),
+    .busy_status      (busy_status),
     .resetting_sync   (resetting_sync),
+    .resetting_start  (resetting_start),
+    .cancelled        (cancelled),
     .done_event       (done_event),
     .job_nonfinite    (job_nonfinite)
   );
@@ -173,9 +175,10 @@ module dpa_top
     .start_scale      (start_scale),
     .pending          (pending),
     .descriptor_taken (descriptor_taken),
-    .busy_sync        (busy_sync),
-    .busy_recent      (busy_recent),
+    .busy_status      (busy_status),
     .resetting_sync   (resetting_sync),
+    .resetting_start  (resetting_start),
+    .cancelled        (cancelled),
     .done_event       (done_event),
     .clk              (clk),
     .core_reset_n     (crossing_reset_n),

@@ -373,6 +373,8 @@ module dpa_top_tb;
   longint last_result_cycle = -1;
   int jobs_completed = 0;
   real completion_times [$];
+  longint completion_cycles [$];
+  real result_beat_time = -1.0;
   int after_reset_jobs [$];
   int results_checked = 0;
   int operand_stall_cycles = 0;
@@ -456,12 +458,14 @@ module dpa_top_tb;
       first_result_cycle = longint'(clk_edges);
     end
     last_result_cycle = longint'(clk_edges);
+    result_beat_time = $realtime - DRIVE_DELAY;
     if (sink_beat == RESULT_BEATS) begin
       void'(sink_jobs.pop_front());
       sink_beat = 0;
       sink_serial = sink_serial + 1;
       jobs_completed = jobs_completed + 1;
       completion_times.push_back($realtime);
+      completion_cycles.push_back(longint'(clk_edges));
       completion_nonfinite.push_back(job_nonfinite);
 
       // Note the last pclk edge before the transfer edge
@@ -1170,7 +1174,9 @@ module dpa_top_tb;
 
   // Run back-to-back jobs and the requests that meet PENDING
   task automatic test_back_to_back();
+    localparam int STREAM_JOBS = 4;
     int list [$];
+    int first;
     logic [31:0] data;
     start_up();
 
@@ -1222,6 +1228,24 @@ module dpa_top_tb;
     wait_jobs_done(10000.0);
     check_quiet(32'h0);
     read_check(ADDR_JOBS, 32'd8, "JOBS after eight jobs");
+
+    // Time a stream of K = 4,096 jobs, each START taken while the job before it runs
+    first = completion_cycles.size();
+    source_gap_cycles = 0;
+    repeat (STREAM_JOBS) begin
+      queue_job(CASE_WORKLOAD);
+    end
+    start_job(CASE_WORKLOAD);
+    repeat (STREAM_JOBS - 1) begin
+      wait_pending_clear();
+      start_job(CASE_WORKLOAD);
+    end
+    $display("%t  %0d workload jobs started back to back", $realtime, STREAM_JOBS);
+    wait_jobs_done(20000.0);
+    for (int index = first + 1; index < completion_cycles.size(); index++) begin
+      $display("%t  stream period: %0d cycles between last result beats of jobs %0d and %0d", $realtime,
+               completion_cycles[index] - completion_cycles[index - 1], index - 1, index);
+    end
   endtask
 
   // Check the APB registers
@@ -2786,6 +2810,174 @@ module dpa_top_tb;
     clear_status();
   endtask
 
+  // Assert rst_n 2 to 7 clk cycles after a job's last result beat
+  // A job that close to the reset may be counted or not, but ABORTED must be set exactly when JOBS
+  // leaves it out. Every round puts a pclk rise between the second and third clk edges after the
+  // last beat. Every fourth random round drops rst_n from 2 cycles before to 2 after the last
+  // beat instead, where the reset can begin before the job-done toggle moves, so that both
+  // outcomes are seen. Round 0 repeats a known case with pclk at 4.016 ns, rising 1.06 ns before that beat,
+  // and rst_n falling 3.49 ns after it. The later rounds keep pclk at 4.0 ns, the supported period,
+  // and round 1 repeats the same phases there. The last beat's edge is predicted from the first
+  // result beats, because res_ready is held high and the 256 beats leave in consecutive cycles.
+  task automatic test_reset_after_last_beat();
+    localparam int ROUNDS = 64;
+    localparam int FIXED_ROUNDS = 11;
+    real beat_edge;
+    real pclk_offset;
+    real reset_offset;
+    real stretch;
+    real fall_time;
+    real placed_rise;
+    int pulses;
+    int completed;
+    int reads;
+    int tries;
+    int counted_count;
+    int lost_count;
+    int wrong_count;
+    bit seen;
+    bit counted;
+    bit aborted;
+    bit placed;
+    bit transferred;
+    logic [31:0] jobs_before;
+    logic [31:0] jobs;
+    logic [31:0] status;
+    counted_count = 0;
+    lost_count = 0;
+    wrong_count = 0;
+    start_up();
+    for (int round = 0; round < ROUNDS; round++) begin
+
+      // Choose the pclk period, the pclk rise and the rst_n fall against the last beat's edge
+      pclk_period = (round == 0) ? 4.016 : 4.0;
+      if (round < 2) begin
+        pclk_offset = 2.956;
+        reset_offset = 3.49;
+      end else if (round < FIXED_ROUNDS) begin
+        pclk_offset = 2.05 + 0.1 * real'(round - 2);
+        reset_offset = 3.49;
+      end else if ((round - FIXED_ROUNDS) % 4 != 3) begin
+        pclk_offset = 2.05 + 0.9 * random_fraction();
+        reset_offset = 2.0 + real'((round - FIXED_ROUNDS) % 6) + 0.05 + 0.9 * random_fraction();
+      end else begin
+        pclk_offset = 2.05 + 0.9 * random_fraction();
+        reset_offset = -2.0 + 0.05 + 3.9 * random_fraction();
+      end
+
+      // Clear ABORTED and run one K = 16 job
+      apb_write(ADDR_STATUS, STATUS_ABORTED);
+      read_check(ADDR_STATUS, 32'h0, "STATUS before the job");
+      apb_read(ADDR_JOBS, jobs_before);
+      completed = jobs_completed;
+      queue_job(CASE_SMALL_C);
+      start_job(CASE_SMALL_C);
+      wait_pending_clear();
+
+      // Predict the edge of the last result beat once the first has been transferred
+      tries = 0;
+      while (sink_jobs.size() != 0 && sink_beat == 0 && tries < 500) begin
+        pclk_wait(1);
+        tries = tries + 1;
+      end
+      if (sink_jobs.size() == 0 || sink_beat == 0 || sink_beat > RESULT_BEATS - 32) begin
+        report($sformatf("round %0d: no early result beat to time the reset from (result %0d)", round, sink_beat));
+        wait_jobs_done(5000.0);
+        continue;
+      end
+      beat_edge = result_beat_time + real'(RESULT_BEATS - sink_beat) * clk_period;
+
+      // Stretch the next low phase of pclk so that a rise lands at the chosen offset
+      // This runs just after a pclk rise, ahead of the fall that reads the stretch.
+      stretch = beat_edge + pclk_offset - (pclk_rise_time + pclk_period);
+      stretch = stretch - pclk_period * $floor(stretch / pclk_period);
+      pclk_stretch = stretch;
+
+      // Drop rst_n at the chosen offset for 8 clk cycles
+      fall_time = beat_edge + reset_offset;
+      pulses = core_reset_pulses;
+      fork
+        begin
+          #(fall_time - $realtime);
+          avoid_clock_edges();
+          hold_core_reset(8);
+        end
+      join_none
+      placed = 1'b0;
+      while (core_reset_pulses == pulses) begin
+        pclk_wait(1);
+        if (pclk_rise_time > beat_edge + 2.0 * clk_period && pclk_rise_time < beat_edge + 3.0 * clk_period) begin
+          placed = 1'b1;
+          placed_rise = pclk_rise_time - beat_edge;
+        end
+      end
+
+      // Wait for CORE_RESET to clear, then read JOBS and STATUS
+      seen = 1'b0;
+      reads = 0;
+      do begin
+        apb_read(ADDR_STATUS, status);
+        reads = reads + 1;
+        if ((status & STATUS_CORE_RESET) != 0) begin
+          seen = 1'b1;
+        end
+      end while (!(seen && (status & STATUS_CORE_RESET) == 0) && reads < 100);
+      if (!seen) begin
+        report($sformatf("round %0d: CORE_RESET never read high after rst_n", round));
+      end else if ((status & STATUS_CORE_RESET) != 0) begin
+        report($sformatf("round %0d: CORE_RESET did not clear after rst_n", round));
+      end
+      apb_read(ADDR_JOBS, jobs);
+      apb_read(ADDR_STATUS, status);
+      transferred = jobs_completed != completed;
+      counted = jobs[15:0] == jobs_before[15:0] + 16'd1;
+      aborted = (status & STATUS_ABORTED) != 0;
+      $display("%t  round %0d: last beat at %0.3f ns, pclk rises at +%0.3f ns (period %0.3f ns), rst_n falls at +%0.3f ns: JOBS %s the job, STATUS %h%s",
+               $realtime, round, beat_edge, placed ? placed_rise : pclk_offset, pclk_period, core_reset_fall_time - beat_edge,
+               pick(counted, "counts", "does not count"), status, pick(aborted == counted, ", ABORTED wrong", ""));
+
+      // Check that the round ran as planned
+      if (!transferred || last_result_time < beat_edge - 0.001 || last_result_time > beat_edge + 0.001) begin
+        report($sformatf("round %0d: last result beat %s, predicted at %0.3f ns", round,
+                         transferred ? $sformatf("at %0.3f ns", last_result_time) : "not transferred", beat_edge));
+      end
+      if (!placed) begin
+        report($sformatf("round %0d: no pclk rise between the second and third clk edges after the last beat", round));
+      end
+
+      // Judge ABORTED against the count
+      if (!counted && jobs[15:0] != jobs_before[15:0]) begin
+        report($sformatf("round %0d: JOBS reads %0d after %0d and one job", round, jobs[15:0], jobs_before[15:0]));
+      end
+      if (aborted == counted) begin
+        wrong_count = wrong_count + 1;
+        report($sformatf("round %0d: JOBS %s the job, but ABORTED reads %0d", round,
+                         pick(counted, "counts", "does not count"), aborted));
+      end
+      if ((status & ~(STATUS_ABORTED | STATUS_NONFINITE)) != 0) begin
+        report($sformatf("round %0d: STATUS reads %h after rst_n, expected nothing but ABORTED", round, status));
+      end
+      check_nonfinite(status, "STATUS after rst_n behind the last beat");
+      check_jobs_register();
+      if (counted) begin
+        counted_count = counted_count + 1;
+      end else begin
+        lost_count = lost_count + 1;
+      end
+
+      // Check that neither changes later
+      pclk_wait(10);
+      read_check(ADDR_JOBS, jobs, "JOBS some time after rst_n");
+      read_check(ADDR_STATUS, status, "STATUS some time after rst_n");
+    end
+    pclk_period = 4.0;
+    $display("%t  rst_n behind the last beat: %0d rounds, %0d jobs counted, %0d not, %0d with ABORTED wrong", $realtime,
+             ROUNDS, counted_count, lost_count, wrong_count);
+    if (counted_count == 0 || lost_count == 0) begin
+      report("rst_n behind the last beat: the rounds did not give both a counted and an uncounted job");
+    end
+  endtask
+
   // Select the test, run it under the watchdog and give the verdict
   initial begin : main
     $timeformat(-9, 2, " ns", 12);
@@ -2817,7 +3009,7 @@ module dpa_top_tb;
     foreach (tests[index]) begin
       if (tests[index] == "core_reset" || tests[index] == "apb_reset" || tests[index] == "both_reset" ||
           tests[index] == "start_sweep" || tests[index] == "reset_traffic" || tests[index] == "reset_exchange" ||
-          tests[index] == "nonfinite" || tests[index] == "nonfinite_reset") begin
+          tests[index] == "nonfinite" || tests[index] == "nonfinite_reset" || tests[index] == "reset_after_last_beat") begin
         pclk_phase = 0.2 + 3.6 * random_fraction();
       end
       case (tests[index])
@@ -2835,6 +3027,7 @@ module dpa_top_tb;
         "reset_exchange": watchdog_ns += 100000.0;
         "nonfinite": watchdog_ns += 60000.0;
         "nonfinite_reset": watchdog_ns += 60000.0;
+        "reset_after_last_beat": watchdog_ns += 60000.0;
         default: report($sformatf("unknown test %s", tests[index]));
       endcase
     end
@@ -2856,6 +3049,7 @@ module dpa_top_tb;
         "reset_exchange": run_apart(12);
         "nonfinite": run_apart(13);
         "nonfinite_reset": run_apart(14);
+        "reset_after_last_beat": run_apart(15);
         default: ;
       endcase
     end
@@ -2957,6 +3151,12 @@ module dpa_top_tb;
     wait (apart_test == 14);
     test_nonfinite_reset();
     apart_done = 14;
+  end
+
+  initial begin : reset_after_last_beat_process
+    wait (apart_test == 15);
+    test_reset_after_last_beat();
+    apart_done = 15;
   end
 
   // Stop a run that hangs
