@@ -990,10 +990,10 @@ Cycle budget
 The throughput figure runs from the cycle in which the first operand beat is
 transferred to the cycle in which the last result beat is transferred, with
 op_valid and res_ready held high, for K = 4,096 and a job that starts with the
-array idle. In a stream of back-to-back jobs, one job ends every 2,320 cycles.
-The top bench run ``+test=workload`` measures a job from idle
-(``FIGURE job_cycles``) at 2,331 cycles, and the steps below add up to that
-figure.
+array idle. In a stream of back-to-back jobs, one job ends every 2,320 cycles,
+as the top bench run ``+test=back_to_back`` prints for four such jobs. The
+run ``+test=workload`` measures a job from idle (``FIGURE job_cycles``) at
+2,331 cycles, and the steps below add up to that figure.
 
 ================================================================ ======== ========
 Step                                                             Cycles   Cycle
