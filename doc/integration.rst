@@ -216,7 +216,8 @@ count from an ideal clock edge at the port.
 
 To read the constraints on the routed block, load the routed database and its
 parasitics, set ``::clock_tree_built`` to 1, and then read the SDC, as
-``flow/top/abstract.tcl`` does. Read flat, with the tiles' netlists in place of
+``flow/top/abstract.tcl`` does. The hand-off copies carry these reference pins
+already resolved (see `Hand-off views`_). Read flat, with the tiles' netlists in place of
 their views, the helper would take the mean over the tiles' flip-flops as well
 and pick a later reference register (15.5 ps later at SS on the routed
 block). For a flat run, resolve the reference pins on the top with the tile's
@@ -403,22 +404,30 @@ command's extraction, as described under `Parasitics`_.
    * - ``dpa_top/dpa_top_power.v``, ``dpa_tile/dpa_tile_power.v``
      - The same netlists with the supply pins connected, for tools that need
        the supplies, such as LVS.
-   * - ``dpa_top/dpa_top_func.sdc``, ``dpa_top/dpa_top_shift.sdc``
-     - The block's constraints by mode, for timing the block itself or
-       flat. There is no Liberty view of shift mode.
-   * - ``dpa_tile/dpa_tile.gds``, ``.lef``, ``.v``, ``.spef``, ``.sdc``,
-       ``dpa_tile_*.lib``
-     - The tile's layout, abstract, netlist, parasitics, constraints and
-       timing views, which a flat run of the top needs for each copy.
+   * - ``dpa_top/dpa_top_MODE_CORNER.sdc``, ``dpa_tile/dpa_tile_MODE_CORNER.sdc``
+     - The constraints of each level for MODE ``func`` or ``shift`` and CORNER
+       ``slow``, ``fast`` or ``typical``, for timing the block itself or flat.
+       Every port delay names its reference register with ``-reference_pin``
+       and every clock is propagated, so the files need neither
+       ``/opt/signoff/sdc.tcl`` nor ``SIGNOFF_MODE``. Use each file only at its
+       own corner. There is no Liberty view of shift mode.
+   * - ``dpa_tile/dpa_tile.gds``, ``.lef``, ``.v``, ``.spef``, ``dpa_tile_*.lib``
+     - The tile's layout, abstract, netlist, parasitics and timing views,
+       which a flat run of the top needs for each copy.
    * - ``dpa_tile/slice_plan.csv``, ``slice_place.tcl``, ``slice_check.log``
      - The planned sites of the sliced registers, the script that places
        them, and the check of the routed tile against the plan.
 
-The hand-off views are the top after the NONFINITE ECO (variant
-nonfinite), with the constraints of the ECO's patched copy, built on the
-tile's ECO variant; ``make signoff`` collects them with ``TOP_VARIANT=nonfinite``.
-The views of the release 1.1 run were the top after its timing ECO (variant
-eco), and its ``views.txt`` is quoted in ``runs/release11.rst``.
+The hand-off constraints are not the files in ``constraints/``, which source
+the sign-off command's helper and count every budget from the ideal clock edge
+until the clock tree is marked as built. ``flow/handoff_sdc.tcl`` reads each
+level's constraints on its routed database with the sign-off extraction of the
+corner, one session for each mode and corner as sign-off does, and writes them
+out. Each file begins with a comment that names its source and its corner. The
+register nearest the mean clock arrival is a different one at each corner, and
+on the tile the slow corner's register lies 0.28 ps from the mean at FF, so
+time each corner in a session of its own with that corner's file. The views are
+the top after its timing ECO (variant eco), built on the tile's ECO variant.
 
 Parasitics
 ~~~~~~~~~~
