@@ -564,8 +564,9 @@ recorded in ``runs/top_class_balance.rst``.
 Review of the NONFINITE change
 ------------------------------
 
-STATUS.NONFINITE was added to the routed top as a functional ECO
-(``eco/``, ``flow/eco/``). Before its tests were written, the change was
+STATUS.NONFINITE was first added to the routed top of release 1.1 as a
+functional ECO (``eco/README.rst``), and the RTL now carries it. Before its
+tests were written, the change was
 reviewed against the requirements and the plan with only the changed sections
 of this specification and of the interface document in hand. The cases worked
 were the flag against the job-done toggle in every pclk phase, a set against a
@@ -575,8 +576,7 @@ flag against the toggle, the JOBS-then-STATUS read order, the held flag's
 lifetime between jobs, the stalled last beat and the count enable shared by
 JOBS and NONFINITE. The faults found were in the documents, and each was
 fixed there. The bench runs named below are parts of the run
-``+test=registers+nonfinite+nonfinite_reset`` of
-``designs/dpa_top_nonfinite.json``, on the patched bench (``eco/``).
+``+test=registers+nonfinite+nonfinite_reset`` of ``designs/dpa_top.json``.
 
 .. list-table::
    :header-rows: 1
@@ -665,3 +665,76 @@ fixed there. The bench runs named below are parts of the run
      - low
      - Reworded: the pulse is job_done and the toggle is the job-done toggle.
      - Documentation only.
+
+Review of the ABORTED change
+----------------------------
+
+The crossing was changed so that a core reset sets ABORTED exactly when it
+cancels a pending START or a job that JOBS does not count (the
+specification's Counting across a core reset). The change was reviewed with
+the RTL, the specification and the interface in hand, in a bench of its own
+whose synchronizer model let the first flop of the busy, resetting, job-done,
+acknowledge, request and core reset synchronizers resolve early, late or at
+random. It swept ``rst_n`` from 20 clk cycles before a job's last result beat
+to 20 after, at every pclk phase, with 8-cycle and 2-cycle pulses, a running
+and a waiting job, a pending START and a START in its handshake, ``presetn``
+ahead of the core reset, and a second core reset inside the 32-cycle
+extension, about 8,000 cases in all, and five power-up sequences in Icarus.
+ABORTED matched the count in every case, and no register that software reads
+was unknown after reset. The faults found were in the documents, and each was
+fixed there. The review did not cover gate-level simulation, overlapping
+resets, or metastability that lasts longer than one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The specification said that the crossing's busy and job-done
+       registers hold at least 16 clk cycles after the reset's first edge. At
+       the derived minimum of 2 cycles, with one edge of internal reset, they
+       clear 15 cycles after it.
+     - low
+     - The figure is 15 cycles. The sample that reads them comes at most
+       12.05 ns after the edge.
+     - Documentation only.
+   * - A2
+     - The specification did not say that a second core reset inside the
+       resetting level leaves both registers alone.
+     - low
+     - It says so, and why no job can be lost in between.
+     - The review's cases of a second reset inside the extension.
+   * - A3
+     - The specification named one delay register on the job-done path, and
+       the RTL has two, which the timing table assumes.
+     - low
+     - Corrected to two.
+     - Documentation only.
+   * - A4
+     - The specification said that every register clears at the first edge
+       of the core reset, which the two crossing registers no longer do.
+     - low
+     - They are named as the exception.
+     - ``make four-state``, which reads no unknown after reset.
+   * - A5
+     - JOBS can still count a job in the first cycles of CORE_RESET, so
+       software that reads JOBS as soon as it sees CORE_RESET can find a job
+       neither counted nor aborted.
+     - low
+     - The interface says that JOBS can count in the first three cycles of
+       CORE_RESET, and to read STATUS and JOBS once it has cleared.
+     - ``+test=core_reset+reset_after_last_beat``, which reads them so.
+   * - A6
+     - A last result beat can still be transferred in the first cycle of the
+       internal core reset. That job is not counted and sets ABORTED, but the
+       interface's window ended before that cycle.
+     - low
+     - The window runs up to the first cycle of the internal core reset.
+     - The review's sweep alone. The rounds of ``reset_after_last_beat``
+       reach only 2 cycles before the beat, which gives both outcomes but not
+       a beat in that cycle.

@@ -351,14 +351,15 @@ complete or be lost.
 After ``rst_n`` alone, the core has no job. A pending START is cancelled, the
 ABORTED bit is set if a start was pending or a job was in flight, and CORE_RESET
 is high for a short time. PENDING clears one ``pclk`` cycle, and ABORTED is set
-within two ``pclk`` cycles, after CORE_RESET rises, so read them once CORE_RESET
-has cleared. The operand source must restart at beat 0 of a job before software
+within two ``pclk`` cycles, after CORE_RESET rises, and JOBS can still count a
+job in its first three cycles, so read STATUS and JOBS once CORE_RESET has
+cleared. The operand source must restart at beat 0 of a job before software
 writes START again, because any beats of the aborted job that the source still
 holds would otherwise be taken as the new job's first beats. A START written
 while CORE_RESET is set is refused with ``apb_pslverr``. A job whose last result
 beat is transferred 16 or more clk cycles before ``rst_n`` falls is counted in
-JOBS. One whose last beat comes later, but before the internal core reset
-begins, may or may not be counted. ABORTED is set for such a job exactly when
+JOBS. One whose last beat comes later, up to the first cycle of the internal
+core reset, may or may not be counted. ABORTED is set for such a job exactly when
 JOBS does not count it. NONFINITE is set for such a job exactly when JOBS counts
 it. A job that ``rst_n`` aborts before its last result beat is not counted and
 does not set NONFINITE, even if some of its results were transferred and

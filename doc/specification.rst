@@ -370,7 +370,7 @@ acknowledge of the current request.
 
 The job-done toggle changes once for each job, one clk edge after the result
 FIFO's job_done pulse. On the pclk side it passes the two-flop synchronizer and
-one delay register, and the count enable is the difference of the last two.
+two delay registers, and the count enable is the difference of the two.
 A core reset leaves the toggle as it is at its first edge, and clears it 17
 clk cycles before the resetting level falls. The enable is held low while the
 synchronized resetting level, delayed by three pclk cycles, is high, so that a
@@ -412,7 +412,9 @@ pclk cycles after the pin rises and begins two or three cycles after it falls.
 
 The core needs its internal reset for one edge at every register, since every
 register, valid bits included, clears at that edge and no pipeline has to be
-flushed. The first synchronizer flop can miss one edge, so the pin needs 2
+flushed. The crossing's busy and job-done registers are the exception: they
+hold through the reset and clear near its end, as described under Counting
+across a core reset. The first synchronizer flop can miss one edge, so the pin needs 2
 cycles. The specified 8 cycles leave 6 cycles of margin and span two pclk
 edges, so the pclk side samples the core's reset level cleanly even without
 the 32-cycle extension.
@@ -480,12 +482,15 @@ both its toggle change and its decrement at E, so it shows as busy. Every job
 that the core has taken is therefore either counted, because its toggle moved
 before E, or cancelled and shown in the busy register, never both. Both
 registers hold until 17 clk cycles before the resetting level falls, which is
-at least 16 clk cycles after E.
+at least 15 clk cycles after E. A second core reset that begins while the
+resetting level is still high changes neither register, since the core takes
+no job in between.
 
-Times on the pclk side count from the first pclk edge that can capture a
-change, s(X) for a change at clk edge X. A synchronizer shows the new value
-after edge s(X) + 1, or after s(X) + 2 if its first flop resolves to the old
-value. Each of the following holds for either resolution of each of the
+Times on the pclk side count from the first pclk edge after a change, s(X)
+for a change at clk edge X. The crossing paths are bounded to 1.0 ns, so only
+an edge less than 1 ns after X can catch the old or the new value. A
+synchronizer shows the new value after edge s(X) + 1, or after s(X) + 2 if
+its first flop resolves to the old value. Each of the following holds for either resolution of each of the
 busy, resetting and job-done synchronizers:
 
 .. list-table::
