@@ -44,15 +44,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan enable
 # scan_en switches between shift and capture with both clocks at the shift rate, so it is timed
-# from its port to every scan multiplexer and clock-gate test enable against each clock's
-# budget. Its arrival on one clock is not a crossing into the other clock's registers.
+# from its port to every scan multiplexer and clock-gate test enable against the budget of
+# each clock.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max 4000 $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
 set_input_delay {*}$apb_outside -max 4000 -add_delay $scan_enable
 set_input_delay {*}$apb_outside -min 0 -add_delay $scan_enable
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 # Raw resets
 # Each pin reaches only the first stage of its two-flop reset synchronizer, which takes it as asynchronous data.
@@ -60,8 +58,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock-domain crossings
-# Every path between clk and pclk ends in a two-flop synchronizer, in the descriptor copy that the clk side samples only while its synchronized request is high, or in STATUS.NONFINITE, which samples the job's held flag only when the synchronized job-done toggle counts the job.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Every path between clk and pclk from a register ends in a two-flop synchronizer, in the descriptor copy that the clk side samples only while its synchronized request is high, or in STATUS.NONFINITE, which samples the job's held flag only when the synchronized job-done toggle counts the job.
+# The bound starts at the registers, so that scan_en, whose port carries a budget on each clock,
+# keeps the shift cycle to the other clock's registers as well.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
