@@ -99,6 +99,23 @@ flat-timing:
 	echo "flat timing: $$failed of 4 sessions failed"; \
 	test $$failed -eq 0
 
+# Measure how long scan_en takes to reach every scan multiplexer and clock gate, flat at SS
+# The run reads the shift mode's reference constraints that flat-timing writes.
+SETTLE_RUN = FLAT_MODE=shift FLAT_CORNER=slow FLAT_SDC=$(CHECKS_DIR)/flat/reference-shift-slow.sdc \
+	sta -no_init -no_splash -threads 2 -exit scripts/scan_enable_settle.tcl
+
+.PHONY: scan-enable-settle scan-enable-settle-fault
+scan-enable-settle:
+	test -s $(CHECKS_DIR)/flat/reference-shift-slow.sdc
+	$(SETTLE_RUN) > $(CHECKS_DIR)/flat/settle.log 2>&1; status=$$?; \
+	grep -E '^scan_enable_settle: (FAIL|scan_en settles|pass  settle|endpoint pins|[0-9]+ checks)' $(CHECKS_DIR)/flat/settle.log; \
+	exit $$status
+
+# Show the settle check failing against a budget that no tree meets
+scan-enable-settle-fault:
+	! SETTLE_BUDGET_PS=100 $(SETTLE_RUN) > $(CHECKS_DIR)/flat/settle_fault.log 2>&1
+	grep -E '^scan_enable_settle: FAIL  settle time' $(CHECKS_DIR)/flat/settle_fault.log
+
 # Show the flat timing run failing on a missing SPEF
 flat-timing-fault:
 	! FLAT_MODE=func FLAT_CORNER=fast FLAT_TILE_SPEF=$(CHECKS_DIR)/flat/missing.spef $(FLAT_RUN)
