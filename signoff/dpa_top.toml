@@ -67,6 +67,23 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each pin reaches only the first stage of its two-flop reset synchronizer"
 
+# Raw resets in shift mode
+# Shift mode times scan_en, so each pin reaches its synchronizer's first stage through that
+# flip-flop's scan multiplexer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.first_q"]
+modes = ["shift"]
+reason = "the pin reaches only the first stage of the core's two-flop reset synchronizer, through that flip-flop's scan multiplexer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.first_q"]
+modes = ["shift"]
+reason = "the pin reaches only the first stage of the APB side's two-flop reset synchronizer, through that flip-flop's scan multiplexer"
+
 # Scan flip-flops and the chains of the top's own registers
 [[inserted]]
 hold = { scan_en = 0, "gen_tile[*].u_tile/scan_in" = 0 }
