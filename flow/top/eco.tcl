@@ -294,6 +294,42 @@ foreach inst [$block getInsts] {
   incr upsized
 }
 puts "Drivers upsized for slew: $upsized"
+
+# Buffer the long nets of delay cells near the slew limit
+# The routed top of this flow's first run with scan_en timed in shift mode left an HB4xp67,
+# the largest delay cell, 5 ps over the 320 ps limit at SS after the ECO's routing, on the
+# wire to a scan input 10 ps over. A delay cell has no larger size, so each one whose output
+# reads over 90% of the limit drives its loads through a BUFx2 beside it, unless a load
+# has less setup slack than the buffer costs.
+set delay_slew_target [expr {0.9 * $slew_limit}]
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
+  if {![regexp {^HB[1-4]xp67_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} continue
+  set pin [get_pins -quiet "[$inst getName]/Y"]
+  if {[llength $pin] != 1} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $delay_slew_target} continue
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set setup 1e9
+  foreach load $loads {
+    foreach path [find_timing_paths -path_delay max -to $load] {
+      set setup [expr {min($setup, [get_property $path slack])}]
+    }
+  }
+  if {[llength $loads] == 0 || $setup < 30.0} {
+    puts [format "Delay cell %s: %.1f ps, left as it is (setup slack %.1f ps)" [$inst getName] $slew $setup]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  puts [format "Delay cell %s: %.1f ps, its loads now behind a BUFx2" [$inst getName] $slew]
+  incr slew_buffers
+}
+puts "Delay cells buffered for slew: $slew_buffers"
 report_slack design
 
 # Hold the delay cells, and the cells of every path near a hold miss, while setup is repaired
@@ -428,7 +464,12 @@ set short 0
 set pad_masters {}
 foreach pad_mode {func shift} {
   if {$pad_mode eq "shift"} {
+    # Drop the functional mode's hold of scan_en and its clock-wide crossing bounds, which
+    # read_sdc would otherwise keep beside the shift constraints.
     set ::env(SIGNOFF_MODE) shift
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
     read_sdc $::env(TOP_ECO_SHIFT_SDC)
     set_propagated_clock [all_clocks]
     set unclocked {}
