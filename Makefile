@@ -40,6 +40,12 @@ tile-placed-picture: $(CURDIR)/build/dpa_tile/dpa_tile_placed.odb
 	PICTURE_CSV=build/dpa_tile/cells.csv PICTURE_SLICES=build/dpa_tile/slice_plan.csv \
 		PICTURE_PNG=runs/tile_placed.png klayout -zz -r scripts/layout_picture.py
 
+# Draw a layout picture of the routed top after its timing ECO (runs/top_relayout.png is made so)
+.PHONY: top-picture
+top-picture: $(CURDIR)/build/dpa_top/results/asap7/dpa_top/eco/6_final.odb
+	PICTURE_ODB=$< PICTURE_CSV=build/dpa_top/cells.csv openroad -exit -no_init scripts/dump_cells.tcl
+	PICTURE_CSV=build/dpa_top/cells.csv PICTURE_PNG=runs/top_relayout.png klayout -zz -r scripts/layout_picture.py
+
 # Check the top's constraints on its synthesized netlist
 TILE_VIEWS ?= build/dpa_tile/abstract
 .PHONY: top-early-synth

@@ -9,8 +9,8 @@ the east edge, and the APB, scan, clock and reset pins sit on the south edge.
 The ports, the beat layout and the registers are defined in the interface
 document, and the design behind them in the specification. This guide gives
 what you need to place, power, clock and time the block. Each measured figure
-names the run that made it. Both levels are signed off in the release 1.1
-run (``runs/release11.rst``), as described under `Open items`_.
+names the run that made it. The top of this design is not signed off, as
+described under `Open items`_.
 
 Outline and pins
 ----------------
@@ -310,8 +310,9 @@ NONFINITE (R/W1C, reset 0), is set when JOBS counts a job that returned a NaN
 or an infinity on ``res_data``, so that software can check a batch of jobs
 without reading back their results. Bit 4 read 0 before and ignored writes,
 so software written for release 1.1 still works if it masks STATUS or writes
-0 to bit 4. No port and no other bit changed. The bit was added to the routed
-top as a functional ECO (``eco/``, ``flow/eco/``, ``runs/eco_nonfinite.rst``).
+0 to bit 4. No port and no other bit changed. The bit was first added to the routed
+top of release 1.1 as a functional ECO (``eco/README.rst``), and the RTL now
+carries it.
 
 Scan
 ----
@@ -336,17 +337,15 @@ Chain t  Clock   Flip-flops                                   Length
 ======== ======= ============================================ ============
 0 to 15  clk     a top flip-flop, tile t's 3,132, a top       3,134
                  flip-flop
-16       clk     east strip, then south strip                 2,575
-17       clk     outer half of the west strip                 2,183
-18       clk     inner half of the west strip                 2,183
-19       pclk    APB side                                     158
+16       clk     east strip, then south strip                 2,571
+17       clk     outer half of the west strip                 2,185
+18       clk     inner half of the west strip                 2,185
+19       pclk    APB side                                     157
 ======== ======= ============================================ ============
 
-The lengths come from the scan shift simulation on the routed netlists of the
-top after the NONFINITE ECO (run E of ``runs/eco_nonfinite.rst``, ``make
-scan-shift-top``), which traced every chain and shifted 3,198 cycles through
-each. The ECO put its three clk flip-flops into chain 16 and its pclk
-flip-flop into chain 19; release 1.1 had 2,572 and 157 there. A full load of the
+The lengths come from the scan shift simulation on the routed netlists of
+the relayout run (``runs/signoff_relayout.rst``, ``make scan-shift-top``),
+which traced every chain and shifted 3,198 cycles through each. A full load of the
 longest chain takes 3,134 shift cycles, or 31.34 us at 100 MHz.
 
 Power
@@ -466,29 +465,23 @@ the date out. The rest of the SPEF is the extraction as written.
 Open items
 ----------
 
-The top with STATUS.NONFINITE (the functional ECO) has not yet been through a
-clean ``make signoff``. On its run E (``runs/eco_nonfinite.rst``) every
-project check passes and the sign-off command passes all but two items: the
-ECO's own goal on nets routed again (395 against 200) and the run's record.
-Until the release run, the hand-off views of release 1.1 below describe the
-block without the new bit; the ports, pins, outline, grid and clock tree are
-the same in both.
+The top is not signed off. The relayout run (``runs/signoff_relayout.rst``),
+from the RTL that carries STATUS.NONFINITE and the crossing change for
+ABORTED, gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, with
+these misses listed in ``signoff/pending``:
 
-Release 1.1: ``make signoff`` from a clean clone of commit cec1446 into an
-empty build folder, with an empty HOME, gives SIGNOFF PASS at the tile (26
-checks) and at the top (29 checks, after its timing ECO), and every one of the
-project's own checks passes in the same run (``runs/release11.rst``). The
-hand-off views come from that run. ``signoff/pending`` is empty. Figures that
-matter at integration:
+- Hold in shift mode from ``scan_en`` into the south strip's registers,
+  -95.5 ps at SS and -64.3 ps at FF, also in flat timing. The top's ECO did
+  not pad these paths, so a change of ``scan_en`` within its shift budget can
+  upset those registers in the cycle of the change.
+- Two pins 5.5 and 9.9 ps over the 320 ps slew limit at SS, and one M3
+  corner-to-corner spacing marker, left by the ECO's routing.
+- The tiles' flip-flops lie up to 33.7 ps at SS (24.0 ps at FF) from the top
+  registers that feed them, against 30 ps (``make clock-skew``).
 
-- Flat timing of the top with its 16 tiles passes in both modes at SS and FF
-  (func at SS setup +0.8 ps, at FF hold +5.3 ps; shift at FF hold +5.3 ps).
-- The tiles' flip-flops lie within 26.0 ps at SS and 22.3 ps at FF of the
-  top registers that feed them, against 30 ps (``make clock-skew``).
-- The port registers of clk lie within 46.8 ps of their mean at SS, against
-  the 50 ps that the port budgets assume.
-
-The margins are thin: setup at SS has 0.8 ps to spare on a path into a W2 B
-register (``runs/release11_worst_paths.txt``), hold at FF 3.4 ps on an
-operand input, and the port-register skew 3.2 ps. A chip timing run with the
-hand-off views will show the same figures.
+Functional timing passes in sign-off (setup +4.8 ps at SS, hold +0.3 ps at
+FF) and flat (setup +4.8 ps at SS, hold +0.2 ps at FF). The margins are thin.
+scan_en's settle time has not been measured. No hand-off views of this
+design have been released. Release 1.1's views (``runs/release11.rst``)
+describe the block without STATUS.NONFINITE; its ports, pins and outline are
+the same.

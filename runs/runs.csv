@@ -51,3 +51,5 @@ release11_tile,dpa_tile,"make signoff of a clean clone of commit cec1446, tile s
 release11_top,dpa_top,"make signoff of a clean clone of commit cec1446, top sign-off (SIGNOFF PASS; the --release run beside it read the record before it was written and failed on record alone; a second --release run after the record passes)",0.8,0.0,3.4,0,0,6241.7,release11.rst
 eco_nonfinite_e,dpa_top,"functional ECO of STATUS.NONFINITE on the release 1.1 top (run E), sign-off without --record: 28 checks pass, frozen fails for want of its except list (passes with it), goals fails on nets_rerouted 395 against 200, record has no row",0.28,0.0,5.1,,0,6250.2,eco_nonfinite.rst
 eco_nonfinite_f,dpa_top,"functional ECO run F: guides on the 164 changed nets only; the router kept 418 of its own markers in pass 4 and was stopped (no layout)",,,,,418,,eco_nonfinite.rst
+relayout_tile,dpa_tile,"make signoff started at commit 0594bf2, tile stages up to date from the same inputs, tile sign-off with scan_en timed in shift (SIGNOFF PASS)",16.3,0.0,6.0,,0,4057.6,signoff_relayout.rst
+relayout_top,dpa_top,"make signoff started at commit 0594bf2, top laid out afresh from the RTL with NONFINITE and the ABORTED change, timing ECO, sign-off (FAIL: shift hold from scan_en, slew on 2 pins, 1 M3 marker, crossings entries for shift)",4.8,0.0,-95.5,0,1,6324.4,signoff_relayout.rst

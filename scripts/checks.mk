@@ -108,7 +108,7 @@ SETTLE_RUN = FLAT_MODE=shift FLAT_CORNER=slow FLAT_SDC=$(CHECKS_DIR)/flat/refere
 scan-enable-settle:
 	test -s $(CHECKS_DIR)/flat/reference-shift-slow.sdc
 	$(SETTLE_RUN) > $(CHECKS_DIR)/flat/settle.log 2>&1; status=$$?; \
-	grep -E '^scan_enable_settle: (FAIL|scan_en settles|pass  settle|endpoint pins|[0-9]+ checks)' $(CHECKS_DIR)/flat/settle.log; \
+	grep -E '^scan_enable_settle: (FAIL|scan_en settles|pass  settle|[0-9]+ checks)' $(CHECKS_DIR)/flat/settle.log; \
 	exit $$status
 
 # Show the settle check failing against a budget that no tree meets
