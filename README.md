@@ -39,10 +39,12 @@ afresh from the RTL that carries NONFINITE and the crossing change below. Its
 tile stages were up to date from a build of the same tile inputs made
 earlier that day (commit bdddc78, whose tile RTL, constraints and scripts
 equal 0594bf2's), so the run found them by their content hashes and went on
-to the tile's sign-off and the top. Two commits landed while it ran, ahead of
-the steps that read them: 9881944 (the top's shift constraints, read from the
-top's timing ECO on) and ef17684 (the hand-off constraint writer, read by the
-hand-off step). It was not a clean clone, so no release tag is set.
+to the tile's sign-off and the top. Of the commits that landed while it ran,
+its steps read two, each ahead of the step: 9881944 (the top's shift
+constraints, read from the top's timing ECO on) and ef17684 (the hand-off
+constraint writer, read by the hand-off step). 7cbfc40 and a633444 came after
+the steps that they change. It was not a clean clone, so no release tag is
+set.
 
 On that run the tile ends in **SIGNOFF PASS** (26 checks; setup +16.3 ps
 and hold +6.0 ps, as in release 1.1, with shift mode now timing scan_en and
