@@ -83,7 +83,10 @@ the hold miss above (-96.5 ps at SS). The clock offset at the tile boundary
 is 33.7 ps at SS on `gen_tile[2]` against 30 ps (24.0 ps at FF), where
 release 1.1 had 26.0 ps, because the top was placed and its tree balanced
 afresh. The workload on the routed netlists of the top and its 16 tiles
-passes (2,331 cycles, 512 results bit-exact).
+passes (2,331 cycles, 512 results bit-exact), and the hand-off step wrote
+every view, with the constraints of each level as read on its routed layout,
+one file per mode and corner. The run took 4 h 24 min; its steps and figures
+as the generator collected them are in runs/signoff_relayout_steps.rst.
 
 ### Changes since release 1.1
 
