@@ -91,17 +91,31 @@ $(TOP_BASE_SPEF) &: $(TOP_RESULTS)/6_final.gds
 	taskset -c $(TOP_CPUS) signoff run signoff/dpa_top.toml -D variant=base -j $(TOP_THREADS) \
 		--only parasitics --out $(TOP_BASE_SIGNOFF)
 
-# Repair the last hold and setup misses of the routed top, then write its final views
+# Repair the last hold and setup misses of the routed top, and route it again
 # The ECO session loads the typical corner as well, since sign-off times hold there too.
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS)/eco.sha256
+TOP_ECO_ROUTED := $(TOP_ECO)/6_1_eco.odb
+$(TOP_ECO_ROUTED): $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS)/eco.sha256
 	test -s $(TILE_GDS) -a -s $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib
-	rm -f $(TOP_ECO)/6_1_fill.odb
+	rm -f $(TOP_ECO)/6_1_fill.odb $@
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
 		TOP_ECO_DB=$(TOP_RESULTS)/6_final.odb TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_SHIFT_SDC=$(TOP_ECO_SHIFT_SDC) TOP_ECO_PAD_CELL=HB1xp67 TOP_ECO_PAD_SLOW_PS=31 \
 		TOP_ECO_SLOW_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/SS.spef \
 		TOP_ECO_TYPICAL_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/TT.spef \
 		TOP_ECO_FAST_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/FF.spef run
+	mv $(TOP_ECO)/6_1_fill.odb $@
+
+# Mend the slew and spacing misses of the ECO's route on the routed database, then write the
+# top's final views
+$(eval $(call top_inputs,eco_post,flow/top/eco_post.tcl flow/top/eco_markers.txt,))
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO_ROUTED) $(TOP_INPUTS)/eco_post.sha256
+	rm -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post \
+		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
+		TOP_ECO_ROUTED=$(TOP_ECO_ROUTED) TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_SHIFT_SDC=$(TOP_ECO_SHIFT_SDC) \
+		TOP_ECO_SPEF=$(TOP_BUILD)/objects/asap7/dpa_top/eco/6_eco.spef \
+		TOP_ECO_MARKERS=$(CURDIR)/flow/top/eco_markers.txt run
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -76,6 +76,7 @@ step scan_shift_tile make scan-shift-tile SCAN_TILE_NETLIST=$tile_final/6_final.
 step scan_shift_top make scan-shift-top SCAN_TILE_NETLIST=$tile_final/6_final.v
 step flat_timing make flat-timing FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
+step scan_enable_settle make scan-enable-settle
 step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
 step workload_netlist taskset -c 0-1 make workload-netlist WORKLOAD_TILE_NETLIST=$tile_final/6_final.v

@@ -264,8 +264,14 @@ puts "Clock balance: $leaf_stages delay buffers ahead of leaf buffers, $register
 # runs/top_class_balance.rst, the 68 registers trimmed at a whole stage
 # launched 20 ps after the other registers of their rows (tile input offsets
 # down to -35.8 ps at SS), and 10 ps later against this estimate than registers
-# without a trim. A trim therefore needs a shortfall of a stage and the guard.
-set trim_guard 20.0
+# without a trim, so a trim moves a register by about 33 ps. With a guard of
+# 20 ps, no register of the top laid out from the NONFINITE RTL took a trim:
+# the latest stayed 32.0 ps before its aim, and the project's skew check read
+# a tile flop 33.7 ps after the W2 register that feeds it, on gen_tile[2] at
+# SS, against its 30 ps bound. A trim at a whole stage of shortfall leaves an
+# untrimmed register at most 23.5 ps before its aim and a trimmed one about
+# 10 ps after it, both inside the bound with the tile's own spread of 9 ps.
+set trim_guard 0.0
 set trimmed 0
 set room [port_room]
 dict for {net_name entries} [measure_launches] {
