@@ -16,20 +16,23 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-clean
 
+# Each stage's result is copied out only when its content differs, so that a stage that
+# ORFS finds up to date leaves the later stages' dates alone.
+
 # Synthesize the top's own logic with the tiles as black boxes
 top-synth:
 	$(TOP_ORFS) synth
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cmp -s $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v || cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 
 # Build the floorplan: pins, tile grid, taps and power grid
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+	cmp -s $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb || cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
 
 # Place the top's own logic around the tiles and repair its timing
 top-place: top-floorplan
 	$(TOP_ORFS) place place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
+	cmp -s $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb || cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 
 # Build the clock tree from the repaired placement
 # The stages after placement run by their do- targets, so that the tile's routed views, which
