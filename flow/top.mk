@@ -108,17 +108,20 @@ $(TOP_ECO_ROUTED): $(TOP_RESULTS)/6_final.gds $(TOP_BASE_SPEF) $(TOP_INPUTS)/eco
 		TOP_ECO_FAST_SPEF=$(TOP_BASE_SIGNOFF)/parasitics/FF.spef run
 	mv $(TOP_ECO)/6_1_fill.odb $@
 
-# Mend the slew and spacing misses of the ECO's route on the routed database, then write the
+# Mend the slew, hold and spacing misses of the ECO's route on the routed database, then write the
 # top's final views
 $(eval $(call top_inputs,eco_post,flow/top/eco_post.tcl flow/top/eco_markers.txt,))
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO_ROUTED) $(TOP_INPUTS)/eco_post.sha256
-	rm -f $(TOP_ECO)/6_1_fill.odb
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_ROUTED) $(TOP_INPUTS)/eco_post.sha256
+	rm -f $@.new
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/top/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post \
 		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_FINAL_VIEWS)/dpa_tile_typical.lib' \
 		TOP_ECO_ROUTED=$(TOP_ECO_ROUTED) TOP_ECO_SDC=$(TOP_ECO_SDC) TOP_ECO_SHIFT_SDC=$(TOP_ECO_SHIFT_SDC) \
 		TOP_ECO_SPEF=$(TOP_BUILD)/objects/asap7/dpa_top/eco/6_eco.spef \
-		TOP_ECO_MARKERS=$(CURDIR)/flow/top/eco_markers.txt run
+		TOP_ECO_MARKERS=$(CURDIR)/flow/top/eco_markers.txt TOP_ECO_POST_OUT=$@.new run
+	mv $@.new $@
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

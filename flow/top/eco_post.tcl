@@ -1,4 +1,4 @@
-# Top post-route repair: slew misses and listed spacing markers on the ECO's routed database
+# Top post-route repair: slew, hold and listed spacing markers on the ECO's routed database
 #
 # The timing ECO (eco.tcl) routes every net again from its guides, and its
 # repairs judge slew before that route. On the top laid out from the NONFINITE
@@ -10,9 +10,11 @@
 #   the same cell, where hold in both modes stays above its margin; such a swap
 #   keeps the cell's layout and needs no routing;
 # - otherwise upsizes an inverter or buffer, or puts a buffer beside the driver;
+# - pads the register inputs on paths from the ports that the route left short
+#   of hold, in either mode;
 # - takes the wires off the nets named in TOP_ECO_MARKERS, and off every net
 #   whose pins changed, and routes them again.
-# It writes 6_1_fill.odb of the eco variant.
+# It writes TOP_ECO_POST_OUT, which the Makefile moves to 6_1_fill.odb of the eco variant.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -273,6 +275,97 @@ foreach name $unmended {
   lappend inserted $index
 }
 
+# Pad the hold misses that the route left on paths from the ports
+# On the top of the NONFINITE RTL with registers trimmed at a whole stage, the
+# ECO padded every scan_en input to 10 ps of hold on its estimates, and its
+# route left one W2 register's SE pin, whose clock had taken a trim stage, at
+# -10.4 ps at FF in shift mode: the trim's new clock wire was not extracted
+# when the pads were chosen. Each register input that misses hold by the
+# trigger here, on a path from a port, gets HB1xp67 pads at the register, as in
+# eco.tcl: a pad goes in as SLVT and grows to LVT and RVT while hold is short
+# and setup at the slow corner keeps its margin. In shift mode only paths from
+# scan_in and scan_en are padded, since those pads leave the functional paths
+# alone.
+set pad_trigger 1.0
+set pad_margin 8.0
+set pad_setup_margin 12.0
+set pad_flavours {SL L R}
+proc pin_slacks {pin} {
+  set hold 1e9
+  set setup 1e9
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -to $pin] {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -path_delay max -corner $corner -to $pin] {
+      set setup [expr {min($setup, [get_property $path slack])}]
+    }
+  }
+  return [list $hold $setup]
+}
+set pads 0
+set pads_short 0
+foreach pad_mode {func shift} {
+  read_mode $pad_mode
+  set endpoints [dict create]
+  foreach corner $corners {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $pad_trigger \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set from [get_full_name [get_property $end startpoint]]
+      if {[string match */* $from] || ($pad_mode eq "shift" && ![string match scan_in* $from] && $from ne "scan_en")} continue
+      dict set endpoints [get_full_name [get_property $end endpoint]] 1
+    }
+  }
+  foreach pin_name [dict keys $endpoints] {
+    set pin [get_pins $pin_name]
+    lassign [pin_slacks $pin] hold setup
+    set first_hold $hold
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set added_here 0
+    while {$hold < $pad_margin} {
+      if {$setup < $pad_setup_margin + 31.0} {
+        incr pads_short
+        break
+      }
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_[lindex $pad_flavours 0] -load_pins $pin \
+        -location $location -buffer_name eco_post_hold_pad_$pads -net_name eco_post_hold_pad_net_$pads
+      incr pads
+      incr added_here
+      set name {}
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set name [[$iterm getInst] getName]
+        }
+      }
+      if {![string match eco_post_hold_pad_* $name]} {
+        error "no new pad drives $pin_name"
+      }
+      dict set reroute [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+      lassign [pin_slacks $pin] hold setup
+      set flavour [lindex $pad_flavours 0]
+      foreach larger [lrange $pad_flavours 1 end] {
+        if {$hold >= $pad_margin} break
+        replace_cell [get_cells $name] HB1xp67_ASAP7_75t_$larger
+        lassign [pin_slacks $pin] larger_hold larger_setup
+        if {$larger_setup < $pad_setup_margin} {
+          replace_cell [get_cells $name] HB1xp67_ASAP7_75t_$flavour
+          lassign [pin_slacks $pin] hold setup
+          break
+        }
+        set flavour $larger
+        set hold $larger_hold
+        set setup $larger_setup
+      }
+    }
+    puts [format "Hold pads at %s in %s mode: %d, hold %.1f -> %.1f ps, setup %.1f ps" $pin_name $pad_mode \
+      $added_here $first_hold $hold $setup]
+  }
+}
+read_mode func
+puts "Hold pads: $pads, $pads_short inputs held short by setup"
+
 # Read the nets at the listed spacing markers
 # Each line of the file names the nets of one marker that sign-off reported on
 # this stage's input; '#' starts a comment.
@@ -357,8 +450,22 @@ if {[dict size $reroute] > 0} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set drc_report $::env(REPORTS_DIR)/6_0_eco_post_drc.rpt
   lappend route_args -output_drc $drc_report -verbose 1
+  # An incremental route has stopped with DRT-1231 on a pin that the change
+  # did not touch (runs/top_eco.rst); the route then starts again with every
+  # signal net's wires taken off, as eco.tcl routes.
   set start [clock seconds]
-  detailed_route {*}$route_args
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "Incremental detailed route stopped: $message"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "Nets to route again from their guides: $destroyed"
+    detailed_route {*}$route_args
+  }
   puts "Detailed route took [expr {[clock seconds] - $start}] s"
   set violations 0
   if {[file exists $drc_report]} {
@@ -381,7 +488,7 @@ if {[dict size $reroute] > 0} {
   global_connect
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(TOP_ECO_POST_OUT)
 
 # Time the result on extracted wires
 define_process_corner -ext_model_index 0 X
@@ -403,4 +510,4 @@ dict for {name slew} $left {
 }
 read_mode shift
 report_slack extracted
-puts "eco_post edits: $swapped Vt swaps, [llength $inserted] buffers, [dict size $reroute] nets routed again, $over nets over the slew limit"
+puts "eco_post edits: $swapped Vt swaps, [llength $inserted] buffers, $pads hold pads, [dict size $reroute] nets routed again, $over nets over the slew limit"
