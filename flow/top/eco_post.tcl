@@ -10,8 +10,8 @@
 #   the same cell, where hold in both modes stays above its margin; such a swap
 #   keeps the cell's layout and needs no routing;
 # - otherwise upsizes an inverter or buffer, or puts a buffer beside the driver;
-# - pads the register inputs on paths from the ports that the route left short
-#   of hold, in either mode;
+# - pads the register inputs that the route left short of hold: scan
+#   multiplexer inputs in shift mode, inputs on paths from the ports in func;
 # - takes the wires off the nets named in TOP_ECO_MARKERS, and off every net
 #   whose pins changed, and routes them again.
 # It writes TOP_ECO_POST_OUT, which the Makefile moves to 6_1_fill.odb of the eco variant.
@@ -275,18 +275,21 @@ foreach name $unmended {
   lappend inserted $index
 }
 
-# Pad the hold misses that the route left on paths from the ports
+# Pad the hold misses that the route left
 # On the top of the NONFINITE RTL with registers trimmed at a whole stage, the
 # ECO padded every scan_en input to 10 ps of hold on its estimates, and its
 # route left one W2 register's SE pin, whose clock had taken a trim stage, at
 # -10.4 ps at FF in shift mode: the trim's new clock wire was not extracted
-# when the pads were chosen. Each register input that misses hold by the
-# trigger here, on a path from a port, gets HB1xp67 pads at the register, as in
-# eco.tcl: a pad goes in as SLVT and grows to LVT and RVT while hold is short
-# and setup at the slow corner keeps its margin. In shift mode only paths from
-# scan_in and scan_en are padded, since those pads leave the functional paths
-# alone.
-set pad_trigger 1.0
+# when the pads were chosen. The flat timing of the same layout read that pin
+# 2.4 ps worse (-12.8 ps) and a second shift endpoint under 0, which this
+# session, with the tiles' views, read at more than 1 ps. So in shift mode
+# each scan multiplexer input (SE or SI) within the shift trigger of a hold
+# miss gets pads, from any startpoint: those pins carry no functional path,
+# so the pads leave the functional mode alone. In func mode only register
+# inputs that miss hold on a path from a port are padded, as in eco.tcl.
+# Pads are HB1xp67 at the register: a pad goes in as SLVT and grows to LVT
+# and RVT while hold is short and setup at the slow corner keeps its margin.
+set pad_trigger {func 1.0 shift 5.0}
 set pad_margin 8.0
 set pad_setup_margin 12.0
 set pad_flavours {SL L R}
@@ -309,11 +312,16 @@ foreach pad_mode {func shift} {
   read_mode $pad_mode
   set endpoints [dict create]
   foreach corner $corners {
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $pad_trigger \
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max [dict get $pad_trigger $pad_mode] \
         -group_path_count 1000 -endpoint_path_count 1] {
       set from [get_full_name [get_property $end startpoint]]
-      if {[string match */* $from] || ($pad_mode eq "shift" && ![string match scan_in* $from] && $from ne "scan_en")} continue
-      dict set endpoints [get_full_name [get_property $end endpoint]] 1
+      set to [get_full_name [get_property $end endpoint]]
+      if {$pad_mode eq "shift"} {
+        if {![regexp {/(SE|SI)$} $to]} continue
+      } elseif {[string match */* $from]} {
+        continue
+      }
+      dict set endpoints $to 1
     }
   }
   foreach pin_name [dict keys $endpoints] {
