@@ -12,8 +12,8 @@
 # - otherwise upsizes an inverter or buffer, or puts a buffer beside the driver;
 # - pads the register inputs that the route left short of hold: scan
 #   multiplexer inputs in shift mode, inputs on paths from the ports in func;
-# - takes the wires off the nets named in TOP_ECO_MARKERS, and off every net
-#   whose pins changed, and routes them again.
+# - gives the nets named in TOP_ECO_MARKERS new global routes, and routes
+#   every signal net again from its guides.
 # It writes TOP_ECO_POST_OUT, which the Makefile moves to 6_1_fill.odb of the eco variant.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -219,6 +219,11 @@ dict for {name slew} $slow {
 }
 puts "Drivers swapped to a faster Vt for slew: $swapped, swaps taken back: $reverted"
 
+# Open the rows and start the incremental global route ahead of any change of pins,
+# so that the global router gives every new or changed net a route
+remove_fillers
+global_route -start_incremental
+
 # Record each cell's master, site and net pins, for the nets that change below
 set cells {}
 foreach inst [$block getInsts] {
@@ -378,6 +383,7 @@ puts "Hold pads: $pads, $pads_short inputs held short by setup"
 # Each line of the file names the nets of one marker that sign-off reported on
 # this stage's input; '#' starts a comment.
 set marker_nets 0
+set marker_names {}
 set file [open $::env(TOP_ECO_MARKERS)]
 foreach line [split [read $file] \n] {
   set line [string trim [regsub {#.*} $line {}]]
@@ -388,6 +394,7 @@ foreach line [split [read $file] \n] {
       error "marker net $name is not in the routed top"
     }
     dict set reroute $name 1
+    lappend marker_names $name
     incr marker_nets
   }
 }
@@ -395,9 +402,18 @@ close $file
 puts "Nets at listed markers: $marker_nets"
 
 if {[dict size $reroute] > 0} {
+  # Give the nets at the listed markers new global routes
+  # A pin taken off and put back marks its net for the incremental global route.
+  foreach name $marker_names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "marker net $name has no cell pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
   # Legalize the new and resized cells with every other cell locked
-  remove_fillers
-  global_route -start_incremental
   # A cell that only changed its Vt keeps its site and its wires.
   set free {}
   set added {}
@@ -438,15 +454,20 @@ if {[dict size $reroute] > 0} {
     }
   }
   global_route -end_incremental
+
+  # Take the wires off every signal net and route them all again from their guides
+  # A detailed route of the changed nets alone, with the other wires kept, left
+  # 518 violations after its first pass and 478 at 90% of its second (M1 and M2
+  # spacing, 20 minutes a pass), on the 21 pads and the marker nets of the top
+  # of commit e8c7b38, and was stopped. eco.tcl routes so for the same reason.
   set destroyed 0
-  foreach name [dict keys $reroute] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "Nets to route again: [dict size $reroute], wires taken off: $destroyed"
+  puts "Nets changed: [dict size $reroute], nets to route again from their guides: $destroyed"
 
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
@@ -458,22 +479,8 @@ if {[dict size $reroute] > 0} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set drc_report $::env(REPORTS_DIR)/6_0_eco_post_drc.rpt
   lappend route_args -output_drc $drc_report -verbose 1
-  # An incremental route has stopped with DRT-1231 on a pin that the change
-  # did not touch (runs/top_eco.rst); the route then starts again with every
-  # signal net's wires taken off, as eco.tcl routes.
   set start [clock seconds]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "Incremental detailed route stopped: $message"
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "Nets to route again from their guides: $destroyed"
-    detailed_route {*}$route_args
-  }
+  detailed_route {*}$route_args
   puts "Detailed route took [expr {[clock seconds] - $start}] s"
   set violations 0
   if {[file exists $drc_report]} {
@@ -491,10 +498,12 @@ if {[dict size $reroute] > 0} {
     }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_post_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+} else {
+  global_route -end_incremental
 }
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
 
 write_db $::env(TOP_ECO_POST_OUT)
 
