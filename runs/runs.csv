@@ -53,3 +53,4 @@ eco_nonfinite_e,dpa_top,"functional ECO of STATUS.NONFINITE on the release 1.1 t
 eco_nonfinite_f,dpa_top,"functional ECO run F: guides on the 164 changed nets only; the router kept 418 of its own markers in pass 4 and was stopped (no layout)",,,,,418,,eco_nonfinite.rst
 relayout_tile,dpa_tile,"make signoff started at commit 0594bf2, tile stages up to date from the same inputs, tile sign-off with scan_en timed in shift (SIGNOFF PASS)",16.3,0.0,6.0,,0,4057.6,signoff_relayout.rst
 relayout_top,dpa_top,"make signoff started at commit 0594bf2, top laid out afresh from the RTL with NONFINITE and the ABORTED change, timing ECO, sign-off (FAIL: shift hold from scan_en, slew on 2 pins, 1 M3 marker, crossings entries for shift)",4.8,0.0,-95.5,0,1,6324.4,signoff_relayout.rst
+repair_a_top,dpa_top,"make signoff from commit e00e02c on the relayout's routed top: timing ECO with the shift pass mended and trims at a whole stage, post-route Vt swap for slew, sign-off (FAIL: shift hold on 2 endpoints from scan_en, 1 M3 marker; crossings and electrical fail only on their spent pending rows)",8.9,0.0,-12.5,0,1,6338.1,signoff_repair.rst
