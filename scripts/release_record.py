@@ -129,7 +129,7 @@ def main():
         "",
         "Thread counts, fixed in the Makefile: the tile's flow 6 threads on cores 0 to 5,",
         "its timing ECO 3 threads on cores 6 to 8, the top's flow and ECO 10 threads on",
-        "cores 5 to 14, the tile's sign-off run 3 jobs on cores 0 to 2, the top's 6 jobs.",
+        "cores 5 to 14, the tile's sign-off run 3 jobs on cores 0 to 2, the top's 9 jobs.",
         "",
         "Verdicts",
         "--------",

@@ -63,7 +63,7 @@ step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_fi
 step top_eco make top-eco TILE_GDS=$PWD/$tile_final/6_final.gds
 top_final=build/dpa_top/results/asap7/dpa_top/eco
 step top_bumps make top-bumps
-start_step top_signoff signoff run signoff/dpa_top.toml -j 6 --record
+start_step top_signoff signoff run signoff/dpa_top.toml -j 9 --record
 
 # Run the project's own checks
 step four_state make four-state
