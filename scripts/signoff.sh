@@ -63,6 +63,9 @@ step top_build bash -c 'make top-place && make top-final TILE_GDS=$PWD/'$tile_fi
 step top_eco make top-eco TILE_GDS=$PWD/$tile_final/6_final.gds
 top_final=build/dpa_top/results/asap7/dpa_top/eco
 step top_bumps make top-bumps
+# The top's run reads the tile's own sign-off record for its levels and power
+# checks, so it starts once the tile's run has ended.
+finish_step tile_signoff
 start_step top_signoff signoff run signoff/dpa_top.toml -j 9 --record
 
 # Run the project's own checks
@@ -80,7 +83,6 @@ step scan_enable_settle make scan-enable-settle
 step clock_skew make clock-skew FLAT_TILE_NETLIST=$tile_final/6_final.v \
   FLAT_TILE_SPEF=$tile_final/6_final.spef
 step workload_netlist taskset -c 0-1 make workload-netlist WORKLOAD_TILE_NETLIST=$tile_final/6_final.v
-finish_step tile_signoff
 finish_step top_signoff
 
 # Collect the hand-off views, which take each level's sign-off parasitics
