@@ -9,8 +9,8 @@ the east edge, and the APB, scan, clock and reset pins sit on the south edge.
 The ports, the beat layout and the registers are defined in the interface
 document, and the design behind them in the specification. This guide gives
 what you need to place, power, clock and time the block. Each measured figure
-names the run that made it. The top of this design is not signed off, as
-described under `Open items`_.
+names the run that made it. Both levels are signed off on the present
+layout, but no release of it has been made, as described under `Open items`_.
 
 Outline and pins
 ----------------
@@ -323,6 +323,17 @@ the test enable of every clock gate, so in shift mode every gate passes the
 clock. Shift runs both clocks at 100 MHz, with the shift budgets given under
 `Port budgets`_. Hold ``scan_en`` low in functional mode.
 
+``scan_en`` settles 4.48 ns after its port at SS: that is the latest arrival
+at any scan multiplexer or clock-gate test enable, top and tiles, in the flat
+design with both levels' parasitics (``make scan-enable-settle``, run B of
+``runs/signoff_repair.rst``). The path to the last endpoint, a result FIFO
+register, runs through a chain of 83 buffers across the south and east strips.
+With the 4.0 ns outside budget and the APB clock's 0.12 ns of uncertainty,
+that leaves 1.4 ns of the 10 ns shift cycle before the edge that samples the
+new value. Shift sign-off times hold
+from ``scan_en`` with no outside delay, so ``scan_en`` may change at a clock
+edge.
+
 ``flow/top/scan_stitch.tcl`` stitches the chains after global placement, from
 and to the south-west corner where the scan pins sit. Each chain stays in one
 clock domain, so it needs no lockup latch. A tile chain starts and ends at a
@@ -465,23 +476,13 @@ the date out. The rest of the SPEF is the extraction as written.
 Open items
 ----------
 
-The top is not signed off. The relayout run (``runs/signoff_relayout.rst``),
-from the RTL that carries STATUS.NONFINITE and the crossing change for
-ABORTED, gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, with
-these misses listed in ``signoff/pending``:
-
-- Hold in shift mode from ``scan_en`` into the south strip's registers,
-  -95.5 ps at SS and -64.3 ps at FF, also in flat timing. The top's ECO did
-  not pad these paths, so a change of ``scan_en`` within its shift budget can
-  upset those registers in the cycle of the change.
-- Two pins 5.5 and 9.9 ps over the 320 ps slew limit at SS, and one M3
-  corner-to-corner spacing marker, left by the ECO's routing.
-- The tiles' flip-flops lie up to 33.7 ps at SS (24.0 ps at FF) from the top
-  registers that feed them, against 30 ps (``make clock-skew``).
-
-Functional timing passes in sign-off (setup +4.8 ps at SS, hold +0.3 ps at
-FF) and flat (setup +4.8 ps at SS, hold +0.2 ps at FF). The margins are thin.
-scan_en's settle time has not been measured. No hand-off views of this
-design have been released. Release 1.1's views (``runs/release11.rst``)
-describe the block without STATUS.NONFINITE; its ports, pins and outline are
-the same.
+The top as laid out now, the relayout run's routed top with its timing ECO
+and post-route repair (``runs/signoff_repair.rst``, runs B and C), gives
+SIGNOFF PASS at the tile and SIGNOFF PASS at the top. Functional timing passes in
+sign-off (setup +9.5 ps at SS, hold +2.7 ps at FF) and flat (hold +2.4 ps at
+FF), and so does shift timing (hold +2.7 ps at FF in sign-off, +2.4 ps flat).
+The margins are thin. The tiles' flip-flops lie within 28.3 ps at SS of the
+top registers that feed them (``make clock-skew``). No hand-off views of
+this design have been released. Release 1.1's views
+(``runs/release11.rst``) describe the block without STATUS.NONFINITE; its
+ports, pins and outline are the same.

@@ -328,6 +328,11 @@ shift  1          scan shift at 100 MHz on both clocks, 20 chains
 In shift mode every clock gate passes the clock, because ``scan_en`` drives the
 test enable of each one. Each chain stays in one clock domain, so no lockup
 latch is needed. Ports have 4.0 ns of the 10 ns shift cycle outside the block.
+Shift sign-off times ``scan_en`` from its port to every scan multiplexer and
+clock-gate test enable against that budget, so its settle time inside the
+block stays within the 5.88 ns left of the cycle after the outside budget and
+the APB clock's 0.12 ns of uncertainty; ``make scan-enable-settle`` measures it
+in the flat design, and the integration guide gives the figure.
 
 Every register resets synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset. Each reset pin reaches only its synchronizer, two flops

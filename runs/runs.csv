@@ -54,3 +54,6 @@ eco_nonfinite_f,dpa_top,"functional ECO run F: guides on the 164 changed nets on
 relayout_tile,dpa_tile,"make signoff started at commit 0594bf2, tile stages up to date from the same inputs, tile sign-off with scan_en timed in shift (SIGNOFF PASS)",16.3,0.0,6.0,,0,4057.6,signoff_relayout.rst
 relayout_top,dpa_top,"make signoff started at commit 0594bf2, top laid out afresh from the RTL with NONFINITE and the ABORTED change, timing ECO, sign-off (FAIL: shift hold from scan_en, slew on 2 pins, 1 M3 marker, crossings entries for shift)",4.8,0.0,-95.5,0,1,6324.4,signoff_relayout.rst
 repair_a_top,dpa_top,"make signoff from commit e00e02c on the relayout's routed top: timing ECO with the shift pass mended and trims at a whole stage, post-route Vt swap for slew, sign-off (FAIL: shift hold on 2 endpoints from scan_en, 1 M3 marker; crossings and electrical fail only on their spent pending rows)",8.9,0.0,-12.5,0,1,6338.1,signoff_repair.rst
+repair_b_tile,dpa_tile,"make signoff from commit c32b3e9, tile stages up to date (SIGNOFF PASS)",16.3,0.0,6.0,,0,4057.6,signoff_repair.rst
+repair_b_top,dpa_top,"make signoff from commit c32b3e9 on the repaired top (post-route repair of 5011bb3: Vt swap, 21 hold pads, marker nets on new global routes, full reroute); top sign-off FAIL on levels alone, read before the tile's record was written",9.5,0.0,2.7,0,0,6339.3,signoff_repair.rst
+repair_c_top,dpa_top,"top sign-off again on run B's layout once the tile's record was written (SIGNOFF PASS, 29 checks)",9.5,0.0,2.7,0,0,6339.3,signoff_repair.rst

@@ -12,17 +12,17 @@ dpa_tile,synth_cells,28565
 dpa_tile,timed_endpoints,16024
 dpa_tile,wire_length_um,172349
 dpa_top,bench_job_cycles,2331
-dpa_top,cell_area_um2,6338.07
+dpa_top,cell_area_um2,6339.3
 dpa_top,core_area_um2,153076
 dpa_top,die_area_um2,154804
 dpa_top,die_ratio,1.06019
 dpa_top,excepted_endpoints,7386
 dpa_top,exceptions,13
-dpa_top,hold_slack_ns,-0.01252
+dpa_top,hold_slack_ns,0.002653
 dpa_top,max_delays_ns,1
 dpa_top,period_ns,1
-dpa_top,power_mw,278.019
-dpa_top,setup_slack_ns,0.008908
+dpa_top,power_mw,278.02
+dpa_top,setup_slack_ns,0.009465
 dpa_top,synth_cells,33132
 dpa_top,timed_endpoints,49506
-dpa_top,wire_length_um,1.13404e+06
+dpa_top,wire_length_um,1.13413e+06

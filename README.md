@@ -33,60 +33,48 @@ in `runs/tile_routed.png`.
 
 ## Status
 
-The figures below come from one `make signoff` run (runs/signoff_relayout.rst)
-started at commit 0594bf2 in the working checkout, with the top laid out
-afresh from the RTL that carries NONFINITE and the crossing change below. Its
-tile stages were up to date from a build of the same tile inputs made
-earlier that day (commit bdddc78, whose tile RTL, constraints and scripts
-equal 0594bf2's), so the run found them by their content hashes and went on
-to the tile's sign-off and the top. Of the commits that landed while it ran,
-its steps read two, each ahead of the step: 9881944 (the top's shift
-constraints, read from the top's timing ECO on) and ef17684 (the hand-off
-constraint writer, read by the hand-off step). 7cbfc40 and a633444 came after
-the steps that they change. It was not a clean clone, so no release tag is
-set.
+The figures below come from the runs of runs/signoff_repair.rst, in the
+working checkout on the routed top of the relayout run
+(runs/signoff_relayout.rst), whose top was laid out afresh from the RTL that
+carries NONFINITE and the crossing change below. On that routed top the
+timing ECO ran again with the scripts of commit caa0100, and the new
+post-route repair with those of commit 5011bb3, each by its make target. Run
+B is `make signoff` from commit c32b3e9, whose scripts for both equal those,
+so it found every stage of both levels
+up to date and went on from the top's final report to the sign-off of both
+levels and the project's checks. Its top sign-off started while the tile's
+own run was still writing its record, so its levels check failed and its
+power counted the tiles from Liberty alone; run C is the top's sign-off
+again on the same layout once the tile's record was there (3d82d23 makes
+`make signoff` wait for it). These were not clean clones, so no release tag
+is set.
 
-On that run the tile ends in **SIGNOFF PASS** (26 checks; setup +16.3 ps
-and hold +6.0 ps, as in release 1.1, with shift mode now timing scan_en and
-clocking the registers behind clock gates). The top is **not signed off**:
-`SIGNOFF FAIL dpa_top: 24 passed; failed: crossings, routing, drc, slack,
-electrical`. Each miss stands in `signoff/pending` with its figure:
+The tile ends in **SIGNOFF PASS** (run B, 26 checks; setup +16.3 ps and hold
++6.0 ps, the layout of release 1.1). The top ends in **SIGNOFF PASS** (run C,
+29 checks). Each miss of the relayout run is mended:
 
-- slack: hold in shift mode misses by 95.5 ps at SS (28 endpoints) and 64.3 ps
-  at FF (47), from scan_en into the south strip's registers, whose clock
-  arrives 126 ps after the port registers' mean. The top ECO's shift pass
-  padded none of them, because the functional mode's case analysis on
-  scan_en stayed in force when it read the shift constraints. Commit a633444
-  mends the pass. A trial of the mended ECO on this build (variant eco2,
-  stopped in detailed routing) found the 47 inputs and added 199 pads; it has
-  not been routed or signed off.
-- electrical: two pins 5.5 and 9.9 ps over the 320 ps slew limit at SS, an
-  HB4xp67 hold buffer of the flow and its scan-input load, after the ECO's
-  routing. The buffering of delay cells near the limit that a633444 adds to
-  the ECO did not take this net in the trial, since it read under 90% of the
-  limit before routing.
-- routing and drc: one M3 corner-to-corner spacing marker at (79.77, 3.45) um,
-  left by the ECO's detailed route, which reported none.
-- crossings: the run lacked reset entries for shift mode, where each raw
-  reset pin now reaches its synchronizer's first stage through the scan
-  multiplexer. Commit 7cbfc40 adds them, and a crossings run on the same
-  build passes.
+- shift hold from scan_en: the ECO's shift pass now reads the shift
+  constraints without the functional mode's case analysis on scan_en and
+  pads its 47 inputs; the post-route repair pads the 11 scan multiplexer
+  inputs that the route left within 5 ps of a miss. Hold in shift mode reads
+  +9.2 ps at SS, +7.9 ps at TT and +2.7 ps at FF.
+- slew: the repair takes the HB4xp67 hold cell over the limit to LVT, which
+  keeps its layout (330.4 to 272.7 ps at SS); no pin is over 320 ps.
+- the M3 corner spacing marker: the repair gives its two nets new global
+  routes and routes every net again; routing and DRC report none.
+- the clock offset at the tile boundary: the ECO's balance trims a W2
+  register at a whole stage of shortfall, and the offset reads 28.3 ps at SS
+  and 23.6 ps at FF (run B) against 30 ps.
+- the crossings entries for shift mode, added in 7cbfc40, pass.
 
-The other checks pass on the top: equivalence, the bench on RTL and on both
-netlists, coverage (100% lines and branches), mutants (28 of 30 and 19 of
-20), setup (+4.8 ps at SS), hold in func (+9.8 ps at SS, +0.3 ps at FF),
-clocks, IR drop (1.71%), LVS, power (278.0 mW) and the rest. Of the project's
-own checks, four-state, both target checks, slices, Vt mix (16.9% SLVT on
-both levels) and scan shift through all 20 chains pass. Flat timing passes
-in func (setup +4.8 ps at SS, hold +0.2 ps at FF) and fails in shift with
-the hold miss above (-96.5 ps at SS). The clock offset at the tile boundary
-is 33.7 ps at SS on `gen_tile[2]` against 30 ps (24.0 ps at FF), where
-release 1.1 had 26.0 ps, because the top was placed and its tree balanced
-afresh. The workload on the routed netlists of the top and its 16 tiles
-passes (2,331 cycles, 512 results bit-exact), and the hand-off step wrote
-every view, with the constraints of each level as read on its routed layout,
-one file per mode and corner. The run took 4 h 24 min; its steps and figures
-as the generator collected them are in runs/signoff_relayout_steps.rst.
+Func timing at the top: setup +9.5 ps at SS, hold +15.3 ps at SS, +13.0 ps at
+TT and +2.7 ps at FF. Of the project's own checks in run B, four-state, both
+target checks, slices, Vt mix, scan shift through all 20 chains, flat timing
+(func: setup +9.1 ps at SS, hold +2.4 ps at FF; shift: hold +7.9 ps at SS
+and +2.4 ps at FF), the scan_en settle time (4,477.3 ps at SS against 5,880 ps), the clock
+offset, the workload on the routed netlists (2,331 cycles, 512 results
+bit-exact) and the hand-off pass. Run C also reads 278.0 mW at full rate
+and 1.71% of static IR drop, with the tiles' own records.
 
 ### Changes since release 1.1
 
@@ -102,7 +90,9 @@ as the generator collected them are in runs/signoff_relayout_steps.rst.
 - scan_en is timed in shift mode at both levels, from its port to every scan
   multiplexer and clock-gate test enable against the 4.0 ns shift budget on
   each clock, and shift sign-off now clocks the registers behind clock gates.
-  In func it is held at 0 and not timed, as the port budget tables say.
+  In func it is held at 0 and not timed, as the port budget tables say. Its
+  settle time is measured flat (`make scan-enable-settle`, 4.48 ns at SS in
+  run B) and given in the integration guide.
 - The hand-off constraints are the constraints as read on each routed level,
   one file per mode and corner, with every reference pin resolved and every
   clock propagated (`flow/handoff_sdc.tcl`).
@@ -110,6 +100,14 @@ as the generator collected them are in runs/signoff_relayout_steps.rst.
   ports and registers (unnamed bits, when JOBS counts, ABORTED where requests
   meet, the rated clocks, the stream period of 2,320 cycles, the tile's port
   widths for any COLUMNS).
+- The top's timing ECO is followed by a post-route repair on its routed
+  database (`flow/top/eco_post.tcl`): a faster Vt for a driver over 97% of
+  the slew limit where hold allows, hold pads on the scan multiplexer inputs
+  that the route left within 5 ps of a miss in shift mode (and on port
+  inputs that miss in func), new global routes for the nets of the sign-off
+  markers listed in `flow/top/eco_markers.txt`, and a route of every net
+  from its guides. The ECO's clock balance trims a launching register at a
+  whole stage of shortfall.
 - STATUS.NONFINITE is in the RTL. The ECO that first added it stays in
   `eco/` and `flow/eco/` as it ran at commit c994e84, outside the build and
   CI.
@@ -121,40 +119,41 @@ runs/release.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload`, this run |
-| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, this run |
+| K = 4,096 job, drain included, RTL | at most 2,360 cycles | 2,331 cycles, bit-exact | top bench `+test=workload`, run C |
+| the same on the routed netlists (top and 16 tiles) | at most 2,360 cycles | 2,331 cycles, 512 results bit-exact | `make workload-netlist`, run B |
 | back-to-back stream of K = 4,096 jobs | reported | one job every 2,320 cycles | top bench `+test=back_to_back` |
-| top bench, mutants | 85% of 30 and 70% of 20 | 93.3% and 95.0% (28 of 30, 19 of 20) | this run |
-| top coverage, lines and branches | at least 90% | 100% and 100% | this run |
-| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | this run |
-| top's own cells at synthesis | at most 40,050 | 33,132 | this run |
-| cells of all levels | about 450,000 | 458,047 (sign-off's all_levels_cells) | this run |
-| top routed, sign-off setup at SS | 0 ps | +4.8 ps | this run |
-| top routed, sign-off hold, func | 0 ps | +9.8 ps at SS, +10.0 ps at TT, +0.3 ps at FF | this run |
-| top routed, sign-off hold, shift | 0 ps | -95.5 ps at SS, -73.3 ps at TT, -64.3 ps at FF, open | this run |
-| top slew limit | 320 ps | 329.9 ps on one pin, open | this run |
-| top routed, router violations / DRC | 0 | 1 / 1, open | this run |
-| top clock-pin slew at TT | at most 60 ps | 43.2 ps | this run |
-| top static IR drop | at most 2% | 1.71% (12.0 mV) | this run |
-| top flat timing | setup and hold met | func SS setup +4.8 ps, func FF hold +0.2 ps; shift SS hold -96.5 ps, open | this run |
-| tile flops against the W2 registers feeding them | within 30 ps | 33.7 ps at SS, 24.0 ps at FF, open | `make clock-skew`, this run |
-| tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | this run |
-| tile power at full rate | reported | 15.3 mW | this run |
-| top power at full rate, 16 tiles included | reported | 278.0 mW | this run |
-| SLVT share of cells | at most 28% | 16.9% tile, 16.9% top | `make vt-mix`, this run |
-| top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | this run |
+| top bench, mutants | 85% of 30 and 70% of 20 | 93.3% and 95.0% (28 of 30, 19 of 20) | run C |
+| top coverage, lines and branches | at least 90% | 100% and 100% | run C |
+| tile cells at synthesis, COLUMNS = 4 | at most 54,000 | 28,565 | run B |
+| top's own cells at synthesis | at most 40,050 | 33,132 | run C |
+| cells of all levels | about 450,000 | 458,047 (sign-off's all_levels_cells) | run C |
+| top routed, sign-off setup at SS | 0 ps | +9.5 ps | run C |
+| top routed, sign-off hold, func | 0 ps | +15.3 ps at SS, +13.0 ps at TT, +2.7 ps at FF | run C |
+| top routed, sign-off hold, shift | 0 ps | +9.2 ps at SS, +7.9 ps at TT, +2.7 ps at FF | run C |
+| top slew limit | 320 ps | no pin over | run C |
+| top routed, router violations / DRC | 0 | 0 / 0 | run C |
+| top clock-pin slew at TT | at most 60 ps | 43.2 ps | run C |
+| top static IR drop | at most 2% | 1.71% (12.0 mV) | run C |
+| top flat timing | setup and hold met | func: setup +9.1 ps at SS, hold +2.4 ps at FF; shift: hold +7.9 ps at SS, +2.4 ps at FF | `make flat-timing`, run B |
+| tile flops against the W2 registers feeding them | within 30 ps | 28.3 ps at SS, 23.6 ps at FF | `make clock-skew`, run B |
+| tile routed, sign-off setup / hold | 0 ps | +16.3 ps / +6.0 ps | run B |
+| tile power at full rate | reported | 15.3 mW | run B |
+| top power at full rate, 16 tiles included | reported | 278.0 mW | run C |
+| SLVT share of cells | at most 28% | 16.9% tile, 16.8% top | `make vt-mix`, run B |
+| top outline | 154,805 um2, ratio 1 to 1.25 | 405.1 x 382.1 um, 1.06 | run C |
 | channels between tiles | at most 12 um | 9.94 um | runs/top_place.rst |
 
 Open:
 
-- The top's shift hold, slew, the M3 marker, the clock offset and the flat
-  shift hold above. The next run is the top's ECO with commit a633444, then
-  the top's sign-off and the project's checks again. A post-route fix of the
-  slew and the marker, and a rebalance of the tile-row clock for the
-  33.7 ps offset, have not been written.
-- scan_en's settle time is not measured: `make scan-enable-settle` does not
-  yet read the arrival at scan_en's first buffer in its flat session, and
-  its fault target has not been run. The integration guide gives no figure.
+- No release has been made of this layout: runs B and C ran in the working
+  checkout with stages built before them, and `make signoff` with the wait
+  for the tile's record (3d82d23) has not yet run from start to end. The
+  next release run is a clean `make signoff` of one commit.
+- The timing margins of the top are thin: hold +2.7 ps at FF in func and in
+  shift at sign-off, and +2.4 ps in flat timing.
+- scan_en reaches its last scan multiplexer through a chain of 83 buffers
+  (4.48 ns at SS), which meets the shift budget with 1.4 ns to spare; a
+  balanced tree would be shallower.
 - A last result beat in the first cycle of the internal core reset is covered
   by the review's bench alone (A6). The top bench exits with code 0 on a
   failing run; only its `BENCH` line gives the verdict, which sign-off reads.
@@ -179,17 +178,18 @@ the clock offset at the tile boundary, the workload on the routed netlists),
 and writes the hand-off views (`make handoff`). It runs outside CI. The thread
 counts are fixed in the Makefile (tile 6 threads on cores 0 to 5, its ECO 3,
 the top 10 on cores 5 to 14), because results repeat exactly only at the same
-counts. In the run of this commit's figures the top's build took 1 h 49 min, its
-ECO 69 minutes and its sign-off 62 minutes, nearly all of it in DRC beside
-the other checks.
+counts. For the figures above, the top's build took 1 h 49 min (relayout
+run), its timing ECO 61 minutes and its post-route repair 68 minutes, most of
+both in detailed routing, and its sign-off 43 minutes with 9 jobs
+(run C), most of it in DRC.
 
 This is what `.ci/run` calls. It checks the reference model and the committed
 test cases, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, takes the tile through placement with the flow's own checks and
 the floorplan and scan target check, and runs `signoff run --early` on the
-placed tile and on the top's synthesized netlist. It passed in 22 minutes
-(1,307 s) in a clone of commit 9bd16d7 with an empty HOME and an empty build
-folder, pinned to 4 cores beside the top's ECO. The top's early check reads
+placed tile and on the top's synthesized netlist. It passed in 23 minutes
+(1,360 s) in a clone of commit 5011bb3 with an empty HOME and an empty build
+folder, pinned to 4 cores beside the top's post-route repair. The top's early check reads
 views of the placed tile (`make tile-abstract-placed`), which are estimates.
 
 ## Layout of the repository
